@@ -124,7 +124,7 @@ selftest-vt_share:
 
 selftest-floorplan_figures:
 	@$(call expect_failure,$(ODB_CHECK) checks/floorplan_figures.py $(CHECK_CASES)/floorplan_bad.def \
-	  $(CHECK_CASES)/floorplan_bad.def,$(CHECKS_BUILD)/selftest/floorplan_figures.out,'^6 floorplan targets missed')
+	  $(CHECK_CASES)/floorplan_bad.def,$(CHECKS_BUILD)/selftest/floorplan_figures.out,'^7 floorplan targets missed')
 
 # The placed database has no clock tree to measure.
 selftest-port_clock:

@@ -9,9 +9,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout import fail, open_design  # noqa: E402
 
+# outline frozen at RTL freeze, from the frozen netlist at 54% starting utilization
+DIE_UM = (198.72, 99.36)
 ASPECT = 2.0
-START_UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE_PCT = 0.5
+START_UTILIZATION_PCT = (53.5, 58.0)
 HALO_UM = 2.0
 PIN_SIDES = {
     "west": ("adc_", "pi_code"),
@@ -51,6 +52,8 @@ check(all(value % grid == 0 for value in (die.xMin(), die.yMin(), die.xMax(), di
       f"die corners on the {um(grid):.3f} um manufacturing grid")
 check(abs(width - ASPECT * height) <= grid,
       f"die {um(width):.3f} x {um(height):.3f} um, width {um(width - ASPECT * height):+.3f} um from {ASPECT:g}:1")
+check((die.xMin(), die.yMin()) == (0, 0) and (width, height) == tuple(round(value * dbu) for value in DIE_UM),
+      f"die equals the frozen outline {DIE_UM[0]:g} x {DIE_UM[1]:g} um")
 
 # Starting utilization: the synthesized cells and the macros over the core, with the taps
 # that the floorplan adds.
@@ -69,9 +72,9 @@ core_area = core.dx() * core.dy() / dbu / dbu
 start = 100.0 * (synth_cells + macro_area + tap_area) / core_area
 print(f"      synthesized cells {synth_cells:.1f} um2, macros {macro_area:.1f} um2, taps {tap_area:.1f} um2, "
       f"core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
-check(abs(start - START_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+check(START_UTILIZATION_PCT[0] <= start <= START_UTILIZATION_PCT[1],
       f"starting utilization {start:.2f}% ({100.0 * (synth_cells + macro_area) / core_area:.2f}% without taps), "
-      f"target {START_UTILIZATION_PCT:g}%")
+      f"from {START_UTILIZATION_PCT[0]:g} to {START_UTILIZATION_PCT[1]:g}%")
 final_cells = sum(area(inst.getMaster()) for inst in block.getInsts()
                   if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER")
 print(f"      final utilization {100.0 * (final_cells + macro_area) / core_area:.2f}% "

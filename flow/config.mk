@@ -47,10 +47,11 @@ TIE_LO        := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
 SYNTH_PARAMS  ?=
 
 # floorplan
-CORE_UTILIZATION := 54
+# The outline is fixed at RTL freeze (the frozen netlist at 54% starting utilization, 2:1).
+DIE_SIZE      := 198.72 99.36
+START_UTILIZATION_MAX := 58
 # held after scan insertion and repair
 UTILIZATION_CEILING := 70
-DIE_ASPECT    := 2.0
 CORE_MARGIN   := 2.16
 SITE          := asap7sc7p5t
 PIN_LAYER_H   := M4

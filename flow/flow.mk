@@ -15,7 +15,7 @@ ODB_PY   := openroad -no_splash -exit -python -threads $(NUM_CORES)
 
 export DESIGN NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SS_LIBS FF_LIBS MACRO_LIBS MACROS
 export DFF_LIB DONT_USE ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO SYNTH_PARAMS RTL_FILES
-export CORE_UTILIZATION UTILIZATION_CEILING DIE_ASPECT CORE_MARGIN SITE PIN_LAYER_H PIN_LAYER_V
+export DIE_SIZE START_UTILIZATION_MAX UTILIZATION_CEILING CORE_MARGIN SITE PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL MACRO_HALO CHANNEL_DENSITY TAP_CELL TAP_DISTANCE
 export PLACE_DENSITY SLICE_TABLE SLICE_BITS SLICE_ROW_PITCH DPL_MAX_DISPLACEMENT SCAN_CHAINS SCAN_PCLK_CHAIN
 export SDC_FUNC SDC_SHIFT ASYNC_INPUTS
@@ -53,7 +53,7 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 
 # floorplan: outline, rows and tracks
 $(STAMPS)/2_1_init: $(FLOW_BUILD)/1_synth.v FORCE
-	$(call stamp,$(LIB_SETTINGS) $(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(SITE) $(TAP_DISTANCE),\
+	$(call stamp,$(LIB_SETTINGS) $(DIE_SIZE) $(START_UTILIZATION_MAX) $(CORE_MARGIN) $(SITE) $(TAP_DISTANCE),\
 	  $< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/floorplan.tcl)
 $(FLOW_BUILD)/2_1_init.odb: $(STAMPS)/2_1_init
 	IN_NETLIST=$(FLOW_BUILD)/1_synth.v OUT_ODB=$@ $(call run,2_1_init) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
@@ -115,8 +115,14 @@ $(STAMPS)/timing_ss_func: $(FLOW_BUILD)/3_place_dp.odb FORCE
 $(REPORTS)/timing_ss_func.txt: $(STAMPS)/timing_ss_func
 	IN_ODB=$(FLOW_BUILD)/3_place_dp.odb OUT_REPORT=$@ $(call run,timing_ss_func) $(OPENROAD) $(SCRIPTS)/timing.tcl
 
-# CI: through global placement, then the constraint, supply and floorplan checks
-flow-ci: $(FLOW_BUILD)/3_place_gp.odb
+# CI: through global placement and a legal placement of it, then the constraint, supply and
+# floorplan checks
+$(STAMPS)/3_place_legal: $(FLOW_BUILD)/3_place_gp.odb FORCE
+	$(call stamp,$(LIB_SETTINGS) $(DONT_USE) $(DPL_MAX_DISPLACEMENT),$< $(COMMON_TCL) $(SCRIPTS)/place_legal.tcl)
+$(FLOW_BUILD)/3_place_legal.odb: $(STAMPS)/3_place_legal
+	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ $(call run,3_place_legal) $(OPENROAD) $(SCRIPTS)/place_legal.tcl
+
+flow-ci: $(FLOW_BUILD)/3_place_gp.odb $(FLOW_BUILD)/3_place_legal.odb
 	IN_ODB=$< CHECK_SDC=$(SDC_FUNC) $(call run,check_sdc_func) $(OPENROAD) $(SCRIPTS)/check_sdc.tcl
 	IN_ODB=$< CHECK_SDC=$(SDC_SHIFT) CHECK_RELEASE=scan_en $(call run,check_sdc_shift) $(OPENROAD) $(SCRIPTS)/check_sdc.tcl
 	sh $(SCRIPTS)/unmatched.sh $(LOGS)/check_sdc_func.log $(LOGS)/check_sdc_shift.log

@@ -87,3 +87,8 @@ max = 0
 [[goal]]
 figure = "bench_max_timing_loop_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 2:1 die at 54% starting utilization, 198.72 x 99.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 19745

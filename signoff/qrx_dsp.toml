@@ -4,10 +4,11 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+odb = "build/flow/6_final.odb"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
+odb = "$odb"
 gds = "$flow/6_final.gds"
 
 # modes

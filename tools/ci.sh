@@ -27,11 +27,15 @@ step model_tests python3 -m pytest -q tests/test_model.py
 step cases_current python3 tests/gen_cases.py --check
 step documents sh -c 'for f in doc/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
-# function: lock, design, bench on the RTL, coverage, mutants and the throughput and latency goals
-step signoff_function signoff run signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,goals --out "$OUT/signoff_function"
-
-# flow through global placement, its constraint and supply checks, then the early sign-off
+# flow through global placement and its legal placement, with the constraint and supply checks
 step flow_global_place make flow-ci
+
+# function: lock, design, bench on the RTL, coverage and mutants, and every goal: throughput,
+# latency and the timing loop from the bench, the outline from the legal placement
+step signoff_function signoff run signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals \
+  -D odb=build/flow/3_place_legal.odb --out "$OUT/signoff_function"
+
+# early sign-off of the global placement
 step signoff_early signoff run signoff/qrx_dsp.toml --early build/flow/3_place_gp.odb --out "$OUT/signoff_early"
 
 echo "failed steps:${failures:- none}"

@@ -20,8 +20,9 @@ um = plan.to_um
 
 # outline
 aspect = die.dx() / die.dy()
-check(abs(aspect - setting("DIE_ASPECT", float)) < 1e-3,
-      f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, aspect {aspect:.4f}")
+frozen = [plan.um(float(value)) for value in setting("DIE_SIZE").split()]
+check([die.dx(), die.dy()] == frozen and die.xMin() == 0 and die.yMin() == 0,
+      f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, aspect {aspect:.4f} (frozen {setting('DIE_SIZE')})")
 margin = plan.um(setting("CORE_MARGIN", float))
 margins = (core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax())
 check(min(margins) >= margin and max(margins) < margin + plan.site_width,
@@ -38,16 +39,16 @@ for inst in block.getInsts():
         cell_area += area
 core_area = core.dx() * core.dy()
 utilization = 100.0 * (cell_area + macro_area) / core_area
-target = setting("CORE_UTILIZATION", float)
+target = setting("START_UTILIZATION_MAX", float)
 outline = f"{um(core.dx()):.3f} x {um(core.dy()):.3f} um"
 # Scan flops, repair buffers and the tree add area after the outline is set, so once scan
 # is in, the placement is held to a ceiling instead of the starting target.
 scanned = any(inst.getMaster().getName().startswith("SDFH") for inst in block.getInsts())
 if scanned:
     ceiling = setting("UTILIZATION_CEILING", float)
-    check(utilization <= ceiling, f"utilization {utilization:.1f}% of {outline} (starting target {target:.0f}%, ceiling {ceiling:.0f}%)")
+    check(utilization <= ceiling, f"utilization {utilization:.1f}% of {outline} (ceiling {ceiling:.0f}%)")
 else:
-    check(abs(utilization - target) <= 1.5, f"utilization {utilization:.1f}% of {outline} (target {target:.0f}%)")
+    check(utilization <= target, f"utilization {utilization:.1f}% of {outline} (starting at most {target:.0f}%)")
 
 # macros: row flush with the north edge, east of centre, pairs facing into channels
 slots = plan.macro_slots()

@@ -27,8 +27,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline. The die is DIE_ASPECT wide to 1 high and the core is the die less
-# CORE_MARGIN on every side. The core holds cells, macros and taps at CORE_UTILIZATION.
+# Outline. The die is fixed at RTL freeze (DIE_SIZE, width and height in um), and the core
+# is the die less CORE_MARGIN on every side, cut to whole rows and sites. The cells, macros
+# and taps must fit within START_UTILIZATION_MAX of the core, or the stage stops.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(SITE)]
   if {$found ne "NULL"} { set site $found }
@@ -37,26 +38,15 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT)
+lassign $::env(DIE_SIZE) die_width die_height
 set margin $::env(CORE_MARGIN)
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  # (aspect * h - 2 m) (h - 2 m) = core area, solved for the die height h
-  set a $aspect
-  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-  set c [expr {4.0 * $margin * $margin - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-  set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set die_height [expr {$core_height + 2.0 * $margin}]
-  set die_width [expr {$aspect * $die_height}]
-  set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
-  # A tap every TAP_DISTANCE in each row, and one at each end of a row.
-  set taps [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 2)}]
-  set tap_total [expr {$taps * $tap_area}]
-}
+set rows [expr {int(floor(($die_height - 2.0 * $margin) / $row_height + 1e-6))}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {floor(($die_width - 2.0 * $margin) / $site_width + 1e-6) * $site_width}]
+# A tap every TAP_DISTANCE in each row, and one at each end of a row.
+set taps [expr {$rows * (ceil($core_width / $::env(TAP_DISTANCE)) + 2)}]
+set tap_total [expr {$taps * $tap_area}]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
 set core_x [expr {$margin}]
 set core_y [expr {$margin}]
 
@@ -74,11 +64,14 @@ set lines [list \
   [format "die_um %.3f x %.3f" $die_width $die_height] \
   [format "core_um %.3f x %.3f at %.3f %.3f" $core_width $core_height $core_x $core_y] \
   [format "core_rows %d" $rows] \
-  [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]]]
+  [format "utilization_pct %.1f" $start_utilization]]
 foreach line $lines {
   puts $line
   puts $report $line
 }
 close $report
+if {$start_utilization > $::env(START_UTILIZATION_MAX)} {
+  error [format "starting utilization %.1f%% is above START_UTILIZATION_MAX (%s%%)" $start_utilization $::env(START_UTILIZATION_MAX)]
+}
 
 write_db $::env(OUT_ODB)
