@@ -5,6 +5,7 @@ all: place
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include checks/checks.mk
 
 # landing checks (the README's test command runs this through .ci/run)

@@ -28,8 +28,6 @@ KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY  := fakeram.*
 RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 
-VIEWS := $(FLOW_BUILD)/views
-
 export MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTED_HOLD_MARGIN_PS
 export TT_LIBS CLOCK_SLEW_LIMIT_PS GRT_ADJUSTMENTS FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY RCX_RULES
 
@@ -37,16 +35,12 @@ BACKEND_SETTINGS := $(LIB_SETTINGS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTI
                     $(MIN_CLOCK_LAYER) $(CLOCK_WIRE_LAYER)
 CORNERS_TCL      := $(SCRIPTS)/corners.tcl
 
-.PHONY: cts route final gds views picture
+.PHONY: cts route final gds picture
 
 cts: $(FLOW_BUILD)/4_cts.odb $(REPORTS)/clock_cts.txt
 route: $(FLOW_BUILD)/5_3_repair.odb
 final: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v
 gds: $(FLOW_BUILD)/6_final.gds
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
-       $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds \
-       $(REPORTS)/timing_6_func.txt $(REPORTS)/timing_6_shift.txt \
-       $(REPORTS)/clock_6_tt.txt $(REPORTS)/clock_6_ss.txt $(REPORTS)/clock_6_ff.txt
 picture: doc/layout.png
 
 # clock tree and repair at SS and FF
@@ -122,47 +116,6 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_gds
 	$(call run,6_gds) klayout -b -zz -r $(SCRIPTS)/gds.py \
 	  -rd tech_file=$(KLAYOUT_TECH) -rd in_def=$(FLOW_BUILD)/6_final.def -rd out_gds=$@ \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd design=$(DESIGN)
-
-# hand-off views: parasitics, abstract, one timing model a corner, constraints, netlist, GDS
-$(STAMPS)/views: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(notdir $(FF_LIBS)) $(notdir $(RCX_RULES)),$< $(SDC_FUNC) $(CORNERS_TCL) \
-	  $(SCRIPTS)/extract.tcl)
-$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
-	@mkdir -p $(VIEWS)
-	IN_ODB=$(FLOW_BUILD)/6_final.odb OUT_SPEF=$@ OUT_LEF=$(VIEWS)/$(DESIGN).lef CORNERS=ss \
-	  $(call run,6_extract) $(OPENROAD) $(SCRIPTS)/extract.tcl
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).spef
-	@test -f $@ || { echo "$@ missing after extraction" >&2; exit 1; }
-
-# routed timing by mode at SS and FF, and the clock at each corner
-$(REPORTS)/timing_6_func.txt: $(VIEWS)/$(DESIGN).spef $(SDC_FUNC) $(SCRIPTS)/timing_routed.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=func MODE_SDC=$(SDC_FUNC) OUT_REPORT=$@ \
-	  $(call run,timing_6_func) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
-$(REPORTS)/timing_6_shift.txt: $(VIEWS)/$(DESIGN).spef $(SDC_SHIFT) $(SCRIPTS)/timing_routed.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=shift MODE_SDC=$(SDC_SHIFT) OUT_REPORT=$@ \
-	  $(call run,timing_6_shift) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
-$(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN).spef $(SCRIPTS)/clock_report.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< OUT_REPORT=$@ CORNERS=$* \
-	  $(call run,clock_6_$*) $(OPENROAD) $(SCRIPTS)/clock_report.tcl
-
-# The timing models are written from the SDC without its driving cell, which would
-# otherwise be counted into every arc of the clock port.
-$(FLOW_BUILD)/objects/$(DESIGN)_model.sdc: $(SDC_FUNC)
-	@mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(FLOW_BUILD)/objects/$(DESIGN)_model.sdc $(SCRIPTS)/views.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< IN_SDC=$(FLOW_BUILD)/objects/$(DESIGN)_model.sdc OUT_LIB=$@ CORNERS=$* \
-	  $(call run,6_model_$*) $(OPENROAD) $(SCRIPTS)/views.tcl
-
-$(VIEWS)/$(DESIGN).sdc: $(SDC_FUNC)
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
-	@mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
 
 # layout picture for the README
 $(STAMPS)/picture: $(FLOW_BUILD)/6_final.def FORCE
