@@ -60,17 +60,18 @@ The host brings the receiver up in this order:
    arrives.
 4. Check timing lock. ``STATUS`` rail bits that keep setting after being cleared mean that the
    sampling point cannot be reached, and the host restarts with the other parity.
-5. Check the pilot offset. Once the timing loop has settled, read recent history entries (their
+5. Find the pilot offset. Once the timing loop has settled, read recent history entries (their
    index field tells the pilot) and look at the magnitude field. Pilots stand well above the data
    (an equalized pilot of 0.5 + 0.5j reads about 843), so data-level magnitudes mean that the grid
-   is on data slots. The host then writes run = 0, changes ``PILOT.offset``, writes run = 1 and
-   checks again.
-6. Wait for ``STATUS.freq_locked``, about 8.3 us after the start when every pilot is valid. The
-   first valid symbols come from pilot 6 on, and ``sym_valid`` tells the reconciliation engine
-   which symbols to use.
+   is on data slots. The host then moves the grid with an alignment command (below) that carries
+   the next offset to try, and checks the entries written after it fired.
+6. Align the pattern (see Pilot pattern alignment), and wait for ``STATUS.freq_locked``, about
+   8.3 us after the alignment when every pilot is valid. The first valid symbols come from pilot
+   P+6 on, and ``sym_valid`` tells the reconciliation engine which symbols to use.
 
 Every setting taken at the start (offset, parity, seed, coarse word and initial coefficients) takes
-effect only at the next start, so changing one means writing run = 0 and then run = 1.
+effect only at the next start, so changing one means writing run = 0 and then run = 1. The
+offset and the pattern state can also be changed while traffic runs, by an alignment command.
 
 The start falls at the first valid sample after the run bit reaches the clk domain through the
 settings refresh, which is not in step with the ADC stream. With ``adc_valid`` held high, the slot
@@ -92,23 +93,43 @@ interpolator's range. A residual clock offset drives the code into a rail (about
 after which the loop no longer tracks. The sticky rail bits in ``STATUS`` report it, and the only
 recovery is a restart.
 
-Phase code step at a clear
---------------------------
+Phase code at a clear and a reset
+---------------------------------
 
-A clear (rst_n, or ``CTRL.run`` written to 0) returns ``pi_code`` to 128 at its first edge. That
-step can be up to 127 codes (496 ps), against the single code allowed in operation, so the ADC and
-every register on clk see one period that is short or long by up to 496 ps. The host cannot read
-``pi_code``, so it should expect such a period at every clear.
+A clear (``CTRL.run`` written to 0) moves ``pi_code`` back to 128 at one code per cycle, so every
+clk period stays within one code of nominal, and the next start waits until the code is at 128
+(at most 128 cycles). A clk-domain reset (rst_n) returns the code to 128 at its first edge, a step
+of up to 128 codes (500 ps). The interpolator must settle from that step within 32 clk cycles,
+which the minimum rst_n length of 40 cycles covers while the clk logic is held in reset.
 
-Pilot pattern alignment (F2)
-----------------------------
 
-The reference pattern starts from ``SEED`` at the receiver's first pilot after every start. No
-setting aligns it with a transmitter that is already far into its own pattern, and a load of the
-pattern state at a stated future pilot index is not built. With a misaligned pattern, the pilot
-phases, and everything derived from them, are wrong. The block works only where the transmitter's
-pattern is at its seed at the receiver's first pilot. The pilot magnitudes do not depend on the
-pattern, so the offset search of the start-up sequence still works.
+
+Pilot pattern alignment
+=======================
+
+The transmitter's pilot pattern is at an arbitrary position when the receiver starts, and the fibre
+delay puts its pilots at an arbitrary slot. The host aligns the receiver while traffic runs, with
+the alignment command of ``ALIGN_STATE`` and ``ALIGN_INDEX``:
+
+1. Find the offset. Read a few recent history entries and their magnitudes (step 5 of the start
+   sequence). If they are at data level, write ``ALIGN_STATE`` with the next offset to try, and
+   ``ALIGN_INDEX`` with a pilot index a few pilots ahead of the newest entry read, and read the
+   entries written after that index. Each try takes about a microsecond, and at most 32 are needed.
+2. Find the transmitter's pattern position. It can come from the transmitter over the classical
+   channel, as its pilot count at an agreed time, or from the history: the ratio of consecutive
+   pilots' equalizer outputs ``y`` carries the ratio of their pattern symbols (a multiple of a
+   quarter turn) times the carrier's rotation between pilots, and a run of about 16 pilots fixes
+   the LFSR state uniquely.
+3. Load the state. With the transmitter's pattern state ``T`` for the receiver's pilot P, a future
+   index at least two pilots and the validity window ahead, write ``ALIGN_STATE`` with ``T`` and
+   the offset, then ``ALIGN_INDEX`` with P. ``STATUS.align_pending`` shows the armed command and
+   ``align_missed`` a command that came too late, which the host repeats with a later index.
+4. From pilot P+6 on, the symbols are valid, and the frequency estimator loads its first word of
+   the new epoch 129 pilots after P.
+
+The slot counter and ``sym_count`` run on through an alignment. ``sym_count`` steps once by the
+change of offset, at slot ``k_f - 31``, so the reconciliation engine keeps its tags. The alignment
+blanks the symbols around it, from the seventh-last pilot of the old grid up to pilot P+6.
 
 
 Neighbouring blocks

@@ -84,6 +84,8 @@ Address                        Register    Bits    Field            Reset     Ac
                                            [1]     rail_high        0         W1C, sticky
                                            [2]     freq_locked      level     RO
                                            [3]     clk_reset        level     RO
+                                           [4]     align_pending    level     RO
+                                           [5]     align_missed     level     RO
 0x008                          LOOP        [3:0]   ted_kp           8         RW
                                            [7:4]   ted_ki           0         RW
                                            [11:8]  lms_shift        6         RW
@@ -92,6 +94,10 @@ Address                        Register    Bits    Field            Reset     Ac
 0x010                          SEED        [15:0]  seed             0xACE1    RW
 0x014                          COARSE_FREQ [23:0]  word             0         RW
 0x018                          SNU_SCALE   [15:0]  scale            256       RW
+0x01C                          ALIGN_STATE [15:0]  state            0xACE1    RW
+                                           [20:16] offset           0         RW
+0x020                          ALIGN_INDEX [15:0]  index            0         RW, a write
+                                                                              issues a command
 0x040 + 4*(4*f + t)            COEF_f_t    [11:0]  re               see below RW
                                            [27:16] im               see below RW
 0x1000 + 0x800*a + 8*row + 4*h HIST        [31:0]  half of an entry none      RO
@@ -106,7 +112,11 @@ Unused bits read 0, and writes to them and to RO fields are ignored.
   clears a bit, and writing 0 leaves it. ``freq_locked`` is 1 once the estimator has loaded the
   frequency word since the start, and ``clk_reset`` is 1 while the clk domain is in reset. Both are
   clk-domain levels seen through two-flop synchronizers, so they have no reset value of their own
-  and lag the clk domain by up to two pclk edges.
+  and lag the clk domain by up to two pclk edges. ``align_pending`` and ``align_missed`` are
+  clk-domain levels seen the same way. ``align_pending`` is 1 from the shadow load that arms an
+  alignment command up to the edge ``c_k`` of its firing slot, or until a clear, a clk-domain
+  reset or a later command cancels it. ``align_missed`` is 1 from the shadow load that drops a
+  command up to the load that arms the next one, and a clk-domain reset returns it to 0.
 * ``LOOP.ted_kp`` and ``ted_ki`` are the shifts of the timing loop's proportional and integral
   gains, and ``lms_shift`` is the LMS step shift. The timing loop pulls in with the reset values,
   so the host need not write ``LOOP``.
@@ -116,6 +126,9 @@ Unused bits read 0, and writes to them and to RO fields are ignored.
 * ``COARSE_FREQ`` is the NCO word at the start, 24-bit two's complement in units of 2^-24 turn per
   cycle (59.6 Hz).
 * ``SNU_SCALE`` is the 16-bit unsigned shot-noise scale, with 256 = 1.0.
+* ``ALIGN_STATE`` holds the pattern state and the pilot offset of the next alignment command, and
+  each write of ``ALIGN_INDEX`` issues that command for pilot ``index``, as the specification
+  describes under Pilot pattern alignment. A write of ``ALIGN_STATE`` alone issues nothing.
 * ``COEF_f_t`` is the initial coefficient of filter f (0 xx, 1 xy, 2 yx, 3 yy) at tap t, with 12-bit
   two's complement parts in Q2.10. It exists for ``t < EQ_TAPS``, so the block's setting of
   ``EQ_TAPS`` = 1 maps only 0x040, 0x050, 0x060 and 0x070. At reset xx and yy are 1024 + 0j at
@@ -160,10 +173,19 @@ SEED                   at the start
 COARSE_FREQ            at the start
 SNU_SCALE              for each slot's scaling, edge ``c_k + 498``
 COEF_f_t               at the start
+ALIGN_STATE,           evaluated at the shadow load that brings a new command, and used at the
+ALIGN_INDEX            slot where it fires
 ====================== ===========================================================================
 
 Settings taken at the start keep their values until the next start, so a change while traffic runs
-has no effect until ``CTRL.run`` is written to 0 and then to 1.
+has no effect until ``CTRL.run`` is written to 0 and then to 1. The alignment command is the way to
+move the pilot offset and the pattern while traffic runs.
+
+The transfer register and the shadows carry a 2-bit count of ``ALIGN_INDEX`` writes with the
+registers. The clk side sees a new command at a shadow load whose count differs from the one it
+last took, and it evaluates the command with the ``ALIGN_STATE`` and ``ALIGN_INDEX`` values of
+that load. A presetn returns the count to 0 with the registers, and the first refresh after it
+also carries run = 0, so the clk side takes that count without effect.
 
 
 Pilot history
@@ -255,6 +277,19 @@ A host fetch of the row that a pilot is writing returns the entry as it was befo
 write, according to whether the fetch's edge comes before or after the write edge. Since pclk and
 clk are asynchronous, this order is free as seen by the host. Either way the host gets a whole
 entry, and its index field tells which pilot it is.
+
+Alignment commands
+------------------
+
+Two writes of ``ALIGN_INDEX`` that reach the clk domain in one refresh issue one command, with the
+values of the later write, because the clk side sees only the count's change. Otherwise each write
+is evaluated at its own load, and the later command replaces an armed earlier one whether it is
+armed or dropped. An ``ALIGN_STATE`` write that reaches the clk domain after its ``ALIGN_INDEX``
+write does not change the command that the index write issued. A command that meets a clear or a
+clk-domain reset is cancelled, and a command that reaches the clk domain while the datapath is not
+running is taken without effect, so neither ``align_pending`` nor ``align_missed`` is set. The
+host reads ``STATUS`` to see whether its command is armed, and writes ``ALIGN_INDEX`` again after
+a restart.
 
 Settings written while traffic runs
 -----------------------------------

@@ -63,15 +63,17 @@ Start and slot timing
 
 The clk datapath is cleared while the clk domain is in reset or the run setting (``CTRL.run``) is
 0. Clearing returns every datapath register that has a reset value to it, so writing run = 0 is a
-soft restart. The settings shadow registers, the clk side of both handshakes and the SRAM contents
+soft restart. The one exception is ``pi_code``, which a clear moves back to 128 at one code per
+cycle (see Timing recovery). The settings shadow registers, the clk side of both handshakes and the SRAM contents
 keep their state during a clear.
 
 The adc inputs are registered at every edge. Each 10-bit sample becomes a 12-bit internal sample
 ``{adc, 2'b00}`` (Q1.11, so full scale is 1.0 = 2048). The sample captured at edge m is called
 sample m.
 
-When the datapath is not cleared and has not started, the first sample captured with adc_valid = 1
-starts it. This is sample m0. The slot parity setting (``CTRL.parity``) places the slot boundary:
+When the datapath is not cleared, has not started and ``pi_code`` is 128, the first sample captured
+with adc_valid = 1 starts it. This is sample m0. The code is 128 whenever a clear has lasted 128
+cycles, so a start waits for the code only after a short clear. The slot parity setting (``CTRL.parity``) places the slot boundary:
 
 * With parity 0, sample m0 is the first sample (phase 0) of slot 0.
 * With parity 1, sample m0 + 1 is, and sample m0 is dropped.
@@ -85,7 +87,8 @@ NCO and the pilot grid keep counting time.
 Four settings are taken at ``s0`` and then held for the whole run: the pilot offset, the pattern
 seed, the coarse frequency word and the initial equalizer coefficients. The others (loop gains, LMS
 step, pilot amplitude and shot-noise scale) are used live from the shadow registers, so a change
-takes effect while traffic runs.
+takes effect while traffic runs. An alignment command (see Pilot pattern alignment) replaces the
+offset and the pattern state while traffic runs.
 
 Parity matters because the phase interpolator spans exactly one sample (256 codes of 3.906 ps,
 1 ns) and starts in its middle, so the loop can move the sampling point by half a sample either way
@@ -115,6 +118,65 @@ seed of 0 leaves the LFSR at 0, so every pilot is then 1 + j.
 
 For example, the reset seed 0xACE1 gives outputs 1, 0, 0, 0 for pilot 0, so ``b_x = -1 + j`` and
 ``b_y = 1 + j``. Pilot 1 gets 0, 1, 1, 1, so ``b_x = 1 - j`` and ``b_y = -1 - j``.
+
+
+Pilot pattern alignment
+=======================
+
+The seed fits only a transmitter whose pattern is at that seed at the receiver's pilot 0. In the
+field the transmitter is anywhere in its 65,535-pilot pattern when the receiver starts, and the
+fibre delay puts its pilots at any slot. An alignment command therefore loads a pattern state and a
+pilot offset that take effect at a stated future pilot index, while traffic runs and without a
+restart.
+
+The host writes ``ALIGN_STATE`` (a 16-bit LFSR state and a 5-bit offset ``o``) and then
+``ALIGN_INDEX`` (a 16-bit pilot index ``P``). Each write of ``ALIGN_INDEX`` issues one command,
+which reaches the clk domain with a settings refresh (see the interface description). The clk side
+evaluates the command at the shadow load edge ``e`` that brings it. With ``k_e`` the slot that
+edge ``e`` belongs to (``k_e = floor((e - s0) / 2)``)::
+
+    D = (32*P + o - k_e) mod 2^21
+
+* A command that arrives while the datapath is not running (in reset, cleared, not yet started, or
+  cleared by the same load) is taken without effect. It is neither armed nor missed.
+* If ``64 <= D < 2^20``, the command is armed, and it fires at slot ``k_f = k_e + D``, which is
+  the slot of pilot P in the new grid.
+* Otherwise the index is too close or has already passed. The command is dropped and changes
+  nothing in the datapath.
+
+The lead of 64 slots (128 cycles) gives the pilot path time to switch. Because the 16-bit index
+and the 5-bit offset together span 2^21 slots (4.19 ms), an index counts as future when it lies
+less than half that span (2^20 slots, 2.1 ms) ahead.
+
+A command that arrives while another is armed replaces it, whether the new one is then armed or
+dropped. A clear and a clk-domain reset cancel an armed command. After a clk-domain reset the
+datapath is not running until its next start, so a command issued before or during the reset never
+fires.
+
+When a command fires:
+
+* The grid takes the new offset from slot ``k_f - 31`` on. Such a slot k is a pilot slot when
+  ``(k - o) mod 32 = 0``, its pilot index is ``((k - o) mod 2^21) / 32`` and its ``sym_count`` is
+  ``(k - o) mod 65536``. Earlier slots keep the grid they had. So the first pilot of the new grid
+  is pilot P at slot ``k_f``, at least 32 slots after the last pilot of the old grid, and
+  ``sym_count`` steps once by the change of offset while the slot counter runs on.
+* Pilot P uses the outputs of four LFSR steps from the command's state, and later pilots continue
+  from there, four steps each.
+* Pilot P begins a new pilot epoch. Every rule below that counts pilots since the start counts them
+  since the last start or alignment: the pilot count that qualifies the history for the estimator,
+  the unwrap, the joint phase that rotates the LMS reference and the smoother's window. Older
+  history entries and smoothed phases are therefore no longer used.
+* The coefficients used for slot k >= k_f + 16 start again from the initial coefficients and hold
+  only updates from pilots of the new epoch. Slots before that still use the coefficients of the
+  old epoch.
+* The slot counter, the timing loop, the NCO and its word, ``STATUS.freq_locked``, the symbol buffer
+  and its fill counter carry on.
+
+The smoothing window cannot span two epochs, so an alignment blanks the slots from the one after
+the seventh-last pilot of the old grid up to, but not including, pilot P+6's slot. As after a
+start, pilot P+6's slot carries the first valid symbol. For example, an alignment with the offset
+unchanged blanks 12 x 32 + 31 = 415 slots. The frequency estimator next loads ``W`` once 129
+pilots of the new epoch are in the history, 8.3 us after ``k_f``.
 
 
 Timing recovery
@@ -159,6 +221,13 @@ placed together.
 The code moves by at most one code (3.9 ps) per cycle, because a step of the interpolator shortens
 or lengthens one clk period by the size of the step. One code is counted within the 30 ps setup
 uncertainty.
+
+This holds through a clear too. During a clear ``integ``, ``prop`` and the target take their reset
+values at the first edge, and ``pi_code`` moves one code per cycle toward 128 like any other
+target, so that no clk period is shortened by more than one code while the settings shadows, the
+handshakes and the SRAMs keep running. From 0 or 255 the code needs 128 edges to reach 128, and the
+datapath cannot start before it is there. Only a clk-domain reset returns the code to 128 at its
+first edge, because every clk register is then in reset (see Resets).
 
 For example, with the reset gains (kp = 8, ki = 0) an error of 256 sets ``prop`` to 1 code and
 takes 256 units (1 code) from the integrator. The target drops by 2 codes at once, and stays 1 code
@@ -257,7 +326,7 @@ Only valid pilot slots train the equalizer, by sign-error LMS against a referenc
 carrier phase of the previous valid pilot:
 
 1. ``theta_c`` is the joint carrier phase (12 bits, see below) of the previous valid pilot, or 0
-   when there is none since the start.
+   when there is none since the start or the last alignment.
 2. With cos and sin from the table at index ``rnd(theta_c, 2) mod 1024``, the pilot amplitude
    ``A_p`` (``PILOT.amplitude``, 12-bit unsigned, live) and the pattern symbol ``b = br + j*bi``::
 
@@ -323,7 +392,7 @@ Unwrap and absolute phase
 -------------------------
 
 Each polarization keeps an unwrapped phase ``u`` (20 bits, 256 turns) over valid pilots only. At the
-first valid pilot after the start ``u = psi``. At every later valid pilot
+first valid pilot after the start or an alignment ``u = psi``. At every later valid pilot
 ``u = wrap20(u + wrap12(psi - psi_prev))``, where ``psi_prev`` is the phase of the last valid pilot.
 
 ``psi`` is the residual phase left after the NCO, so the unwrap follows the residual frequency
@@ -347,7 +416,7 @@ Pilot history and frequency estimator
 Every pilot slot, valid or not, writes one 64-bit entry per polarization into row ``p mod 256`` of
 that polarization's history. The layout is given in the interface description. It holds the pilot's
 equalizer output, ``abs``, ``mag``, a valid bit and ``p mod 256``. A pilot count (saturating at
-65535) counts the pilots written since the start.
+65535) counts the pilots written since the start or the last alignment.
 
 At pilot p the estimator reads row ``(p - 128) mod 256`` of both histories. If pilot p is valid,
 both entries read are valid with index ``(p - 128) mod 256``, and the pilot count (including p) is
@@ -393,7 +462,8 @@ below 0.09 LSB. The mean of a linear phase ramp is its middle, so a residual fre
 ``S``. Each offset must stay within half a turn, which holds while the residual frequency is below
 0.5 turn / (6 x 64 ns) = 1.3 MHz, that is once the estimator has locked.
 
-``S[p]`` is valid when all 13 pilots p-6 to p+6 exist since the start and were valid. So the
+``S[p]`` is valid when all 13 pilots p-6 to p+6, in the order of capture, exist since the start or
+the last alignment and were valid. So the
 smoother looks six pilots ahead, and one invalid pilot invalidates 13 smoothed phases.
 
 The phase of slot k with ``sym_count`` c, ``p = c >> 5`` and ``r = c & 31`` is interpolated
@@ -524,7 +594,7 @@ and sees their old or random contents.
 Pilot validity
 ==============
 
-A pilot is used only if its slot was valid and it was written since the last start. An invalid
+A pilot is used only if its slot was valid and it was written since the last start or alignment. An invalid
 pilot still writes its history entry, with valid = 0 and ``abs = 0``. It updates neither the
 unwrap, the LMS coefficients, the joint phase nor the estimator. A symbol whose smoothing window
 lacks a usable pilot is sent with ``sym_valid`` low.
@@ -541,7 +611,9 @@ gated registers are clocked, and cleared, during reset.
 A reset of the clk domain alone (rst_n) clears the whole clk datapath as a clear does, and also the
 settings shadow registers, the clk side of both handshakes and the stretched rail levels. During the
 reset ``pi_code`` is held at 128. It reaches 128 at the first edge of the reset, so that one step is
-not limited to one code. The SRAM contents survive, but the pilot count and the fill counter start
+not limited to one code. The ADC's phase interpolator must settle from such a step, of up to 128
+codes (500 ps), within 32 clk cycles, and the minimum reset length below covers that with the
+datapath held in reset. A pending alignment command is cancelled. The SRAM contents survive, but the pilot count and the fill counter start
 again, so no old entry is used. The pclk domain keeps every register. A host read of the history
 that meets the reset ends with an error, and ``STATUS.clk_reset`` shows the reset.
 
@@ -566,7 +638,9 @@ Reset       Minimum length                 Reason
 =========== ============================== ====================================================
 rst_n       40 clk cycles (4 pclk cycles)  The clk logic needs one edge with its synchronized
                                            reset low, gated registers included, and two more
-                                           for the synchronizer to release. The pclk side
+                                           for the synchronizer to release. The interpolator
+                                           settles from the reset's code step within 32
+                                           cycles while the clk logic is held. The pclk side
                                            needs up to 3 pclk edges to see the clk reset
                                            through its synchronizer, end a waiting history
                                            read and drop its request, and 40 cycles cover
