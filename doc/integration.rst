@@ -100,7 +100,9 @@ A clear (``CTRL.run`` written to 0) moves ``pi_code`` back to 128 at one code pe
 clk period stays within one code of nominal, and the next start waits until the code is at 128
 (at most 128 cycles). A clk-domain reset (rst_n) returns the code to 128 at its first edge, a step
 of up to 128 codes (500 ps). The interpolator must settle from that step within 32 clk cycles,
-which the minimum rst_n length of 40 cycles covers while the clk logic is held in reset.
+which the minimum rst_n length of 40 cycles covers while the clk logic is held in reset. The
+deserializer and the reconciliation engine see the same short or long period, so they must be
+held in reset with rst_n.
 
 
 
@@ -109,27 +111,35 @@ Pilot pattern alignment
 
 The transmitter's pilot pattern is at an arbitrary position when the receiver starts, and the fibre
 delay puts its pilots at an arbitrary slot. The host aligns the receiver while traffic runs, with
-the alignment command of ``ALIGN_STATE`` and ``ALIGN_INDEX``:
+the alignment command of ``ALIGN_STATE`` and ``ALIGN_INDEX``. The command names a pilot by the low
+8 bits of its index, which is what the history's index field shows, and it must name a pilot at
+least 4 and less than 128 pilots after the newest history entry that the host has read.
 
 1. Find the offset. Read a few recent history entries and their magnitudes (step 5 of the start
    sequence). If they are at data level, write ``ALIGN_STATE`` with the next offset to try, and
-   ``ALIGN_INDEX`` with a pilot index a few pilots ahead of the newest entry read, and read the
-   entries written after that index. Each try takes about a microsecond, and at most 32 are needed.
-2. Find the transmitter's pattern position. It can come from the transmitter over the classical
-   channel, as its pilot count at an agreed time, or from the history: the ratio of consecutive
-   pilots' equalizer outputs ``y`` carries the ratio of their pattern symbols (a multiple of a
-   quarter turn) times the carrier's rotation between pilots, and a run of about 16 pilots fixes
-   the LFSR state uniquely.
-3. Load the state. With the transmitter's pattern state ``T`` for the receiver's pilot P, a future
-   index at least two pilots and the validity window ahead, write ``ALIGN_STATE`` with ``T`` and
-   the offset, then ``ALIGN_INDEX`` with P. ``STATUS.align_pending`` shows the armed command and
-   ``align_missed`` a command that came too late, which the host repeats with a later index.
-4. From pilot P+6 on, the symbols are valid, and the frequency estimator loads its first word of
-   the new epoch 129 pilots after P.
+   ``ALIGN_INDEX`` with a pilot index 4 or more pilots after the newest entry read, then read the
+   entries from that index on. Each try takes about a microsecond, and at most 32 are needed.
+2. Find the transmitter's pattern position. The transmitter reports its pilot count for an agreed
+   time over the classical channel. With the fibre delay known to within half a pilot period
+   (32 ns, about 6 m of fibre), this gives the transmitter's pilot count at one of the receiver's
+   pilots. With a coarser delay, the host tries the nearest candidates in turn, each with an
+   alignment command, and keeps the one after which the pilot phases in the history are steady.
+   The history alone cannot show the position before the equalizer has been trained, since a
+   polarization rotation mixes the two pattern symbols.
+3. Load the state. With the transmitter's pattern state ``T`` for the receiver's pilot P, write
+   ``ALIGN_STATE`` with ``T`` and the offset, then ``ALIGN_INDEX`` with P mod 256.
+   ``STATUS.align_pending`` shows the armed command and ``align_missed`` a command that came too
+   late, which the host repeats with a later index. A ``STATUS`` read that starts 6 pclk cycles
+   after the write sees the outcome.
+4. From pilot P+6 on, the symbols are valid. The alignment returns the NCO word to the coarse word
+   and ``STATUS.freq_locked`` to 0, and the estimator loads its first word of the new epoch 128
+   pilots after P. The host waits for ``freq_locked`` before it uses the symbols.
 
-The slot counter and ``sym_count`` run on through an alignment. ``sym_count`` steps once by the
-change of offset, at slot ``k_f - 31``, so the reconciliation engine keeps its tags. The alignment
-blanks the symbols around it, from the seventh-last pilot of the old grid up to pilot P+6.
+The slot counter runs on through an alignment, and ``sym_count`` changes once, at slot
+``k_f - 31``, by one less the decrease of the offset, so the reconciliation engine keeps its tags
+with a single known step. The alignment blanks the symbols around it, from the slot after the
+seventh-last pilot of the old grid up to pilot P+6. When the offset decreases, pilot index P-1 is
+never written, and its history row keeps an older entry with a matching index field.
 
 
 Neighbouring blocks

@@ -63,7 +63,8 @@ The outputs of slot k are loaded at edge ``c_k + 501``, 502 cycles after the slo
 at the pins. In the next cycle ``sym_valid`` and the four quadratures return to 0, while
 ``sym_pilot`` and ``sym_count`` hold. The quadratures are 0 whenever ``sym_valid`` is 0, and every
 output is 0 before the first slot and during a clear. ``sym_pilot`` is 1 for pilot slots, and
-``sym_count`` is ``(k - offset) mod 65536``.
+``sym_count`` is ``(k - offset) mod 65536``, with the offset in force for slot k (an alignment
+command changes it, as the specification describes).
 
 
 APB registers
@@ -96,7 +97,7 @@ Address                        Register    Bits    Field            Reset     Ac
 0x018                          SNU_SCALE   [15:0]  scale            256       RW
 0x01C                          ALIGN_STATE [15:0]  state            0xACE1    RW
                                            [20:16] offset           0         RW
-0x020                          ALIGN_INDEX [15:0]  index            0         RW, a write
+0x020                          ALIGN_INDEX [7:0]   index            0         RW, a write
                                                                               issues a command
 0x040 + 4*(4*f + t)            COEF_f_t    [11:0]  re               see below RW
                                            [27:16] im               see below RW
@@ -114,8 +115,8 @@ Unused bits read 0, and writes to them and to RO fields are ignored.
   clk-domain levels seen through two-flop synchronizers, so they have no reset value of their own
   and lag the clk domain by up to two pclk edges. ``align_pending`` and ``align_missed`` are
   clk-domain levels seen the same way. ``align_pending`` is 1 from the shadow load that arms an
-  alignment command up to the edge ``c_k`` of its firing slot, or until a clear, a clk-domain
-  reset or a later command cancels it. ``align_missed`` is 1 from the shadow load that drops a
+  alignment command up to the edge at which it commits, ``c_k`` of the slot 31 before its firing
+  slot, or until a clear, a clk-domain reset or a later command cancels it. ``align_missed`` is 1 from the shadow load that drops a
   command up to the load that arms the next one, and a clk-domain reset returns it to 0.
 * ``LOOP.ted_kp`` and ``ted_ki`` are the shifts of the timing loop's proportional and integral
   gains, and ``lms_shift`` is the LMS step shift. The timing loop pulls in with the reset values,
@@ -289,7 +290,9 @@ write does not change the command that the index write issued. A command that me
 clk-domain reset is cancelled, and a command that reaches the clk domain while the datapath is not
 running is taken without effect, so neither ``align_pending`` nor ``align_missed`` is set. The
 host reads ``STATUS`` to see whether its command is armed, and writes ``ALIGN_INDEX`` again after
-a restart.
+a restart. A ``STATUS`` read whose setup cycle ends 6 or more pclk edges after the
+``ALIGN_INDEX`` write completes sees the outcome of that command, because the command is in the
+shadows within 33 clk edges of the write and the level then passes a two-flop synchronizer.
 
 Settings written while traffic runs
 -----------------------------------

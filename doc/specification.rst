@@ -63,8 +63,9 @@ Start and slot timing
 
 The clk datapath is cleared while the clk domain is in reset or the run setting (``CTRL.run``) is
 0. Clearing returns every datapath register that has a reset value to it, so writing run = 0 is a
-soft restart. The one exception is ``pi_code``, which a clear moves back to 128 at one code per
-cycle (see Timing recovery). The settings shadow registers, the clk side of both handshakes and the SRAM contents
+soft restart. The exceptions are ``pi_code``, which a clear moves back to 128 at one code per cycle
+(see Timing recovery), and the stretched rail levels and the ``align_missed`` level, which only a
+clk-domain reset returns to 0. The settings shadow registers, the clk side of both handshakes and the SRAM contents
 keep their state during a clear.
 
 The adc inputs are registered at every edge. Each 10-bit sample becomes a 12-bit internal sample
@@ -126,57 +127,68 @@ Pilot pattern alignment
 The seed fits only a transmitter whose pattern is at that seed at the receiver's pilot 0. In the
 field the transmitter is anywhere in its 65,535-pilot pattern when the receiver starts, and the
 fibre delay puts its pilots at any slot. An alignment command therefore loads a pattern state and a
-pilot offset that take effect at a stated future pilot index, while traffic runs and without a
-restart.
+pilot offset that take effect at a stated future pilot, while traffic runs and without a restart.
 
 The host writes ``ALIGN_STATE`` (a 16-bit LFSR state and a 5-bit offset ``o``) and then
-``ALIGN_INDEX`` (a 16-bit pilot index ``P``). Each write of ``ALIGN_INDEX`` issues one command,
+``ALIGN_INDEX`` (an 8-bit pilot index ``P``, compared with the low 8 bits of the 16-bit pilot
+index, as the history's index field shows them). Each write of ``ALIGN_INDEX`` issues one command,
 which reaches the clk domain with a settings refresh (see the interface description). The clk side
 evaluates the command at the shadow load edge ``e`` that brings it. With ``k_e`` the slot that
 edge ``e`` belongs to (``k_e = floor((e - s0) / 2)``)::
 
-    D = (32*P + o - k_e) mod 2^21
+    D = (32*P + o - k_e) mod 2^13
 
-* A command that arrives while the datapath is not running (in reset, cleared, not yet started, or
-  cleared by the same load) is taken without effect. It is neither armed nor missed.
-* If ``64 <= D < 2^20``, the command is armed, and it fires at slot ``k_f = k_e + D``, which is
-  the slot of pilot P in the new grid.
+* A command that arrives while the datapath is not running is taken without effect, and is neither
+  armed nor missed. The datapath runs at a load edge ``e`` when it has started, ``e > s0``, and it
+  is cleared neither before nor by that load.
+* If ``64 <= D < 2^12``, the command is armed, and it fires at slot ``k_f = k_e + D``, which is
+  the slot of the new grid's pilot whose index has the low 8 bits ``P``. That pilot is called P
+  below.
 * Otherwise the index is too close or has already passed. The command is dropped and changes
   nothing in the datapath.
 
-The lead of 64 slots (128 cycles) gives the pilot path time to switch. Because the 16-bit index
-and the 5-bit offset together span 2^21 slots (4.19 ms), an index counts as future when it lies
-less than half that span (2^20 slots, 2.1 ms) ahead.
+The lead of 64 slots (128 cycles) gives the pilot path time to switch. The 8-bit index and the
+5-bit offset together span 2^13 slots (8,192 slots, 16.4 us), and an index counts as future when
+it lies less than half that span (4,096 slots, 128 pilots, 8.2 us) ahead.
 
-A command that arrives while another is armed replaces it, whether the new one is then armed or
-dropped. A clear and a clk-domain reset cancel an armed command. After a clk-domain reset the
-datapath is not running until its next start, so a command issued before or during the reset never
-fires.
+An armed command commits at edge ``c_{k_f - 31}``, where the grid switches. Up to that edge, a
+command that arrives replaces it, whether the new one is then armed or dropped. From that edge on,
+it carries through to slot ``k_f``, and a command that arrives meanwhile is evaluated on its own
+against the new grid. A clear and a clk-domain reset cancel an armed or a committed command, since
+they clear the datapath. After a clk-domain reset the datapath is not running until its next
+start, so a command issued before or during the reset never fires.
 
 When a command fires:
 
 * The grid takes the new offset from slot ``k_f - 31`` on. Such a slot k is a pilot slot when
   ``(k - o) mod 32 = 0``, its pilot index is ``((k - o) mod 2^21) / 32`` and its ``sym_count`` is
   ``(k - o) mod 65536``. Earlier slots keep the grid they had. So the first pilot of the new grid
-  is pilot P at slot ``k_f``, at least 32 slots after the last pilot of the old grid, and
-  ``sym_count`` steps once by the change of offset while the slot counter runs on.
+  is pilot P at slot ``k_f``, 32 to 63 slots after the last pilot of the old grid. When the offset
+  decreases, index P-1 is skipped, and its history row keeps its older entry. At slot ``k_f - 31``
+  ``sym_count`` changes by ``1 - d``, where d is the old offset less the new one (mod 32, 0 to
+  31), so it can repeat a value or go back by up to 30, while the slot counter runs on.
 * Pilot P uses the outputs of four LFSR steps from the command's state, and later pilots continue
   from there, four steps each.
-* Pilot P begins a new pilot epoch. Every rule below that counts pilots since the start counts them
-  since the last start or alignment: the pilot count that qualifies the history for the estimator,
-  the unwrap, the joint phase that rotates the LMS reference and the smoother's window. Older
-  history entries and smoothed phases are therefore no longer used.
-* The coefficients used for slot k >= k_f + 16 start again from the initial coefficients and hold
-  only updates from pilots of the new epoch. Slots before that still use the coefficients of the
-  old epoch.
-* The slot counter, the timing loop, the NCO and its word, ``STATUS.freq_locked``, the symbol buffer
-  and its fill counter carry on.
+* Pilot P begins a new pilot epoch. Every pilot belongs to the epoch in which it was captured, and
+  every rule below that counts pilots since the start counts only pilots of the current epoch: the
+  pilot count that qualifies the history for the estimator, the unwrap, the joint phase that
+  rotates the LMS reference and the smoother's window. Older history entries and smoothed phases
+  are therefore no longer used.
+* At edge ``c_{k_f} + 11``, where pilot P's coefficient update is applied, every LMS accumulator is
+  loaded with its initial coefficient from the ``COEF`` shadows as they stand at that edge, shifted
+  left by 8, plus pilot P's update if pilot P is valid. So slot k >= k_f + 16 uses the initial
+  coefficients and updates from the new epoch only, and earlier slots use those of the old epoch.
+* At edge ``c_{k_f} + 1`` the NCO word ``W`` is loaded with the ``COARSE_FREQ`` shadow, and
+  ``STATUS.freq_locked`` returns to 0. An estimate made from a misaligned pattern is meaningless,
+  so the new epoch starts from the coarse word as a start does. The estimator next loads ``W`` at
+  ``c_{P+128} + 64``, 8.3 us after ``k_f`` when every pilot is valid.
+* The slot counter, the timing loop, the NCO accumulator, the symbol buffer and its fill counter
+  carry on.
 
 The smoothing window cannot span two epochs, so an alignment blanks the slots from the one after
-the seventh-last pilot of the old grid up to, but not including, pilot P+6's slot. As after a
-start, pilot P+6's slot carries the first valid symbol. For example, an alignment with the offset
-unchanged blanks 12 x 32 + 31 = 415 slots. The frequency estimator next loads ``W`` once 129
-pilots of the new epoch are in the history, 8.3 us after ``k_f``.
+the seventh-last pilot of the old grid up to, but not including, pilot P+6's slot. With g slots
+from the last old pilot to pilot P (32 to 63), that is 383 + g slots, and 415 with the offset
+unchanged. As after a start, pilot P+6's slot carries the first valid symbol.
 
 
 Timing recovery
@@ -222,11 +234,14 @@ The code moves by at most one code (3.9 ps) per cycle, because a step of the int
 or lengthens one clk period by the size of the step. One code is counted within the 30 ps setup
 uncertainty.
 
-This holds through a clear too. During a clear ``integ``, ``prop`` and the target take their reset
-values at the first edge, and ``pi_code`` moves one code per cycle toward 128 like any other
-target, so that no clk period is shortened by more than one code while the settings shadows, the
-handshakes and the SRAMs keep running. From 0 or 255 the code needs 128 edges to reach 128, and the
-datapath cannot start before it is there. Only a clk-domain reset returns the code to 128 at its
+This holds through a clear too. The datapath is cleared at an edge when the run shadow, as it
+stands before that edge, is 0. At every such edge ``integ``, ``prop`` and the target take their
+reset values, and ``pi_code`` moves one code from its value before the edge toward 128, so that no
+clk period is shortened by more than one code while the settings shadows, the handshakes and the
+SRAMs keep running. If the load at edge E brings run = 0, edge E is a normal loop edge and E + 1 is
+the first cleared edge, so from 0 the code reaches 128 at E + 128, and from 255 at E + 127. A start
+reads ``pi_code`` as it stands before the capture edge, as it reads the clear, so the datapath
+cannot start before the code is at 128. Only a clk-domain reset returns the code to 128 at its
 first edge, because every clk register is then in reset (see Resets).
 
 For example, with the reset gains (kp = 8, ki = 0) an error of 256 sets ``prop`` to 1 code and
@@ -426,7 +441,8 @@ at least 129, then::
     W_new = rnd(F_x + F_y, 2)
 
 and ``W`` is loaded with ``W_new`` at edge ``c_p + 64``. Otherwise ``W`` keeps its value.
-``STATUS.freq_locked`` is 1 once ``W`` has been loaded since the start.
+``STATUS.freq_locked`` is 1 once the estimator has loaded ``W`` since the start or the last
+alignment.
 
 The estimate replaces the word instead of correcting it. Because every entry stores the absolute
 phase, the difference over the baseline is the total phase advance whatever words the NCO used in
@@ -462,8 +478,8 @@ below 0.09 LSB. The mean of a linear phase ramp is its middle, so a residual fre
 ``S``. Each offset must stay within half a turn, which holds while the residual frequency is below
 0.5 turn / (6 x 64 ns) = 1.3 MHz, that is once the estimator has locked.
 
-``S[p]`` is valid when all 13 pilots p-6 to p+6, in the order of capture, exist since the start or
-the last alignment and were valid. So the
+``S[p]`` is valid when the 13 pilots p-6 to p+6, in the order of capture, exist, were valid and
+belong to one epoch (see Pilot pattern alignment). So the
 smoother looks six pilots ahead, and one invalid pilot invalidates 13 smoothed phases.
 
 The phase of slot k with ``sym_count`` c, ``p = c >> 5`` and ``r = c & 31`` is interpolated
@@ -613,7 +629,9 @@ settings shadow registers, the clk side of both handshakes and the stretched rai
 reset ``pi_code`` is held at 128. It reaches 128 at the first edge of the reset, so that one step is
 not limited to one code. The ADC's phase interpolator must settle from such a step, of up to 128
 codes (500 ps), within 32 clk cycles, and the minimum reset length below covers that with the
-datapath held in reset. A pending alignment command is cancelled. The SRAM contents survive, but the pilot count and the fill counter start
+datapath held in reset. The blocks that share the ADC clock (the deserializer and the reconciliation
+engine) see the same long or short period, so they must be held in reset with rst_n. A pending
+alignment command is cancelled. The SRAM contents survive, but the pilot count and the fill counter start
 again, so no old entry is used. The pclk domain keeps every register. A host read of the history
 that meets the reset ends with an error, and ``STATUS.clk_reset`` shows the reset.
 
