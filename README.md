@@ -9,9 +9,10 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![layout](doc/layout.png)
 
-The layout of run 6 (RTL d813568) is signed off: `signoff run signoff/qrx_dsp.toml -D
-flow=build/run3` gave SIGNOFF PASS with 28 checks passed, and the project's own checks passed on
-it. `signoff/pending` is empty.
+The design is not yet signed off. Only one `make signoff` from a clean checkout counts, and none has
+passed yet. The layout of run 6 (RTL d813568) gave SIGNOFF PASS, but that run started from stage
+databases copied from earlier runs, and the RTL has changed since (the pilot pattern alignment
+command and the `pi_code` ramp at a clear).
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ flow=build/run3 --record` with the flow scripts of commit 30901af (runs/signoff.
 | Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload |
 | West-to-east latency | constant, at most 504 cycles | 502 in every run | bench |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 150,000) | 56,756 synthesized, EQ_TAPS = 1 | sign-off size, run 6 |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 56,756 synthesized, EQ_TAPS = 1 | sign-off size, run 6 |
 | Outline | 2:1, 54% starting utilization | 198.72 x 99.36 um die, 53.8% at the floorplan, 59.4% routed | run 6 |
 | SLVT share | at most 25% of cells | 0% (LVT 7.6%) | make checks, run 6 |
 | Slices | every sliced register within 2 rows and 2 um | 596 registers on their slots, largest offset 0 | make checks, run 6 |
