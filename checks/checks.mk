@@ -12,6 +12,7 @@ CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_ODB)),$(wildcard build/flow/
 SYNTH_ODB   ?= build/flow/2_1_init.odb
 CHAIN_REPORT ?= build/flow/reports/scan_chains.tsv
 SLOT_REPORT ?= build/flow/reports/slice_slots.tsv
+SLICE_REGISTERS ?= build/flow/reports/slice_registers.tsv
 CHECK_CASES := tests/cases/checks
 
 ODB_CHECK   := openroad -no_splash -exit -python -threads $(CHECKS_THREADS)
@@ -65,8 +66,10 @@ check-reset_x:
 	  $(call sim_verdict,RESET X,$(CHECKS_BUILD)/reset_x/$$order.log) || exit 1; \
 	done
 
-check-slices:
-	$(ODB_CHECK) checks/slices.py $(CHECKS_ODB) $(SLOT_REPORT)
+# The sliced registers are counted from the RTL of this checkout, which the flow's rule
+# elaborates again when the RTL or the slice table has changed.
+check-slices: $(SLICE_REGISTERS)
+	$(ODB_CHECK) checks/slices.py $(CHECKS_ODB) $(SLOT_REPORT) $(SLICE_REGISTERS)
 
 check-vt_share:
 	$(ODB_CHECK) checks/vt_share.py $(CHECKS_ODB)
@@ -114,9 +117,15 @@ selftest-reset_x:
 	  cat $(CHECKS_BUILD)/selftest/reset_x.run; $(call sim_verdict,RESET X,$(CHECKS_BUILD)/selftest/reset_x.run),\
 	  $(CHECKS_BUILD)/selftest/reset_x.out,'sym_count is')
 
-selftest-slices:
-	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_moved.def $(CHECK_CASES)/slices_moved.tsv,\
-	  $(CHECKS_BUILD)/selftest/slices.out,'^outside their slot   2$$')
+selftest-slices: selftest-slices_short
+	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_moved.def $(CHECK_CASES)/slices_moved.tsv \
+	  $(CHECK_CASES)/slices_moved_registers.tsv,$(CHECKS_BUILD)/selftest/slices.out,'^outside their slot   2$$')
+
+# Two of four RTL register bits were named after a multiplier's Booth digits and got no slot.
+selftest-slices_short:
+	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_short.def $(CHECK_CASES)/slices_short.tsv \
+	  $(CHECK_CASES)/slices_short_registers.tsv,$(CHECKS_BUILD)/selftest/slices_short.out,\
+	  '^FAIL  phase_table: 2 of its 4 RTL register bits have a slot')
 
 selftest-vt_share:
 	@$(call expect_failure,$(ODB_CHECK) checks/vt_share.py $(CHECK_CASES)/vt_share_slvt.def,\

@@ -1,8 +1,10 @@
-"""Reports how far each sliced register lies from its slot.
+"""Reports how far each sliced register lies from its slot, and any RTL register without one.
 
-Usage: openroad -python slices.py DATABASE SLOT_TABLE
+Usage: openroad -python slices.py DATABASE SLOT_TABLE REGISTER_TABLE
 """
+import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,12 +13,14 @@ from layout import fail, open_design  # noqa: E402
 MAX_ROWS = 2
 MAX_X_UM = 2.0
 COLUMNS = ["instance", "group", "bit_row", "core_row", "x_um", "y_um"]
+REGISTER_COLUMNS = ["register", "group", "bit_row"]
 
-if len(sys.argv) != 3:
-    fail("usage: slices.py DATABASE SLOT_TABLE")
-database, slot_table = sys.argv[1:]
-if not os.path.isfile(slot_table):
-    fail(f"{slot_table} not found")
+if len(sys.argv) != 4:
+    fail("usage: slices.py DATABASE SLOT_TABLE REGISTER_TABLE")
+database, slot_table, register_table = sys.argv[1:]
+for path in (slot_table, register_table):
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
 
 # slots as the flow assigned them
 slots = []
@@ -34,6 +38,30 @@ with open(slot_table) as table:
             fail(f"{slot_table} line {number} not understood: {line.rstrip()!r}")
 if not slots:
     fail(f"{slot_table} lists no sliced register")
+
+# sliced register bits that the RTL declares, by group
+declared = collections.defaultdict(set)
+with open(register_table) as table:
+    header = table.readline().rstrip("\n").split("\t")
+    if header != REGISTER_COLUMNS:
+        fail(f"{register_table}: header {header} is not {REGISTER_COLUMNS}")
+    for number, line in enumerate(table, 2):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != len(REGISTER_COLUMNS):
+            fail(f"{register_table} line {number} not understood: {line.rstrip()!r}")
+        declared[fields[1]].add(fields[0])
+if not declared:
+    fail(f"{register_table} lists no sliced register")
+
+# A slot's instance is the register bit's name with the flop's type appended.
+slotted = collections.defaultdict(set)
+for name, group, _, _ in slots:
+    slotted[group].add(re.sub(r"\$_\w+_$", "", name))
+short = []
+for group in sorted(set(declared) | set(slotted)):
+    have = declared[group] & slotted[group]
+    if len(have) < len(declared[group]):
+        short.append((group, len(have), len(declared[group]), sorted(declared[group] - have)))
 
 db, block = open_design(database)
 dbu = block.getDbUnitsPerMicron()
@@ -63,6 +91,8 @@ for name, group, slot_x, slot_y in slots:
         outside.append((name, group, dx, drows))
 
 print(f"sliced registers     {len(slots)}")
+print(f"RTL register bits    {sum(len(names) for names in declared.values())}")
+print(f"short groups         {len(short)}")
 print(f"largest x offset     {largest_x[0]:.3f} um (limit {MAX_X_UM} um) {largest_x[1]}")
 print(f"largest row offset   {largest_rows[0]:.2f} rows of {row_height:.3f} um (limit {MAX_ROWS}) {largest_rows[1]}")
 print(f"outside their slot   {len(outside)}")
@@ -71,4 +101,10 @@ for name, group, dx, drows in outside[:20]:
     print(f"FAIL  {name} ({group}) is {dx:+.3f} um and {drows:+.2f} rows from its slot")
 for name in missing[:20]:
     print(f"FAIL  {name} is not placed in {database}")
-sys.exit(1 if outside or missing else 0)
+for group, count, total, names in short:
+    print(f"FAIL  {group}: {count} of its {total} RTL register bits have a slot, none for "
+          f"{' '.join(names[:4])}{' ...' if len(names) > 4 else ''}")
+print("group            RTL  slotted")
+for group in sorted(set(declared) | set(slotted)):
+    print(f"{group:<14} {len(declared[group]):>5} {len(declared[group] & slotted[group]):>8}")
+sys.exit(1 if outside or missing or short else 0)

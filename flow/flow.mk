@@ -86,11 +86,20 @@ $(STAMPS)/3_place_gp: $(FLOW_BUILD)/2_floorplan.odb FORCE
 $(FLOW_BUILD)/3_place_gp.odb: $(STAMPS)/3_place_gp
 	IN_ODB=$(FLOW_BUILD)/2_floorplan.odb OUT_ODB=$@ $(call run,3_1_place_gp) $(OPENROAD) $(SCRIPTS)/place_gp.tcl
 
+# sliced register bits as the RTL declares them, for the slot stage and the slice check
+$(STAMPS)/slice_registers: FORCE
+	$(call stamp,$(LIB_SETTINGS) $(SYNTH_PARAMS),\
+	  $(RTL_FILES) $(SLICE_TABLE) $(SCRIPTS)/rtl_registers.tcl $(SCRIPTS)/slice_registers.py $(SCRIPTS)/slice_table.py)
+$(REPORTS)/slice_registers.tsv: $(STAMPS)/slice_registers
+	@mkdir -p $(FLOW_BUILD)/objects
+	OUT_LIST=$(FLOW_BUILD)/objects/rtl_registers.txt $(call run,rtl_registers) yosys -c $(SCRIPTS)/rtl_registers.tcl
+	python3 $(SCRIPTS)/slice_registers.py $(SLICE_TABLE) $(FLOW_BUILD)/objects/rtl_registers.txt $@
+
 # bit slices: slots for the sliced registers, then the rest placed around them
-$(STAMPS)/3_place_slots: $(FLOW_BUILD)/3_place_gp.odb FORCE
-	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH),$< $(SCRIPTS)/slices.py $(SCRIPTS)/plan.py $(SLICE_TABLE))
+$(STAMPS)/3_place_slots: $(FLOW_BUILD)/3_place_gp.odb $(REPORTS)/slice_registers.tsv FORCE
+	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH),$< $(SCRIPTS)/slices.py $(SCRIPTS)/slice_table.py $(SCRIPTS)/plan.py $(SLICE_TABLE) $(REPORTS)/slice_registers.tsv)
 $(FLOW_BUILD)/3_place_slots.odb: $(STAMPS)/3_place_slots
-	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv \
+	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv SLICE_REGISTERS=$(REPORTS)/slice_registers.tsv \
 	  $(call run,3_2_place_slots) $(ODB_PY) $(SCRIPTS)/slices.py
 
 $(STAMPS)/3_place_slices: $(FLOW_BUILD)/3_place_slots.odb FORCE

@@ -1,28 +1,14 @@
 """Places the sliced registers in rows of one bit each and fixes them."""
 import collections
-import re
 
 from plan import Plan, open_block, save, setting
+from slice_table import classify, read_table, register_name
 
 db, block = open_block(setting("IN_ODB"))
 plan = Plan(db, block)
 bits = setting("SLICE_BITS", int)
 rows = plan.slice_rows(bits)
-
-# slice table: group, pattern with a named group "bit", first row
-entries = []
-with open(setting("SLICE_TABLE")) as file:
-    for number, line in enumerate(file, 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 3:
-            raise SystemExit(f"slice table line {number}: expected group, pattern and first row")
-        pattern = re.compile(fields[1])
-        if "bit" not in pattern.groupindex:
-            raise SystemExit(f"slice table line {number}: the pattern has no (?P<bit>...) group")
-        entries.append((fields[0], pattern, int(fields[2])))
+entries = read_table(setting("SLICE_TABLE"))
 
 # register vectors: the instance name without its bit index
 vectors = collections.defaultdict(dict)
@@ -30,24 +16,46 @@ vector_group = {}
 for inst in block.getInsts():
     if not inst.getMaster().isSequential():
         continue
-    # The database escapes the brackets of flattened names, and synthesis appends the
-    # flop's type to the register bit's name.
-    name = re.sub(r"\$_\w+_$", "", inst.getName().replace("\\", ""))
-    for group, pattern, first_row in entries:
-        match = pattern.search(name)
-        if not match:
-            continue
-        bit = int(match.group("bit"))
-        key = name[:match.start("bit")] + "*" + name[match.end("bit"):]
-        row = first_row + bit
-        if row >= bits:
-            raise SystemExit(f"{name}: row {row} is beyond the {bits} slice rows")
-        vectors[key][row] = inst
-        vector_group[key] = group
-        break
-unmatched = [group for group, _, _ in entries if group not in vector_group.values()]
-if unmatched:
-    raise SystemExit(f"slice groups that match no register: {' '.join(unmatched)}")
+    name = register_name(inst.getName())
+    hit = classify(name, entries)
+    if not hit:
+        continue
+    group, match, row = hit
+    key = name[:match.start("bit")] + "*" + name[match.end("bit"):]
+    if row >= bits:
+        raise SystemExit(f"{name}: row {row} is beyond the {bits} slice rows")
+    vectors[key][row] = inst
+    vector_group[key] = group
+
+# Every register bit that the RTL declares in a group must be a flop of that group here.
+# A flop named after another net than its register (a multiplier's Booth digit, say)
+# would be left off the slice stack without this.
+declared = collections.defaultdict(set)
+with open(setting("SLICE_REGISTERS")) as file:
+    if file.readline().split() != ["register", "group", "bit_row"]:
+        raise SystemExit(f"{file.name}: not a table of sliced RTL registers")
+    for line in file:
+        register, group, _ = line.rstrip("\n").split("\t")
+        declared[group].add(register)
+flops = collections.defaultdict(set)
+for key, vector in vectors.items():
+    for inst in vector.values():
+        flops[vector_group[key]].add(register_name(inst.getName()))
+short = False
+for group, _, _ in entries:
+    missing = sorted(declared[group] - flops[group])
+    stray = sorted(flops[group] - declared[group])
+    if missing or stray:
+        short = True
+        print(f"{group}: {len(declared[group] & flops[group])} of its {len(declared[group])} "
+              f"RTL register bits are flops of the group, and {len(stray)} of its flops are "
+              f"not among them")
+        for name in missing[:8]:
+            print(f"  no flop for {name}")
+        for name in stray[:8]:
+            print(f"  not an RTL register of {group}: {name}")
+if short:
+    raise SystemExit("the netlist does not hold every sliced register under its RTL name")
 
 # Every column is as wide as the widest scan flop that will replace its flops.
 scan_width = max(master.getWidth() for lib in db.getLibs() for master in lib.getMasters()
@@ -130,7 +138,7 @@ report.close()
 for group in sorted(set(vector_group.values())):
     count = sum(len(vectors[key]) for key in vectors if vector_group[key] == group)
     columns = sum(1 for key in vectors if vector_group[key] == group)
-    print(f"{group}\t{columns} columns\t{count} registers")
+    print(f"{group}\t{columns} columns\t{count} of {len(declared[group])} RTL registers")
 print(f"placed {placed} sliced registers in {len(vectors)} columns, east end "
       f"{plan.to_um(max(row_end.values())):.1f} um of {plan.to_um(plan.core.xMax()):.1f}")
 save(db, setting("OUT_ODB"))

@@ -23,6 +23,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flops here, one register per word, so that each word keeps its
+# RTL name (data_1[2]). Yosys would otherwise join the words of an array into one wide word.
+memory_collect
+memory_map {t:$mem_v2} r:WR_PORTS>0 %i
+
 # The top's children and their children keep their boundaries until mapping is done, so
 # that each unit's cells can be counted. Everything further down is flattened into them.
 proc child_modules {module} {
@@ -42,12 +47,19 @@ foreach unit $units {
 }
 synth -top $top -flatten -run :fine
 
+# Flops are split into bits and named after their register here, while the register still
+# names their output net. Once the flops are single bits, that net takes the name of a
+# single-bit alias where one exists (a multiplier's Booth digit), and the slice placement
+# finds registers by their RTL names.
+simplemap {t:$*dff*} {t:$*dlatch*} {t:$ff}
+yosys rename -wire {t:$_*DFF*} {t:$_*SR*} {t:$_*DLATCH*}
+
 # Carry chains are built as Kogge-Stone trees and mapped by ABC with the rest of the
 # logic, rather than onto the kit's full-adder cells, which are slower at this clock.
 synth -top $top -flatten -run fine:check -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
-# Flops are named after the register bit that they drive.
+# flops made since, named after the register bit that they drive
 splitnets
 yosys rename -wire {t:$_*DFF*}
 yosys rename -wire {t:$_*SR*}
