@@ -14,6 +14,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
     "rtl/adc_capture.sv",
+    "rtl/align_control.sv",
     "rtl/apb_regs.sv",
     "rtl/cfg_sync.sv",
     "rtl/cordic_vector.sv",
@@ -56,15 +57,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=offset",
-      "+test=saturate",
+      "+test=saturate,polswap",
       "+test=rails",
-      "+test=apb_map",
-      "+test=history_sweep",
-      "+test=reset_clk",
-      "+test=reset_pclk",
-      "+test=reset_both",
+      "+test=apb_map,history_sweep",
+      "+test=reset_clk,reset_pclk,reset_both",
       "+test=freq",
-      "+test=polswap"
+      "+test=align",
+      "+test=align_passed",
+      "+test=align_reset",
+      "+test=live"
     ]
   },
   "spec": "doc/specification.rst",

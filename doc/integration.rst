@@ -136,7 +136,7 @@ least 4 and less than 128 pilots after the newest history entry that the host ha
    pilots after P. The host waits for ``freq_locked`` before it uses the symbols.
 
 The slot counter runs on through an alignment, and ``sym_count`` changes once, at slot
-``k_f - 31``, by one less the decrease of the offset, so the reconciliation engine keeps its tags
+``k_f - 31``, by one plus the decrease of the offset, so the reconciliation engine keeps its tags
 with a single known step. The alignment blanks the symbols around it, from the slot after the
 seventh-last pilot of the old grid up to pilot P+6. When the offset decreases, pilot index P-1 is
 never written, and its history row keeps an older entry with a matching index field.

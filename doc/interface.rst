@@ -114,10 +114,13 @@ Unused bits read 0, and writes to them and to RO fields are ignored.
   frequency word since the start, and ``clk_reset`` is 1 while the clk domain is in reset. Both are
   clk-domain levels seen through two-flop synchronizers, so they have no reset value of their own
   and lag the clk domain by up to two pclk edges. ``align_pending`` and ``align_missed`` are
-  clk-domain levels seen the same way. ``align_pending`` is 1 from the shadow load that arms an
-  alignment command up to the edge at which it commits, ``c_k`` of the slot 31 before its firing
-  slot, or until a clear, a clk-domain reset or a later command cancels it. ``align_missed`` is 1 from the shadow load that drops a
-  command up to the load that arms the next one, and a clk-domain reset returns it to 0.
+  clk-domain levels seen the same way. ``align_pending`` is 1 from the edge after the shadow load
+  that arms an alignment command up to the edge at which it commits, ``c_k`` of the slot 31 before
+  its firing slot, or until a clear, a clk-domain reset or a later command cancels it.
+  ``align_missed`` is 1 from the edge after the shadow load that drops a command up to the edge
+  after the load that arms the next one, and a clk-domain reset returns it to 0. At pclk the edge
+  after the load cannot be told from the load itself, because the load follows a pclk edge by
+  three clk edges.
 * ``LOOP.ted_kp`` and ``ted_ki`` are the shifts of the timing loop's proportional and integral
   gains, and ``lms_shift`` is the LMS step shift. The timing loop pulls in with the reset values,
   so the host need not write ``LOOP``.
@@ -171,9 +174,9 @@ LOOP.lms_shift         at each valid pilot's coefficient update, edge ``c_p + 11
 PILOT.offset           at the start (edge ``s0``)
 PILOT.amplitude        for pilot p's LMS reference, edge ``c_p + 1``
 SEED                   at the start
-COARSE_FREQ            at the start
+COARSE_FREQ            at the start, and at an alignment's edge ``c_k + 1`` of its firing slot
 SNU_SCALE              for each slot's scaling, edge ``c_k + 498``
-COEF_f_t               at the start
+COEF_f_t               at the start, and at an alignment's edge ``c_k + 11`` of its firing slot
 ALIGN_STATE,           evaluated at the shadow load that brings a new command, and used at the
 ALIGN_INDEX            slot where it fires
 ====================== ===========================================================================

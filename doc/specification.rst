@@ -165,8 +165,9 @@ When a command fires:
   ``(k - o) mod 65536``. Earlier slots keep the grid they had. So the first pilot of the new grid
   is pilot P at slot ``k_f``, 32 to 63 slots after the last pilot of the old grid. When the offset
   decreases, index P-1 is skipped, and its history row keeps its older entry. At slot ``k_f - 31``
-  ``sym_count`` changes by ``1 - d``, where d is the old offset less the new one (mod 32, 0 to
-  31), so it can repeat a value or go back by up to 30, while the slot counter runs on.
+  ``sym_count`` changes by ``1 + d``, where d is the old offset less the new one (-31 to 31), so
+  it can repeat a value, go back by up to 30 or jump ahead by up to 32, while the slot counter
+  runs on. For example, an offset that moves from 5 to 2 makes ``sym_count`` step by 4.
 * Pilot P uses the outputs of four LFSR steps from the command's state, and later pilots continue
   from there, four steps each.
 * Pilot P begins a new pilot epoch. Every pilot belongs to the epoch in which it was captured, and
@@ -582,8 +583,21 @@ typical-only models and are estimates.
 Each SRAM wrapper registers the macro inputs at a request edge t, the macro is clocked at t + 1,
 and the read data is registered at t + 2.
 
-The symbol buffer word is ``{6'b0, pilot, valid, y_I[11:0], y_Q[11:0]}``. Writes and reads
-alternate. The macro writes slot k at ``c_k + 12`` and, at the next edge, reads the row that
+The symbol buffer words carry the low bits of each slot's 21-bit count ``(k - o) mod 2^21`` beside
+the equalized sample, so that the read side follows the pilot grid across an alignment. Several
+grid switches can be in flight in the 240 slots that the buffer holds, and the buffer row is the
+only store per slot.
+
+============ ====================================================================
+Macro        Word
+============ ====================================================================
+u_symbuf_x   ``{count_k[5:0], pilot, valid, y_I[11:0], y_Q[11:0]}``
+u_symbuf_y   ``{count_(k+2)[7:0], y_I[11:0], y_Q[11:0]}``
+============ ====================================================================
+
+The smoother reads ``count[7:0]`` of slot j from the row of slot j+2 in polarization Y, which
+arrives one slot ahead of the data, and the framer takes ``count[5:0]`` from the row of slot j.
+Writes and reads alternate. The macro writes slot k at ``c_k + 12`` and, at the next edge, reads the row that
 slot k+1 is about to overwrite, which holds slot k-239.
 
 Both pilot histories are accessed at two reserved request edges in each 64-cycle pilot period:

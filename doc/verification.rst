@@ -13,10 +13,12 @@ specification by its unit tests.
 Testbench
 =========
 
-The testbench takes the run's name from ``+test=NAME``. It drives each line's inputs at the
+The testbench takes the vector set from ``+test=NAME``, or several sets to replay in turn from
+``+test=NAME,NAME``, because sign-off allows twelve runs. It drives each line's inputs at the
 falling edge that ends the cycle and compares 1 ps later, so every output port is compared with
 the model in every clk and pclk cycle. The only lines left out are the pclk cycles that complete
-a read of a history row never written since power-up, whose contents are not known.
+a read of a history row never written since power-up, whose contents are not known, and the
+first clk and pclk line of each later set, which still shows where the set before ended.
 
 Besides the comparison, the testbench applies its own rules at the ports, so that a fault shared
 by the model and the RTL can still fail a run. The rules hold from the first release of each
@@ -32,22 +34,24 @@ reset.
      - At most one symbol comes every two cycles.
    * - ``sym_xi`` to ``sym_yq`` are 0 while ``sym_valid`` is 0.
      - Data is sent only with a valid symbol.
-   * - ``pi_code`` changes by at most one code per cycle, except for its return to 128 within 300
-       cycles of rst_n, presetn or ``CTRL.run`` = 0.
-     - One code is all that the setup uncertainty allows, and a clear returns the code to 128 at
-       once.
+   * - ``pi_code`` changes by at most one code per cycle, except for its step to 128 at an edge
+       that sees rst_n low.
+     - One code is all that the setup uncertainty allows. A clear ramps the code, and only a
+       clk-domain reset steps it.
    * - ``apb_prdata`` is 0 outside a completing read, and ``apb_pslverr`` outside a completing
        transfer.
      - The interface allows them only there.
-   * - The latency is the same for every valid symbol of a run.
+   * - The latency is the same for every valid symbol of a run. After an alignment the slot is
+       found from ``sym_count`` with an offset that an ``ALIGN_STATE`` write carried.
      - The reconciliation engine has no FIFO.
 
 A run also fails on a missing or short vector file, a line count above 262,144 clk cycles, a
 time-out and, for the workload, a missing window, latency or timing loop step.
 
 The testbench finds each start from the stimulus. It is the first cycle with ``adc_valid`` = 1
-after ``CTRL.run`` was written, and it counts as known only when ``adc_valid`` stayed low for at
-least 150 cycles after the write (or after rst_n rose), which is longer than any settings refresh.
+and ``pi_code`` at 128 after ``CTRL.run`` was written, and it counts as known only when
+``adc_valid`` stayed low for at least 150 cycles after the write (or after rst_n rose), which is
+longer than any settings refresh.
 It prints these figures:
 
 ======================= ================================================ ======================
@@ -87,10 +91,12 @@ offset         14,950    Pilot offset 21 up to lock with history reads, then a r
                          with offset 5, whose history shows data-level magnitudes.
 saturate       3,680     Clipped lanes, coefficients near +-2, amplitude 4095, LMS
                          shift 0 and scale 65535, so that every narrowing saturates.
-rails          30,860    A timing drift of 1/8000 clk period per cycle drives            R2, F3
+rails          35,930    A timing drift of 1/8000 clk period per cycle drives            R2, F3
                          ``pi_code`` into the high rail, then the low rail and back,
-                         with STATUS reads and write-one-to-clear.
-apb_map        4,060     Every register written and read back, unmapped addresses
+                         with STATUS reads and write-one-to-clear. Back at the low
+                         rail, a clear of about 40 cycles with ``adc_valid`` held high:
+                         the code climbs 128 cycles and the restart waits for it.
+apb_map        4,380     Every register written and read back, unmapped addresses
                          (``COEF`` taps beyond ``EQ_TAPS`` included), history writes,
                          ignored address bits, history reads of unwritten rows, accesses
                          during and right after a pclk reset, and history reads during
@@ -109,7 +115,33 @@ freq           14,420    A 2.27 MHz offset with a 2.0 MHz coarse word. The resid
                          wraps the phase field several times before the estimator locks. F5
 polswap        10,880    Polarizations swapped by the fibre, the swap set in the tap-0   F4, F6
                          initial coefficients, and slot parity 1.
+align          43,650    The transmitter is 781 pilots into its pattern, at a slot       F2
+                         offset the host does not know. The host finds the offset from
+                         the history magnitudes, moving the grid with one alignment
+                         command per try, then takes the transmitter's pilot count as
+                         the classical channel gives it, loads the pattern state and
+                         checks that the history phases are steady. The symbols after
+                         the alignment reach the noise-limited EVM.
+align_passed   18,190    Commands with a passed index, with D = 4096, and with D = 63    F2
+                         replacing an armed D = 4095 are dropped (``align_missed``),
+                         and nothing changes. D = 64 arms (``align_pending``) and
+                         fires, and a repeat inside the commit window is dropped
+                         without stopping it.
+align_reset    16,470    A rewrite before the commit wins, an ``ALIGN_STATE`` write      F2
+                         after its index changes nothing, and two index writes in one
+                         refresh issue the later one. A committed command meets a
+                         clear, an armed one meets rst_n, and index writes just before
+                         and during rst_n never fire.
+live           18,110    ``LOOP``, ``SNU_SCALE`` and ``PILOT.amplitude`` change while
+                         traffic runs and take effect where their units next take
+                         them. ``SEED``, ``COARSE_FREQ``, ``COEF``, ``PILOT.offset``
+                         and ``CTRL.parity`` change too and wait for the restart that
+                         follows, where they take effect.
 ============== ========= =============================================================== ========
+
+The bench runs group the sets as ``workload``, ``gaps``, ``offset``, ``saturate,polswap``,
+``rails``, ``apb_map,history_sweep``, ``reset_clk,reset_pclk,reset_both``, ``freq``, ``align``,
+``align_passed``, ``align_reset`` and ``live``.
 
 Every run uses ``EQ_TAPS`` = 1, so every run also covers row F7.
 
@@ -134,6 +166,15 @@ Model unit tests
 * The workload at ``EQ_TAPS`` = 1, 2 and 3, and polswap, each with pilots at full gain and data
   EVM within 15% of the noise limit. On the workload also the frequency word, ``pi_code`` against
   the channel's timing offset, and the pilot phase.
+* A clear from the low rail, with ``pi_code`` climbing one code per cycle from the first cleared
+  edge and the start waiting for 128, a clear at 128, and the one-edge step of a clk-domain reset.
+* The alignment registers and their index count, the lead and horizon of D at both edges, a
+  dropped command replacing an armed one, a command while stopped, two index writes in one
+  refresh, and a dropped command that leaves every output as it was.
+* A fired command (offset 5 to 2): ``align_pending`` from the load to the commit edge, the
+  ``sym_count`` step and skipped index at the grid switch, the pattern and NCO word after it, the
+  blanked slots (383 + g) and the coefficient reload at ``c_{k_f} + 11``. The align run's symbols
+  reach the noise-limited EVM after the alignment.
 
 
 Results
@@ -166,11 +207,67 @@ in control logic. The project's scan shift simulation shifted every chain clean 
 netlist, and the four-state reset simulation in Icarus found no unknown control output after
 either reset, in three release orders.
 
+Two mutants of the default draw were missed by every run, and the ends of freq and reset_clk were
+written for them. In the first, bit 9 of the smoother's carry-save sum is dropped from the carry
+out of the low half of 5041 times the window sum. That carry depends on the bit only for window
+sums between about 8,900 and 10,900 or -13,100 and -10,900 (2^-12 turn), far beyond what phase
+noise gives, so freq ends with 40 carrier phase steps of 0.4285 turn, alternately up and down,
+8 pilots apart. The window centred next to a step then sums to about 10,500. In the second, a
+clear sets ``exists_6`` in ``adc_capture``, which makes one false equalizer strobe only when slot 0
+begins at the first edge after the clear, so reset_clk ends with a clk reset during which
+``adc_valid`` stays high. With both, the default draw catches 28 of the 30 mutants (93.3%) and 16
+of the 20 in control logic (80%).
+
+The six mutants of that draw that still survive cannot change any output, and the mutant check's
+own proof leaves them undecided. The reasons rest on the length of a clear. A clear always lasts at
+least 26 clk edges, because the refresh that ends it comes 26 to 35 edges after rst_n rises, or a
+whole refresh period (30 edges) after the refresh that carried run = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no output can change
+   * - 12, 97
+     - ``lms_reference``, line 61: a clear sets ``table_strobe`` instead of clearing it (12
+       inverts the branch's value, 97 its constant).
+     - ``cosine_q`` and ``sine_q`` load once more at the first edge after the clear, and
+       ``sum`` and ``difference`` at the second. ``theta`` is 0 from the clear's first edge and
+       ``index`` from its second, so from its fourth edge on these registers already hold the
+       values of phase 0, and the extra loads write the same values.
+   * - 19
+     - ``clock_gate``, line 9: the clock of ``u_lms_reference.u_sample_gate`` inverted, so
+       ``amplitude_q`` loads at the falling edge.
+     - ``amplitude_q`` takes the same value of the amplitude setting half a cycle sooner. The
+       products, which load one edge after a pilot sample or in a clear, see the earlier value
+       only if the gate was also open in the cycle before and the setting changed at the edge
+       between. That happens inside a clear, whose later edges reload the reference pipeline
+       and reset its outputs, or while the timer waits with pilot offset 0, when the grid holds
+       position 0 and the pipeline runs every cycle. The references then settle to the same
+       values within five cycles, and the equalizer loads its error signs from them only at a
+       pilot slot's equalizer strobe, no sooner than ten cycles after slot 0 begins.
+   * - 98, 102
+     - ``cordic_vector``, line 110: the gate of step 10 (98) or step 1 (102) always enabled.
+     - The step also loads when no pilot is in it. Between pilots the step before it holds the
+       last pilot's value, so the step reloads the value it already has. It can differ only
+       from the end of a clear to the next pilot, which overwrites it before the next step
+       reads it at a valid edge. Only a later clear moves such a value on, into registers that
+       the next pilot reloads before they are read, that the clear resets (``theta``, the
+       unwrapped phases, the smoother's ring) or whose entries it marks invalid
+       (``window_valid``). No invalid window reaches a valid symbol.
+   * - 105
+     - ``cordic_vector``, line 55: a clear copies ``valid[8]`` into ``valid[9]`` instead of
+       clearing it.
+     - ``valid[8]`` is 0 after the clear's first edge, so ``valid[9]`` is 0 from its second
+       edge on. In between, only ``valid[10]`` and the gate of step 9 read ``valid[9]``, and the
+       clear overrides both.
+
 Not covered
 ===========
 
-No run changes a live setting while traffic runs (every run changes settings with run = 0), and
-no bench run uses ``EQ_TAPS`` = 2 or 3 on the whole RTL (the model and the datapath's own unit
+No bench run uses ``EQ_TAPS`` = 2 or 3 on the whole RTL (the model and the datapath's own unit
 bench cover those). A clear that lands between ``c_p + 30`` and ``c_p + 32`` of a pilot whose row
-the host then reads is not exercised. The pilot-pattern alignment case (F2 of the design review)
-has no test, since the feature is not built.
+the host then reads is not exercised, nor is a command that arrives at the very edge where an
+armed one commits, nor a transmitter pattern found from the history alone.

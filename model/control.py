@@ -15,6 +15,8 @@ PILOT = 3
 SEED = 4
 COARSE_FREQ = 5
 SNU_SCALE = 6
+ALIGN_STATE = 7
+ALIGN_INDEX = 8
 COEF_WORD = 16
 
 RAIL_HOLD = 31
@@ -188,8 +190,8 @@ class ApbRegs:
         self.eq_taps = eq_taps
         self._reset_file()
         # Synchronizers have no reset
-        self.levels_meta = (0, 0, 0, 0)
-        self.levels_seen = (0, 0, 0, 0)
+        self.levels_meta = (0, 0, 0, 0, 0, 0)
+        self.levels_seen = (0, 0, 0, 0, 0, 0)
         self.ack_meta = 0
         self.ack_seen = 0
         # Fetch state, holding register and response registers
@@ -218,6 +220,10 @@ class ApbRegs:
         self.coarse_word = defaults.coarse_word & 0xFFFFFF
         self.snu_scale = defaults.snu_scale
         self.coefficients = [(re & 0xFFF, im & 0xFFF) for re, im in defaults.coefficients]
+        self.align_state = defaults.align_state
+        self.align_offset = defaults.align_offset
+        self.align_index = defaults.align_index
+        self.align_count = defaults.align_count
         self.sticky_low = 0
         self.sticky_high = 0
 
@@ -227,9 +233,12 @@ class ApbRegs:
                         ted_ki=self.ted_ki, lms_shift=self.lms_shift,
                         pilot_offset=self.pilot_offset, pilot_amplitude=self.pilot_amplitude,
                         seed=self.seed, coarse_word=wrap(self.coarse_word, 24),
-                        snu_scale=self.snu_scale, coefficients=coefficients)
+                        snu_scale=self.snu_scale, coefficients=coefficients,
+                        align_state=self.align_state, align_offset=self.align_offset,
+                        align_index=self.align_index, align_count=self.align_count)
 
-    # Synchronized clk-domain levels: clk reset, freq_locked, rail_high_held, rail_low_held
+    # Synchronized clk-domain levels: clk reset, freq_locked, rail_high_held, rail_low_held,
+    # align_pending, align_missed
 
     @property
     def clk_reset(self):
@@ -248,7 +257,8 @@ class ApbRegs:
             return self.run | (self.parity << 1)
         if word == STATUS:
             return (self.sticky_low | (self.sticky_high << 1) | (self.levels_seen[1] << 2)
-                    | (self.clk_reset << 3))
+                    | (self.clk_reset << 3) | (self.levels_seen[4] << 4)
+                    | (self.levels_seen[5] << 5))
         if word == LOOP:
             return self.ted_kp | (self.ted_ki << 4) | (self.lms_shift << 8)
         if word == PILOT:
@@ -259,6 +269,10 @@ class ApbRegs:
             return self.coarse_word
         if word == SNU_SCALE:
             return self.snu_scale
+        if word == ALIGN_STATE:
+            return self.align_state | (self.align_offset << 16)
+        if word == ALIGN_INDEX:
+            return self.align_index
         index = self._coefficient_index(word)
         if index is not None:
             re, im = self.coefficients[index]
@@ -282,6 +296,12 @@ class ApbRegs:
             self.coarse_word = data & 0xFFFFFF
         elif word == SNU_SCALE:
             self.snu_scale = data & 0xFFFF
+        elif word == ALIGN_STATE:
+            self.align_state = data & 0xFFFF
+            self.align_offset = (data >> 16) & 31
+        elif word == ALIGN_INDEX:
+            self.align_index = data & 0xFF
+            self.align_count = (self.align_count + 1) & 3
         else:
             index = self._coefficient_index(word)
             if index is not None:
@@ -389,6 +409,7 @@ class ApbRegs:
         # Synchronizers
         self.levels_seen = self.levels_meta
         self.levels_meta = (0 if clk_view["clk_reset"] else 1, clk_view["freq_locked"],
-                            clk_view["rail_high"], clk_view["rail_low"])
+                            clk_view["rail_high"], clk_view["rail_low"],
+                            clk_view["align_pending"], clk_view["align_missed"])
         self.ack_seen = self.ack_meta
         self.ack_meta = clk_view["host_ack"]

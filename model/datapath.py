@@ -26,16 +26,27 @@ class TimingRecovery:
 
     def __init__(self):
         self.pending = deque()
+        self.pi_code = 128
         self.clear()
 
     def clear(self):
+        """Loop state at the first edge of a clear. pi_code is left to clear_edge."""
         self.integ = 32768
         self.prop = 0
         self.target = 128
-        self.pi_code = 128
         self.rail_low = 0
         self.rail_high = 0
         self.pending.clear()
+
+    def clear_edge(self, reset):
+        """pi_code at an edge of a clear: a clk-domain reset sets it to 128 at once, a clear
+        by the run bit moves it one code toward 128."""
+        if reset or self.pi_code == 128:
+            self.pi_code = 128
+        elif self.pi_code > 128:
+            self.pi_code -= 1
+        else:
+            self.pi_code += 1
 
     @staticmethod
     def gardner(strobe, strobe_previous, middle):
@@ -88,17 +99,22 @@ class Nco:
         self.word = 0
         self.load_edge = -1
         self.load_word = 0
+        self.reset_edge = -1
         self.loaded = 0
 
     def start(self, coarse_word):
         self.accumulator = 0
         self.word = wrap(coarse_word, 24)
 
-    def edge(self, n):
+    def edge(self, n, coarse_word):
+        """An alignment returns the word to the coarse word at its reset edge."""
         self.accumulator = (self.accumulator + self.word) & 0xFFFFFFFF
         if n == self.load_edge:
             self.word = self.load_word
             self.loaded = 1
+        if n == self.reset_edge:
+            self.word = wrap(coarse_word, 24)
+            self.loaded = 0
 
     def index(self):
         return (((self.accumulator & 0xFFFFFF) + 8192) >> 14) & 1023
@@ -124,12 +140,20 @@ class PolEqualizer:
         self.coef_q = [0] * taps
         self.pending_slot = None
         self.pending_step = None
+        self.reload_slot = None
+        self.reload_coefficients = None
 
     def start(self, coefficients):
         for index, (re, im) in enumerate(coefficients):
             self.acc_i[index] = wrap(re, 12) << 8
             self.acc_q[index] = wrap(im, 12) << 8
         self._refresh()
+
+    def reload(self, first_slot, coefficients):
+        """An alignment loads the initial coefficients under its first pilot's update, so
+        both show from first_slot on."""
+        self.reload_slot = first_slot
+        self.reload_coefficients = coefficients
 
     def _refresh(self):
         for index in range(4 * self.eq_taps):
@@ -138,6 +162,10 @@ class PolEqualizer:
 
     def output(self, slot, taps):
         """taps[t] = derotated sample (xi, xq, yi, yq) at tap t; returns (yxi, yxq, yyi, yyq)."""
+        if self.reload_slot is not None and slot >= self.reload_slot:
+            self.start(self.reload_coefficients)
+            self.reload_slot = None
+            self.reload_coefficients = None
         if self.pending_slot is not None and slot >= self.pending_slot:
             self._apply()
         eq_taps = self.eq_taps
@@ -245,7 +273,10 @@ class PilotExtract:
         self.have_first = 0
 
     def start(self, seed):
+        """Pattern state at a start or an alignment, which also begins a pilot epoch."""
         self.pattern_state = seed & 0xFFFF
+        self.joint_phase = 0
+        self.have_first = 0
 
     def next_pattern(self):
         self.pattern_state, b_x, b_y = pattern_symbols(self.pattern_state)
@@ -326,7 +357,8 @@ def freq_estimator(absolute, old_entries, row, pilot_count, pilot_valid):
 
 
 class PhaseSmoother:
-    """13-pilot mean of wrapped offsets and linear interpolation between pilots."""
+    """13-pilot mean of wrapped offsets and linear interpolation between pilots. Pilots are
+    numbered in the order of capture since the start, and each carries its epoch."""
 
     def __init__(self):
         self.clear()
@@ -334,32 +366,46 @@ class PhaseSmoother:
     def clear(self):
         self.phases = ([], [])
         self.valid = []
+        self.epochs = []
+        self.epoch_ends = {}
         self.smoothed_cache = {}
 
-    def add(self, phases, valid):
+    def captured(self):
+        return len(self.valid)
+
+    def close_epoch(self, epoch):
+        """A committed alignment ends the epoch at the last pilot captured, so windows that
+        reach past it are invalid before the next pilot arrives."""
+        self.epoch_ends[epoch] = len(self.valid) - 1
+
+    def add(self, phases, valid, epoch):
         self.phases[0].append(phases[0])
         self.phases[1].append(phases[1])
         self.valid.append(valid)
+        self.epochs.append(epoch)
 
     def smoothed(self, p):
-        """(S_x, S_y) of pilot p, or None when it is not valid."""
+        """(S_x, S_y) of the pilot captured p-th, or None when it is not valid."""
         if p in self.smoothed_cache:
             return self.smoothed_cache[p]
         if p < 6:
             return None
-        if p + 6 >= len(self.valid):
-            raise RuntimeError("phase smoother needs pilot %d before it arrived" % (p + 6))
-        if not all(self.valid[p - 6:p + 7]):
+        window = range(p - 6, p + 7)
+        known = [q for q in window if q < len(self.valid)]
+        epoch = self.epochs[p - 6]
+        if p + 6 > self.epoch_ends.get(epoch, p + 6):
             result = None
+        elif not all(self.valid[q] and self.epochs[q] == epoch for q in known):
+            result = None
+        elif len(known) < 13:
+            raise RuntimeError("phase smoother needs pilot %d before it arrived" % (p + 6))
         else:
             result = tuple(smooth_phase(self.phases[a][p - 6:p + 7]) for a in (0, 1))
         self.smoothed_cache[p] = result
         return result
 
-    def slot_phase(self, count):
-        """count = k - offset >= 0; returns (phi_x, phi_y) or None."""
-        p = count >> 5
-        r = count & 31
+    def slot_phase(self, p, r):
+        """Phase of a slot r slots after the pilot captured p-th; (phi_x, phi_y) or None."""
         here = self.smoothed(p)
         if here is None:
             return None

@@ -6,14 +6,44 @@ from collections import deque
 from .control import (ApbRegs, CfgSync, PilotHistory, ResetSync,
                       HISTORY_READ_REQUEST, HISTORY_WRITE_REQUEST)
 from .datapath import (BASELINE, BUFFER_READ_EDGE, BUFFER_ROWS, BUFFER_WRITE_EDGE,
-                       FREQ_LOAD_EDGE, LMS_SHIFT_EDGE, OUTPUT_EDGE, PILOT_SPACING,
-                       SNU_SCALE_EDGE, TED_UPDATE_EDGE,
+                       FREQ_LOAD_EDGE, LMS_DELAY_SLOTS, LMS_SHIFT_EDGE, OUTPUT_EDGE,
+                       PILOT_SPACING, SNU_SCALE_EDGE, TED_UPDATE_EDGE,
                        Nco, PhaseSmoother, PilotExtract, PolEqualizer, SymbolBuffer,
                        TimingRecovery, freq_derotator, freq_estimator, history_entry,
                        phase_derotator, snu_scaler)
 from .fixed import wrap
 
+# Alignment command: slots of lead, and the span of an 8-bit pilot index and a 5-bit offset
+ALIGN_LEAD = 64
+ALIGN_SPAN = 1 << 13
+# The grid switches this many slots before the command's pilot, where the command commits
+ALIGN_SWITCH = 31
+INDEX_SPAN = 1 << 21
+
 ZERO_SAMPLE = (0, 0, 0, 0)
+
+
+class Grid:
+    """Pilot grid in force from one slot on: the offset, the slot of its first pilot, the
+    capture number of that pilot (set when it is captured) and the pattern state that it loads.
+    The grid of a start loads the seed at s0 instead."""
+
+    def __init__(self, offset, first_pilot, epoch, state=None, base=None):
+        self.offset = offset
+        self.first_pilot = first_pilot
+        self.epoch = epoch
+        self.state = state
+        self.base = base
+
+    def slot(self, k):
+        """(sym_count, pilot, pilot index, capture number of the pilot at or before k, r)"""
+        count = (k - self.offset) % INDEX_SPAN
+        r = count % PILOT_SPACING
+        pilot = 1 if k >= self.first_pilot and r == 0 else 0
+        before = None
+        if k >= self.first_pilot and self.base is not None:
+            before = self.base + (k - self.first_pilot) // PILOT_SPACING
+        return count & 0xFFFF, pilot, count // PILOT_SPACING, before, r
 
 
 class ClkDatapath:
@@ -32,10 +62,17 @@ class ClkDatapath:
         self.event_count = 0
         # Every pilot measured, across restarts (for tests and summaries, not a port)
         self.pilot_log = []
+        # Alignments that fired: (edge c_k of the firing slot, k_f, state, offset)
+        self.align_log = []
+        self.align_missed = 0
         self.is_clear = False
         self.clear()
 
-    def clear(self, n=-1):
+    def clear(self, n=-1, reset=True):
+        """A clear at edge n, by a clk-domain reset or by run = 0."""
+        self.timing.clear_edge(reset)
+        if reset:
+            self.align_missed = 0
         if self.is_clear:
             return
         self.history.cancel_after(n)
@@ -56,11 +93,15 @@ class ClkDatapath:
         self.derotated = [ZERO_SAMPLE] * 2
         self.slot_nco_phase = 0
         self.previous_slot_valid = 0
-        self.pilot_offset = 0
+
+        # Pilot grid, and the one a committed command switches to
+        self.grid = None
+        self.next_grid = None
 
         # Slot words on their way to the buffer and from it to the output
         self.buffer_writes = deque()
         self.buffer_reads = deque()
+        self.slot_grid = deque()
         self.scales = deque()
 
         # output_framer
@@ -68,6 +109,10 @@ class ClkDatapath:
         self.sym_pilot = 0
         self.sym_count = 0
         self.sym_data = ZERO_SAMPLE
+
+        # Alignment command: (k_f, state, offset) while armed and not yet committed
+        self.align_command = None
+        self.align_pending = 0
         self.is_clear = True
 
     def schedule(self, edge, action, *arguments):
@@ -76,13 +121,16 @@ class ClkDatapath:
 
     def edge(self, n, adc_valid, sample, shadow):
         self.is_clear = False
+        code_ready = self.timing.pi_code == 128
         self.timing.edge(n, shadow.ted_kp, shadow.ted_ki)
 
-        # adc_capture: samples[0] is the newest before this edge. With parity 1 the slot
-        # timer starts one edge after the first valid sample.
+        # adc_capture: samples[0] is the newest before this edge. The first valid sample is
+        # taken only once pi_code has come back to 128. With parity 1 the slot timer starts one
+        # edge after it.
         if not self.started:
-            begin = self.seen_valid if shadow.parity else adc_valid
-            self.seen_valid |= adc_valid
+            first = adc_valid and code_ready
+            begin = self.seen_valid if shadow.parity else first
+            self.seen_valid |= first
             if not begin:
                 self._shift(sample, adc_valid)
                 return
@@ -92,18 +140,20 @@ class ClkDatapath:
 
         nco = self.nco
         if n == s0:
-            self.pilot_offset = shadow.pilot_offset
+            offset = shadow.pilot_offset
+            self.grid = Grid(offset, offset, 0, base=0)
             nco.start(shadow.coarse_word)
             self.equalizer.start(shadow.coefficients)
             self.pilots.start(shadow.seed)
         else:
-            nco.edge(n)
+            nco.edge(n, shadow.coarse_word)
 
         rel = n - s0
         derotated = freq_derotator(sample, nco.index())
 
         if rel & 1 == 0:
             self.slot_nco_phase = nco.accumulator
+            self._commit(n, rel >> 1)
         else:
             self._slot(n, rel >> 1, adc_valid, sample, derotated, shadow)
 
@@ -137,6 +187,35 @@ class ClkDatapath:
         self.derotated[0] = derotated
         self._shift(sample, adc_valid)
 
+    # Alignment command
+
+    def command(self, n, shadow):
+        """An alignment command brought by the shadow load at edge n > s0, with the datapath
+        running. k_e is the slot of edge n. It replaces an armed command, but not one that has
+        already committed."""
+        slot = (n - self.s0) >> 1
+        distance = (PILOT_SPACING * shadow.align_index + shadow.align_offset - slot) % ALIGN_SPAN
+        if ALIGN_LEAD <= distance < ALIGN_SPAN // 2:
+            self.align_command = (slot + distance, shadow.align_state, shadow.align_offset)
+            self.align_pending = 1
+            self.align_missed = 0
+        else:
+            self.align_command = None
+            self.align_pending = 0
+            self.align_missed = 1
+
+    def _commit(self, n, slot):
+        """Edge c_k of slot k: an armed command commits at c_{k_f - 31}."""
+        command = self.align_command
+        if command is None or slot != command[0] - ALIGN_SWITCH:
+            return
+        fire, state, offset = command
+        self.align_command = None
+        self.align_pending = 0
+        self.next_grid = Grid(offset, fire, self.grid.epoch + 1, state=state)
+        self.smoother.close_epoch(self.grid.epoch)
+        self.nco.reset_edge = n + 2 * ALIGN_SWITCH + 1
+
     def _shift(self, sample, adc_valid):
         self.samples[1] = self.samples[0]
         self.samples[0] = sample
@@ -160,19 +239,32 @@ class ClkDatapath:
         taps = [derotated, self.derotated[0], self.derotated[1] if slot else ZERO_SAMPLE]
         y = self.equalizer.output(slot, taps)
 
-        offset = self.pilot_offset
-        pilot = 1 if slot >= offset and (slot - offset) % PILOT_SPACING == 0 else 0
+        # pilot_timer: a committed command's grid from slot k_f - 31 on
+        if self.next_grid is not None and slot == self.next_grid.first_pilot - ALIGN_SWITCH:
+            self.grid = self.next_grid
+            self.next_grid = None
+        grid = self.grid
+        count, pilot, index, _, _ = grid.slot(slot)
         if pilot:
-            self._pilot_extract(c, slot, taps, y, slot_valid, shadow)
+            self._pilot_extract(c, slot, index, taps, y, slot_valid, shadow)
+        self.slot_grid.append((slot, grid))
 
         word_x = SymbolBuffer.pack(y[0], y[1], slot_valid, pilot)
         word_y = SymbolBuffer.pack(y[2], y[3], slot_valid, pilot)
         self.buffer_writes.append((c + BUFFER_WRITE_EDGE, slot % BUFFER_ROWS, word_x, word_y))
 
-    def _pilot_extract(self, c, slot, taps, y, slot_valid, shadow):
+    def _pilot_extract(self, c, slot, p, taps, y, slot_valid, shadow):
         """pilot_extract at pilot slot k (c = c_k); this is edge c + 1."""
         pilots = self.pilots
-        p = ((slot - self.pilot_offset) // PILOT_SPACING) & 0xFFFF
+        grid = self.grid
+        capture = self.smoother.captured()
+
+        # The first pilot of an alignment loads the command's state and begins an epoch
+        if grid.base is None:
+            grid.base = capture
+            pilots.start(grid.state)
+            self.align_log.append((c, slot, grid.state, grid.offset))
+            self.schedule(c + LMS_SHIFT_EDGE, self._reload_coefficients, slot + LMS_DELAY_SLOTS)
         b_x, b_y = pilots.next_pattern()
 
         # LMS reference from the amplitude taken at c + 1 and the last valid joint phase
@@ -187,22 +279,27 @@ class ClkDatapath:
             pilots.joint_phase = joint
         else:
             absolute = (0, 0)
-        self.smoother.add(phases, slot_valid)
+        self.smoother.add(phases, slot_valid, grid.epoch)
 
         entries = (history_entry(y[0], y[1], absolute[0], magnitudes[0], slot_valid, p),
                    history_entry(y[2], y[3], absolute[1], magnitudes[1], slot_valid, p))
         self.pilot_log.append((p, c, slot_valid, phases, magnitudes, absolute, joint, entries))
         self.history.request(c + HISTORY_READ_REQUEST, c + HISTORY_WRITE_REQUEST, p & 255, entries)
-        self.schedule(c + HISTORY_READ_REQUEST, self._freq_estimator, p, slot_valid, absolute, c)
+        count = min(capture - grid.base + 1, 65535)
+        self.schedule(c + HISTORY_READ_REQUEST, self._freq_estimator, p, count, slot_valid,
+                      absolute, c)
 
     def _take_lms_shift(self, n, shadow):
         self.equalizer.take_shift(shadow.lms_shift)
 
-    def _freq_estimator(self, n, shadow, p, slot_valid, absolute, c):
+    def _reload_coefficients(self, n, shadow, first_slot):
+        self.equalizer.reload(first_slot, shadow.coefficients)
+
+    def _freq_estimator(self, n, shadow, p, count, slot_valid, absolute, c):
         """Estimator read of pilot p - 128's entries (request edge c_p + 12)."""
         row = (p - BASELINE) & 255
         old = (self.history.read(0, row), self.history.read(1, row))
-        word = freq_estimator(absolute, old, row, min(p + 1, 65535), slot_valid)
+        word = freq_estimator(absolute, old, row, count, slot_valid)
         if word is not None:
             self.nco.load_edge = c + FREQ_LOAD_EDGE
             self.nco.load_word = word
@@ -210,12 +307,13 @@ class ClkDatapath:
     def _output_framer(self, scale):
         """Load the output registers with slot k (edge c_k + 501)."""
         slot, filled, word_x, word_y = self.buffer_reads.popleft()
-        offset = self.pilot_offset
-        count = slot - offset
-        self.sym_count = count & 0xFFFF
-        self.sym_pilot = 1 if count >= 0 and count % PILOT_SPACING == 0 else 0
+        grid_slot, grid = self.slot_grid.popleft()
+        assert grid_slot == slot
+        count, pilot, _, before, r = grid.slot(slot)
+        self.sym_count = count
+        self.sym_pilot = pilot
         slot_valid = filled and (word_x >> 24) & 1
-        phase = self.smoother.slot_phase(count) if count >= 0 else None
+        phase = self.smoother.slot_phase(before, r) if before is not None else None
         if not slot_valid or phase is None:
             self.sym_valid = 0
             self.sym_data = ZERO_SAMPLE
@@ -275,12 +373,19 @@ class QrxModel:
         rails = (datapath.timing.rail_low, datapath.timing.rail_high)
         shadow = self.cfg_sync.shadow
         if in_reset or not shadow.run:
-            datapath.clear(n)
+            datapath.clear(n, in_reset)
         else:
             sample = (adc_xi << 2, adc_xq << 2, adc_yi << 2, adc_yq << 2)
             datapath.edge(n, 1 if adc_valid else 0, sample, shadow)
         self.history.clk_edge(n, in_reset, self.apb.host_request, self.apb.host_address)
         self.cfg_sync.clk_edge(in_reset, rails)
+
+        # A new ALIGN_INDEX count in the shadows is a command. It counts only while the
+        # datapath runs (started before this edge) and is not cleared by the same load.
+        loaded = self.cfg_sync.shadow
+        if not in_reset and loaded.align_count != shadow.align_count:
+            if loaded.run and shadow.run and datapath.started and n > datapath.s0:
+                datapath.command(n, loaded)
 
     def clk_outputs(self):
         """(pi_code, sym_valid, sym_pilot, sym_count, sym_xi, sym_xq, sym_yi, sym_yq)"""
@@ -298,6 +403,8 @@ class QrxModel:
             "freq_locked": self.datapath.nco.loaded,
             "rail_low": self.cfg_sync.rail_held[0],
             "rail_high": self.cfg_sync.rail_held[1],
+            "align_pending": self.datapath.align_pending,
+            "align_missed": self.datapath.align_missed,
             "host_ack": self.history.ack,
             "host_data": self.history.data,
         }

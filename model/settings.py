@@ -8,6 +8,7 @@ Settings = namedtuple("Settings", [
     "pilot_offset", "pilot_amplitude",
     "seed", "coarse_word", "snu_scale",
     "coefficients",
+    "align_state", "align_offset", "align_index", "align_count",
 ])
 
 # Filter order of the COEF registers and of Settings.coefficients (output pol, input pol)
@@ -29,4 +30,5 @@ def reset_settings(eq_taps):
     return Settings(run=0, parity=0, ted_kp=8, ted_ki=0, lms_shift=6,
                     pilot_offset=0, pilot_amplitude=1024, seed=0xACE1,
                     coarse_word=0, snu_scale=256,
-                    coefficients=reset_coefficients(eq_taps))
+                    coefficients=reset_coefficients(eq_taps),
+                    align_state=0xACE1, align_offset=0, align_index=0, align_count=0)

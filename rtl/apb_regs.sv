@@ -4,13 +4,16 @@
 // A read of a history low word, or of a high word whose entry is not held, starts a fetch:
 // the request toggles with the entry address held, pready stays low until the acknowledge
 // returns, and the high word of the entry is kept in a holding register, from which a later
-// high-word read is served. A fetch that meets a clk-domain reset ends with pslverr.
+// high-word read is served. A fetch that meets a clk-domain reset ends with pslverr. Each
+// ALIGN_INDEX write steps a 2-bit command count, which travels with the settings so that the
+// clk side can tell a new alignment command from a repeated refresh.
 module apb_regs #(
   parameter int                    EQ_TAPS = 2,
   parameter logic [11:0]           LOOP_RESET = 12'h608,
   parameter logic [11:0]           AMPLITUDE_RESET = 12'd1024,
   parameter logic [15:0]           SEED_RESET = 16'hACE1,
   parameter logic [15:0]           SNU_SCALE_RESET = 16'd256,
+  parameter logic [15:0]           ALIGN_STATE_RESET = 16'hACE1,
   parameter logic [EQ_TAPS*96-1:0] COEF_RESET = '0
 ) (
   input  logic                    pclk,
@@ -29,6 +32,8 @@ module apb_regs #(
   input  logic                    freq_locked,
   input  logic                    rail_low_held,
   input  logic                    rail_high_held,
+  input  logic                    align_pending,
+  input  logic                    align_missed,
   // history fetch
   output logic                    host_request,
   output logic [8:0]              host_address,
@@ -45,24 +50,30 @@ module apb_regs #(
   output logic [15:0]             seed,
   output logic [23:0]             coarse_word,
   output logic [15:0]             snu_scale,
+  output logic [15:0]             align_state,
+  output logic [4:0]              align_offset,
+  output logic [7:0]              align_index,
+  output logic [1:0]              align_count,
   output logic [EQ_TAPS*96-1:0]   coef_init
 );
 
   localparam int COEFS = 4 * EQ_TAPS;
 
   // clk-domain levels
-  logic [3:0] levels_seen;
+  logic [5:0] levels_seen;
   logic       clk_reset;
   logic       freq_locked_seen;
   logic       rail_low_seen;
   logic       rail_high_seen;
+  logic       align_pending_seen;
+  logic       align_missed_seen;
   logic       ack_seen;
 
   sync_2ff #(
-    .WIDTH (4)
+    .WIDTH (6)
   ) u_level_sync (
     .clk (pclk),
-    .d   ({clk_rst_n, freq_locked, rail_high_held, rail_low_held}),
+    .d   ({align_missed, align_pending, clk_rst_n, freq_locked, rail_high_held, rail_low_held}),
     .q   (levels_seen)
   );
 
@@ -78,6 +89,8 @@ module apb_regs #(
   assign freq_locked_seen = levels_seen[2];
   assign rail_high_seen = levels_seen[1];
   assign rail_low_seen = levels_seen[0];
+  assign align_pending_seen = levels_seen[4];
+  assign align_missed_seen = levels_seen[5];
 
   // address decode
   logic        access;
@@ -92,6 +105,8 @@ module apb_regs #(
   logic        is_seed;
   logic        is_coarse;
   logic        is_snu_scale;
+  logic        is_align_state;
+  logic        is_align_index;
   logic        is_coef;
   logic [4:0]  coef_index;
   logic        mapped;
@@ -108,9 +123,11 @@ module apb_regs #(
   assign is_seed = (word == 11'd4);
   assign is_coarse = (word == 11'd5);
   assign is_snu_scale = (word == 11'd6);
+  assign is_align_state = (word == 11'd7);
+  assign is_align_index = (word == 11'd8);
   assign is_coef = (word[10:4] == 7'd1) && (32'(word[1:0]) < EQ_TAPS);
   assign coef_index = 5'(32'(word[3:2]) * EQ_TAPS + 32'(word[1:0]));
-  assign mapped = is_ctrl || is_status || is_loop || is_pilot || is_seed || is_coarse || is_snu_scale || is_coef;
+  assign mapped = is_ctrl || is_status || is_loop || is_pilot || is_seed || is_coarse || is_snu_scale || is_align_state || is_align_index || is_coef;
 
   // A request is a setup cycle, or an access cycle that is neither being answered nor waiting
   // for a fetch (an access left over from the pclk reset).
@@ -154,6 +171,10 @@ module apb_regs #(
       seed <= SEED_RESET;
       coarse_word <= 24'd0;
       snu_scale <= SNU_SCALE_RESET;
+      align_state <= ALIGN_STATE_RESET;
+      align_offset <= 5'd0;
+      align_index <= 8'd0;
+      align_count <= 2'd0;
       for (int i = 0; i < COEFS; i++) begin
         coef[i] <= COEF_RESET[i*24 +: 24];
       end
@@ -179,6 +200,14 @@ module apb_regs #(
       end
       if (is_snu_scale) begin
         snu_scale <= apb_pwdata[15:0];
+      end
+      if (is_align_state) begin
+        align_state <= apb_pwdata[15:0];
+        align_offset <= apb_pwdata[20:16];
+      end
+      if (is_align_index) begin
+        align_index <= apb_pwdata[7:0];
+        align_count <= align_count + 2'd1;
       end
       for (int i = 0; i < COEFS; i++) begin
         if (is_coef && (coef_index == 5'(i))) begin
@@ -214,7 +243,7 @@ module apb_regs #(
       register_value = {30'd0, parity, run};
     end
     if (is_status) begin
-      register_value = {28'd0, clk_reset, freq_locked_seen, sticky_high, sticky_low};
+      register_value = {26'd0, align_missed_seen, align_pending_seen, clk_reset, freq_locked_seen, sticky_high, sticky_low};
     end
     if (is_loop) begin
       register_value = {20'd0, lms_shift, ted_ki, ted_kp};
@@ -230,6 +259,12 @@ module apb_regs #(
     end
     if (is_snu_scale) begin
       register_value = {16'd0, snu_scale};
+    end
+    if (is_align_state) begin
+      register_value = {11'd0, align_offset, align_state};
+    end
+    if (is_align_index) begin
+      register_value = {24'd0, align_index};
     end
     for (int i = 0; i < COEFS; i++) begin
       if (is_coef && (coef_index == 5'(i))) begin

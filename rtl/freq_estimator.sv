@@ -1,15 +1,16 @@
 // Frequency estimate from the phase advance of both polarizations over 128 pilots. The entries
 // of pilot p - 128 are read from the history at c_p + 13 and checked against the expected row
 // index and their valid bits; with the new absolute phases at c_p + 30 the word is formed and
-// handed to the NCO at c_p + 64.
+// handed to the NCO at c_p + 64. The pilot count and freq_locked restart with each alignment's
+// epoch.
 module freq_estimator (
   input  logic        clk,
   input  logic        clear,
   input  logic        scan_en,
-  input  logic [5:0]  position,
-  input  logic        grid_on,
+  input  logic        epoch_start,
   input  logic        capture_strobe,
   input  logic        pilot_valid,
+  input  logic        pilot_epoch,
   input  logic [7:0]  pilot_row,
   input  logic        entry_strobe,
   input  logic [19:0] absolute_x,
@@ -23,12 +24,14 @@ module freq_estimator (
 
   localparam logic [15:0] BASELINE_COUNT = 16'd129;
 
-  // pilots since the restart, saturating
+  // pilots of this epoch, saturating
   logic [15:0] pilot_count;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       pilot_count <= 16'd0;
+    end else if (capture_strobe && pilot_epoch) begin
+      pilot_count <= 16'd1;
     end else if (capture_strobe && (pilot_count != 16'hFFFF)) begin
       pilot_count <= pilot_count + 16'd1;
     end
@@ -134,9 +137,11 @@ module freq_estimator (
   end
 
   // word rnd(F_x + F_y, 2), c_p + 33, handed over at c_p + 63
+  // The hand-over is timed from the word, not from the pilot grid, because a grid switch can
+  // fall between the two.
   logic        word_clk;
   logic        word_load;
-  logic        pending;
+  logic [4:0]  wait_count;
   logic [18:0] word_rounded;
 
   assign word_load = sum_strobe && sum_usable;
@@ -159,18 +164,20 @@ module freq_estimator (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      pending <= 1'b0;
+      wait_count <= 5'd0;
       freq_word_load <= 1'b0;
       freq_locked <= 1'b0;
     end else begin
       if (word_load) begin
-        pending <= 1'b1;
-      end else if (freq_word_load) begin
-        pending <= 1'b0;
+        wait_count <= 5'd30;
+      end else if (wait_count != 5'd0) begin
+        wait_count <= wait_count - 5'd1;
       end
-      freq_word_load <= pending && grid_on && (position == 6'd62);
+      freq_word_load <= (wait_count == 5'd1);
       if (freq_word_load) begin
         freq_locked <= 1'b1;
+      end else if (epoch_start) begin
+        freq_locked <= 1'b0;
       end
     end
   end

@@ -2,13 +2,16 @@
 // carrier phase of the last valid pilot. The phase only moves once per pilot, so its cosine
 // and sine are looked up early and kept as cos - sin and cos + sin. At c_p + 1 the amplitude
 // is sampled, the two products take carry-save form at c_p + 2 and are added at c_p + 3, and
-// the four rounded and saturated parts load at c_p + 5.
+// the four rounded and saturated parts load at c_p + 5. A grid switch returns the phase to 0 for
+// pilot P and ignores the joint phases of old pilots that arrive before P's reference.
 module lms_reference (
   input  logic        clk,
   input  logic        clear,
   input  logic        scan_en,
   input  logic [5:0]  position,
   input  logic        grid_on,
+  input  logic        grid_switch,
+  input  logic        epoch_start,
   input  logic        joint_strobe,
   input  logic [11:0] joint_phase,
   input  logic        pilot_valid,
@@ -21,23 +24,36 @@ module lms_reference (
 );
 
   // carrier phase of the last valid pilot
+  // The old grid's last pilot can deliver its joint phase after the switch, so loads are held
+  // off from the switch to pilot P's first edge.
   logic        theta_load;
   logic        theta_clk;
+  logic        theta_held;
   logic [11:0] theta;
 
-  assign theta_load = joint_strobe && pilot_valid;
+  assign theta_load = joint_strobe && pilot_valid && !theta_held;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      theta_held <= 1'b0;
+    end else if (grid_switch) begin
+      theta_held <= 1'b1;
+    end else if (epoch_start) begin
+      theta_held <= 1'b0;
+    end
+  end
 
   clock_gate u_theta_gate (
     .clk       (clk),
-    .enable    (theta_load || clear),
+    .enable    (theta_load || grid_switch || clear),
     .scan_en   (scan_en),
     .gated_clk (theta_clk)
   );
 
   always_ff @(posedge theta_clk) begin
-    if (clear) begin
+    if (clear || grid_switch) begin
       theta <= 12'd0;
-    end else if (theta_load) begin
+    end else begin
       theta <= joint_phase;
     end
   end
@@ -63,7 +79,7 @@ module lms_reference (
       table_strobe <= 1'b0;
       sum_strobe <= 1'b0;
     end else begin
-      index_strobe <= theta_load;
+      index_strobe <= theta_load || grid_switch;
       table_strobe <= index_strobe;
       sum_strobe <= table_strobe;
     end

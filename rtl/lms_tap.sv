@@ -2,13 +2,15 @@
 // The error signs and step are registered here before they fan out over the tap's bits.
 // Three pipeline edges form sgn(err) * conj(x) and round it by the step, the accumulator takes
 // it at the fourth, and the coefficient register takes the accumulator's top only at the
-// commit edge, which sets when the update reaches the equalizer.
+// commit edge, which sets when the update reaches the equalizer. A restart reloads the
+// accumulator from the initial coefficient.
 module lms_tap (
   input  logic              clk_pipe,
   input  logic              clk_acc,
   input  logic              clk_coef,
   input  logic              clear,
   input  logic              slot_run,
+  input  logic              restart,
 
   input  logic              error_sign_re,
   input  logic              error_sign_im,
@@ -93,7 +95,7 @@ module lms_tap (
   );
 
   always_ff @(posedge clk_acc) begin
-    if (clear || !slot_run) begin
+    if (clear || !slot_run || restart) begin
       acc_re <= {init_re, 8'd0};
       acc_im <= {init_im, 8'd0};
     end else begin

@@ -33,16 +33,23 @@ module mult_carry_save #(
     return 2 * (count / 4) + ((count % 4 == 3) ? 2 : count % 4);
   endfunction
 
-  // XOR levels from count rows down to two
+  // XOR levels from count rows down to two, built up from two rows. It is a loop and not a
+  // recursion, because Verilator emits a recursive constant function into the model, and some
+  // splits of its output then fail to compile.
   function automatic int xor_depth(int count);
+    int depth [64];
     int three;
     int four;
-    if (count <= 2) begin
-      return 0;
+    for (int rows = 0; rows <= count; rows++) begin
+      if (rows <= 2) begin
+        depth[rows] = 0;
+      end else begin
+        three = 2 + depth[after_three(rows)];
+        four = 3 + depth[after_four(rows)];
+        depth[rows] = (four < three) ? four : three;
+      end
     end
-    three = 2 + xor_depth(after_three(count));
-    four = 3 + xor_depth(after_four(count));
-    return (four < three) ? four : three;
+    return depth[count];
   endfunction
 
   function automatic bit use_four(int count);

@@ -14,25 +14,27 @@ module nco (
   input  logic [23:0] cfg_coarse_word,
   input  logic [23:0] freq_word,
   input  logic        freq_word_load,
+  input  logic        coarse_reload,
 
   output logic [9:0]  table_index,
   output logic [31:0] eq_nco_phase
 );
 
   // frequency word
-  // W follows the coarse word until s0, which loads it at s0 exactly.
+  // W follows the coarse word until s0, which loads it at s0 exactly, and takes it again at
+  // the start of an alignment's epoch.
   logic clk_word;
   logic [23:0] word;
 
   clock_gate u_gate_word (
     .clk       (clk),
-    .enable    (!slot_run || freq_word_load || clear),
+    .enable    (!slot_run || freq_word_load || coarse_reload || clear),
     .scan_en   (scan_en),
     .gated_clk (clk_word)
   );
 
   always_ff @(posedge clk_word) begin
-    if (clear || !slot_run) begin
+    if (clear || !slot_run || coarse_reload) begin
       word <= cfg_coarse_word;
     end else begin
       word <= freq_word;

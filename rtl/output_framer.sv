@@ -1,13 +1,15 @@
 // East output registers. Slot k's symbol is loaded at c + 501 and its data and sym_valid
 // fall back to 0 at the next edge, while sym_pilot and sym_count hold until the next slot.
-// The count register counts the loaded slots itself, starting from -offset at slot 0.
+// The count register counts the loaded slots and corrects itself by the low 6 bits of the
+// slot's own count from the symbol buffer, which sets it at the first slot and follows the
+// step of a grid switch.
 module output_framer (
   input  logic              clk,
   input  logic              clear,
   input  logic              scan_en,
   input  logic              load_odd,
   input  logic              load_even,
-  input  logic [4:0]        pilot_offset,
+  input  logic [5:0]        read_count,
 
   input  logic signed [20:0] scaled_xi,
   input  logic signed [20:0] scaled_xq,
@@ -36,6 +38,16 @@ module output_framer (
     .scan_en   (scan_en),
     .gated_clk (clk_even)
   );
+
+  // slot count from c + 492 to c + 500
+  logic [5:0] count_delay [4];
+
+  always_ff @(posedge clk_even) begin
+    count_delay[0] <= read_count;
+    for (int i = 1; i < 4; i++) begin
+      count_delay[i] <= count_delay[i - 1];
+    end
+  end
 
   // saturate and blank (c + 500)
   logic signed [20:0] scaled [LANES];
@@ -80,8 +92,18 @@ module output_framer (
   end
 
   // output registers (c + 501)
-  logic load;
-  logic counting;
+  // Against the predicted count a grid switch moves it by -30 to +32, and the first slot
+  // starts at -31 to 0, so the difference of the low 6 bits, read from -31 to +32, gives the
+  // whole step.
+  logic        load;
+  logic        counting;
+  logic [15:0] predicted;
+  logic [5:0]  correction;
+  logic        backward;
+
+  assign predicted = counting ? sym_count + 16'd1 : 16'd0;
+  assign correction = count_delay[3] - predicted[5:0];
+  assign backward = correction[5] && (correction != 6'b100000);
 
   assign load = load_odd && filled;
 
@@ -108,7 +130,7 @@ module output_framer (
       counting <= 1'b0;
     end else if (load) begin
       sym_pilot <= pilot;
-      sym_count <= counting ? sym_count + 16'd1 : 16'd0 - {11'd0, pilot_offset};
+      sym_count <= predicted + {{10{backward}}, correction};
       counting <= 1'b1;
     end
   end

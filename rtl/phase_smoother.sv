@@ -2,7 +2,8 @@
 // last 13 pilots, and the smoothed phase of the window's centre pilot is its own phase plus
 // 5041 / 2^16 (about 1/13) of the sum of the wrapped offsets of the others from it. Smoothed
 // phases and their differences to the next pilot go into a four-entry ring by pilot index,
-// from which each slot's phase is interpolated and registered at c_k + 492.
+// from which each slot's phase is interpolated and registered at c_k + 492. The first pilot of
+// an alignment's epoch empties the window, so no smoothed phase spans two epochs.
 module phase_smoother (
   input  logic        clk,
   input  logic        clear,
@@ -11,9 +12,11 @@ module phase_smoother (
   input  logic [11:0] phase_x,
   input  logic [11:0] phase_y,
   input  logic        pilot_valid,
-  input  logic [1:0]  pilot_index,
+  input  logic        pilot_epoch,
+  input  logic [2:0]  pilot_index,
   input  logic        eq_strobe,
-  input  logic [15:0] eq_sym_count,
+  input  logic [7:0]  early_count,
+  input  logic        early_filled,
   output logic [11:0] slot_phase_x,
   output logic [11:0] slot_phase_y,
   output logic        slot_phase_valid
@@ -25,10 +28,10 @@ module phase_smoother (
   // pipeline strobes: partial sums, sum, product, low half, smoothed, ring
   logic       strobe [6];
   logic       stage_clk [7];
-  logic [1:0] offset_index;
-  logic [1:0] partial_index;
-  logic [1:0] total_index;
-  logic [1:0] product_index;
+  logic [2:0] offset_index;
+  logic [2:0] partial_index;
+  logic [2:0] total_index;
+  logic [2:0] product_index;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -63,7 +66,7 @@ module phase_smoother (
   assign newest[1] = phase_y;
 
   always_comb begin
-    window_full = pilot_valid;
+    window_full = pilot_valid && !pilot_epoch;
     for (int j = 0; j < WINDOW - 1; j++) begin
       window_full = window_full && window_valid[j];
     end
@@ -83,7 +86,7 @@ module phase_smoother (
       end
     end else begin
       for (int j = 0; j < WINDOW - 2; j++) begin
-        window_valid[j] <= window_valid[j + 1];
+        window_valid[j] <= window_valid[j + 1] && !pilot_epoch;
       end
       window_valid[WINDOW - 2] <= pilot_valid;
     end
@@ -196,7 +199,7 @@ module phase_smoother (
   logic [11:0] high_carry [2];
   logic [11:0] low_centre [2];
   logic        low_full;
-  logic [1:0]  low_index;
+  logic [2:0]  low_index;
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
@@ -227,6 +230,7 @@ module phase_smoother (
   // ring is written only at c_p + 35, so it reads the same at both edges.
   logic [11:0] smoothed [2];
   logic        smoothed_valid;
+  logic        smoothed_tag;
   logic [1:0]  smoothed_slot;
   logic [1:0]  before_slot;
   logic [11:0] before_phase [2];
@@ -242,17 +246,20 @@ module phase_smoother (
   always_ff @(posedge stage_clk[5]) begin
     for (int a = 0; a < 2; a++) begin
       smoothed[a] <= low_centre[a] + high_sum[a] + high_carry[a] + {11'd0, low_carry[a]};
-      before_phase[a] <= ring_phase[a][low_index + 2'd1];
+      before_phase[a] <= ring_phase[a][low_index[1:0] + 2'd1];
     end
     smoothed_valid <= low_full;
-    smoothed_slot <= low_index + 2'd2;
-    before_slot <= low_index + 2'd1;
+    {smoothed_tag, smoothed_slot} <= low_index + 3'd2;
+    before_slot <= low_index[1:0] + 2'd1;
   end
 
   // Ring by pilot index: pilot q's phase yields smoothed pilot q - 6 and the difference
-  // of pilot q - 7 to it, written at c_p + 35.
+  // of pilot q - 7 to it, written at c_p + 35. Each entry keeps bit 2 of its pilot index as a
+  // tag. An alignment can delay the write of an entry past the slots that read it, which
+  // then find the entry of four pilots before by its tag and take it as missing.
   logic signed [11:0] ring_step [2][4];
   logic               ring_valid [4];
+  logic               ring_tag [4];
 
   clock_gate u_ring_gate (
     .clk       (clk),
@@ -269,6 +276,7 @@ module phase_smoother (
         ring_step[0][e] <= 12'sd0;
         ring_step[1][e] <= 12'sd0;
         ring_valid[e] <= 1'b0;
+        ring_tag[e] <= 1'b0;
       end
     end else begin
       for (int a = 0; a < 2; a++) begin
@@ -276,19 +284,20 @@ module phase_smoother (
         ring_step[a][before_slot] <= smoothed[a] - before_phase[a];
       end
       ring_valid[smoothed_slot] <= smoothed_valid;
+      ring_tag[smoothed_slot] <= smoothed_tag;
     end
   end
 
-  // Slot phase. Slot j's phase is read at c_j + 491 on the eq strobe of slot j + 240, whose
-  // count is 240 ahead: r = count + 16 mod 32 and the pilot index moves by one with count[4].
-  // phi = S + rnd(r * step, 5) is formed as {S, 16} plus the five shifted copies of the step
-  // that r selects, which the read edge reduces to a carry-save pair, and the pair is added
-  // into the result register at c_j + 492.
-  logic               run;
-  logic               run_now;
+  // Slot phase. Slot j's phase is read at c_j + 491 on the eq strobe of slot j + 240, with the
+  // low bits of slot j's own count from the symbol buffer: r = count[4:0] and the pilot index
+  // mod 8 = count[7:5]. phi = S + rnd(r * step, 5) is formed as {S, 16} plus the five shifted
+  // copies of the step that r selects, which the read edge reduces to a carry-save pair, and
+  // the pair is added into the result register at c_j + 492.
   logic [4:0]         fraction;
-  logic [1:0]         slot_pilot;
-  logic [1:0]         next_pilot;
+  logic [2:0]         slot_pilot;
+  logic [2:0]         next_pilot;
+  logic               slot_found;
+  logic               next_found;
   logic               read_clk;
   logic               result_clk;
   logic               read_strobe;
@@ -301,28 +310,25 @@ module phase_smoother (
   logic [16:0]        interpolated_carry [2];
   logic               here_valid;
 
-  assign run_now = run || (eq_sym_count == 16'd240);
-  assign fraction = {~eq_sym_count[4], eq_sym_count[3:0]};
-  assign slot_pilot = eq_sym_count[6:5] + {1'b0, eq_sym_count[4]};
-  assign next_pilot = slot_pilot + 2'd1;
+  assign fraction = early_count[4:0];
+  assign slot_pilot = early_count[7:5];
+  assign next_pilot = slot_pilot + 3'd1;
+  assign slot_found = ring_valid[slot_pilot[1:0]] && (ring_tag[slot_pilot[1:0]] == slot_pilot[2]);
+  assign next_found = ring_valid[next_pilot[1:0]] && (ring_tag[next_pilot[1:0]] == next_pilot[2]);
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      run <= 1'b0;
       read_strobe <= 1'b0;
     end else begin
       read_strobe <= eq_strobe;
-      if (eq_strobe) begin
-        run <= run_now;
-      end
     end
   end
 
   // Two 3:2 compressors take the six addends to four, and a 4:2 compressor to two.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      here[a] = ring_phase[a][slot_pilot];
-      step[a] = ring_step[a][slot_pilot];
+      here[a] = ring_phase[a][slot_pilot[1:0]];
+      step[a] = ring_step[a][slot_pilot[1:0]];
       addend[a][0] = {here[a], 5'd16};
       for (int b = 0; b < 5; b++) begin
         addend[a][b + 1] = fraction[b] ? (17'(step[a]) << b) : 17'd0;
@@ -364,9 +370,9 @@ module phase_smoother (
     if (clear) begin
       here_valid <= 1'b0;
     end else if (fraction == 5'd0) begin
-      here_valid <= run_now && ring_valid[slot_pilot];
+      here_valid <= early_filled && slot_found;
     end else begin
-      here_valid <= run_now && ring_valid[slot_pilot] && ring_valid[next_pilot];
+      here_valid <= early_filled && slot_found && next_found;
     end
   end
 

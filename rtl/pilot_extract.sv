@@ -2,7 +2,8 @@
 // pattern symbol, and one pipelined CORDIC takes the x, y and joint vectors on three
 // consecutive edges, giving the phase of each polarization and of their sum, plus the two
 // magnitudes. The per-polarization phases are unwrapped over valid pilots and made absolute
-// with the NCO phase of the slot, which completes the history entry at c_p + 30.
+// with the NCO phase of the slot, which completes the history entry at c_p + 30. The first
+// pilot of an alignment's epoch restarts the unwrap.
 module pilot_extract (
   input  logic        clk,
   input  logic        clear,
@@ -10,6 +11,7 @@ module pilot_extract (
   input  logic        eq_strobe,
   input  logic        eq_slot_valid,
   input  logic        eq_pilot,
+  input  logic        eq_epoch,
   input  logic [15:0] eq_pilot_index,
   input  logic signed [11:0] eq_yx_i,
   input  logic signed [11:0] eq_yx_q,
@@ -20,6 +22,7 @@ module pilot_extract (
   // captured pilot, from c_p + 11 to the next pilot
   output logic        capture_strobe,
   output logic        pilot_valid,
+  output logic        pilot_epoch,
   output logic [7:0]  pilot_row,
   // CORDIC phases: x held from c_p + 28, y from c_p + 28 to c_p + 29, joint c_p + 29 to c_p + 30
   output logic        phase_strobe,
@@ -86,8 +89,10 @@ module pilot_extract (
   always_ff @(posedge capture_clk) begin
     if (clear) begin
       pilot_valid <= 1'b0;
+      pilot_epoch <= 1'b0;
     end else begin
       pilot_valid <= eq_slot_valid;
+      pilot_epoch <= eq_epoch;
     end
     pilot_row <= eq_pilot_index[7:0];
     pilot_x_i <= eq_yx_i;
@@ -227,10 +232,13 @@ module pilot_extract (
   // The low 12 bits of the unwrapped phase always equal the last valid phase, so the new
   // value is the new phase below its old upper bits moved by one turn when the step
   // phase - previous, taken as a 13-bit difference, wraps: +1 below -2048, -1 from 2048 on.
+  // The first pilot of an epoch clears the started flag whether it is valid or not, and a
+  // valid one starts afresh from its own phase.
   logic               unwrap_strobe;
   logic               unwrap_load;
   logic               unwrap_clk;
   logic               unwrap_started;
+  logic               unwrap_fresh;
   logic signed [12:0] step_x;
   logic signed [12:0] step_y;
   logic [7:0]         turns_x;
@@ -238,7 +246,8 @@ module pilot_extract (
   logic [19:0]        unwrapped_x;
   logic [19:0]        unwrapped_y;
 
-  assign unwrap_load = phase_strobe && pilot_valid;
+  assign unwrap_load = phase_strobe && (pilot_valid || pilot_epoch);
+  assign unwrap_fresh = !unwrap_started || pilot_epoch;
   assign step_x = $signed({1'b0, phase_x}) - $signed({1'b0, unwrapped_x[11:0]});
   assign step_y = $signed({1'b0, phase_y}) - $signed({1'b0, unwrapped_y[11:0]});
 
@@ -280,13 +289,13 @@ module pilot_extract (
       unwrapped_x <= 20'd0;
       unwrapped_y <= 20'd0;
     end else begin
-      unwrap_started <= 1'b1;
-      if (unwrap_started) begin
-        unwrapped_x <= {turns_x, phase_x};
-        unwrapped_y <= {turns_y, phase_y};
-      end else begin
+      unwrap_started <= pilot_valid;
+      if (pilot_valid && unwrap_fresh) begin
         unwrapped_x <= {8'd0, phase_x};
         unwrapped_y <= {8'd0, phase_y};
+      end else if (pilot_valid) begin
+        unwrapped_x <= {turns_x, phase_x};
+        unwrapped_y <= {turns_y, phase_y};
       end
     end
   end

@@ -7,6 +7,8 @@ module pilot_pattern (
   input  logic [15:0] seed,
   input  logic [5:0]  position,
   input  logic        grid_on,
+  input  logic        grid_switch,
+  input  logic [15:0] switch_state,
   output logic [3:0]  pattern
 );
 
@@ -35,14 +37,20 @@ module pilot_pattern (
 
   clock_gate u_gate (
     .clk       (clk),
-    .enable    (load || advance),
+    .enable    (load || advance || grid_switch),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
 
+  // A grid switch puts the command's state in place for the next advance, which gives pilot P
+  // its bits. The pattern of the last old pilot stays until its capture.
   always_ff @(posedge gated_clk) begin
-    state <= steps[4];
-    pattern <= outputs;
+    if (grid_switch) begin
+      state <= switch_state;
+    end else begin
+      state <= steps[4];
+      pattern <= outputs;
+    end
   end
 
 endmodule

@@ -5,7 +5,9 @@
 // products. The products are summed over taps and inputs at c + 9, rounded and saturated into
 // the output registers at c + 10. A pilot's error sign is taken at c + 11 and the accumulators
 // move at c + 15. The coefficients are committed at c + 37, between the products of slot
-// k + 15 (c + 37) and those of slot k + 16 (c + 39).
+// k + 15 (c + 37) and those of slot k + 16 (c + 39). The first pilot of an alignment's epoch
+// reloads every accumulator from the initial coefficients at its c + 11 and commits at c + 37
+// whether it is valid or not.
 module pol_equalizer #(
   parameter int EQ_TAPS = 2
 ) (
@@ -18,6 +20,7 @@ module pol_equalizer #(
   input  logic                     tap_pilot,
   input  logic                     eq_strobe,
   input  logic                     eq_pilot,
+  input  logic                     eq_epoch,
   input  logic                     eq_slot_valid,
 
   input  logic signed [11:0]       u_xi,
@@ -47,6 +50,7 @@ module pol_equalizer #(
   localparam int COMMIT_DELAY = 21;
 
   // clock gates
+  logic restart;
   logic update_1;
   logic update_2;
   logic update_3;
@@ -97,7 +101,7 @@ module pol_equalizer #(
 
   clock_gate u_gate_acc (
     .clk       (clk),
-    .enable    (update_4 || !slot_run || clear),
+    .enable    (update_4 || restart || !slot_run || clear),
     .scan_en   (scan_en),
     .gated_clk (clk_acc)
   );
@@ -191,6 +195,8 @@ module pol_equalizer #(
   // update timing
   logic [4:0] commit_count;
 
+  assign restart = eq_strobe && eq_pilot && eq_epoch;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       update_1 <= 1'b0;
@@ -211,7 +217,9 @@ module pol_equalizer #(
       commit <= 1'b0;
     end else begin
       commit <= (commit_count == 5'd1);
-      if (update_4) begin
+      if (restart) begin
+        commit_count <= 5'(COMMIT_DELAY + 4);
+      end else if (update_4) begin
         commit_count <= 5'(COMMIT_DELAY);
       end else if (commit_count != 5'd0) begin
         commit_count <= commit_count - 5'd1;
@@ -237,6 +245,7 @@ module pol_equalizer #(
           .clk_coef      (clk_coef),
           .clear         (clear),
           .slot_run      (slot_run),
+          .restart       (restart),
           .error_sign_re (error_sign_re[a]),
           .error_sign_im (error_sign_im[a]),
           .step          (step),

@@ -5,6 +5,7 @@ module qrx_datapath #(
   parameter int EQ_TAPS = 2
 ) (
   input  logic                  clk,
+  input  logic                  reset,
   input  logic                  clear,
   input  logic                  scan_en,
 
@@ -26,12 +27,17 @@ module qrx_datapath #(
   input  logic [15:0]           cfg_snu_scale,
   input  logic [EQ_TAPS*96-1:0] cfg_coef_init,
 
+  // alignment
+  input  logic                  grid_switch,
+  input  logic [4:0]            switch_offset,
+  input  logic                  coarse_reload,
+
   // pilot path
   output logic                  eq_strobe,
   output logic                  eq_slot_valid,
   output logic                  eq_pilot,
+  output logic                  eq_epoch,
   output logic [15:0]           eq_pilot_index,
-  output logic [15:0]           eq_sym_count,
   output logic [11:0]           eq_yx_i,
   output logic [11:0]           eq_yx_q,
   output logic [11:0]           eq_yy_i,
@@ -46,12 +52,15 @@ module qrx_datapath #(
   input  logic [11:0]           phase_x,
   input  logic [11:0]           phase_y,
   input  logic                  phase_valid,
+  output logic [7:0]            early_count,
+  output logic                  early_filled,
 
   // status
   output logic                  rail_low,
   output logic                  rail_high,
   output logic                  started,
   output logic                  slot_run,
+  output logic                  load_even,
 
   // symbols
   output logic [15:0]           sym_xi,
@@ -69,10 +78,11 @@ module qrx_datapath #(
   logic [9:0] sample_yi;
   logic [9:0] sample_yq;
   logic       load_odd;
-  logic       load_even;
-  logic [4:0] pilot_offset;
   logic       slot_valid;
   logic       tap_pilot;
+  logic       code_centred;
+  logic [5:0] eq_count;
+  logic [7:0] ahead_count;
 
   adc_capture u_adc_capture (
     .clk              (clk),
@@ -83,8 +93,11 @@ module qrx_datapath #(
     .adc_yi           (adc_yi),
     .adc_yq           (adc_yq),
     .adc_valid        (adc_valid),
+    .code_centred     (code_centred),
     .cfg_parity       (cfg_parity),
     .cfg_pilot_offset (cfg_pilot_offset),
+    .grid_switch      (grid_switch),
+    .switch_offset    (switch_offset),
     .sample_xi        (sample_xi),
     .sample_xq        (sample_xq),
     .sample_yi        (sample_yi),
@@ -93,34 +106,37 @@ module qrx_datapath #(
     .slot_run         (slot_run),
     .load_odd         (load_odd),
     .load_even        (load_even),
-    .pilot_offset     (pilot_offset),
     .slot_valid       (slot_valid),
     .tap_pilot        (tap_pilot),
     .eq_strobe        (eq_strobe),
     .eq_slot_valid    (eq_slot_valid),
     .eq_pilot         (eq_pilot),
+    .eq_epoch         (eq_epoch),
     .eq_pilot_index   (eq_pilot_index),
-    .eq_sym_count     (eq_sym_count)
+    .eq_count         (eq_count),
+    .ahead_count      (ahead_count)
   );
 
   // timing loop
   timing_recovery u_timing_recovery (
-    .clk        (clk),
-    .clear      (clear),
-    .scan_en    (scan_en),
-    .slot_run   (slot_run),
-    .load_odd   (load_odd),
-    .load_even  (load_even),
-    .slot_valid (slot_valid),
-    .sample_xi  (sample_xi),
-    .sample_xq  (sample_xq),
-    .sample_yi  (sample_yi),
-    .sample_yq  (sample_yq),
-    .cfg_ted_kp (cfg_ted_kp),
-    .cfg_ted_ki (cfg_ted_ki),
-    .pi_code    (pi_code),
-    .rail_low   (rail_low),
-    .rail_high  (rail_high)
+    .clk          (clk),
+    .reset        (reset),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .slot_run     (slot_run),
+    .load_odd     (load_odd),
+    .load_even    (load_even),
+    .slot_valid   (slot_valid),
+    .sample_xi    (sample_xi),
+    .sample_xq    (sample_xq),
+    .sample_yi    (sample_yi),
+    .sample_yq    (sample_yq),
+    .cfg_ted_kp   (cfg_ted_kp),
+    .cfg_ted_ki   (cfg_ted_ki),
+    .pi_code      (pi_code),
+    .code_centred (code_centred),
+    .rail_low     (rail_low),
+    .rail_high    (rail_high)
   );
 
   // frequency derotation
@@ -144,6 +160,7 @@ module qrx_datapath #(
     .cfg_coarse_word (cfg_coarse_word),
     .freq_word       (freq_word),
     .freq_word_load  (freq_word_load),
+    .coarse_reload   (coarse_reload),
     .table_index     (table_index),
     .eq_nco_phase    (eq_nco_phase)
   );
@@ -178,6 +195,7 @@ module qrx_datapath #(
     .tap_pilot     (tap_pilot),
     .eq_strobe     (eq_strobe),
     .eq_pilot      (eq_pilot),
+    .eq_epoch      (eq_epoch),
     .eq_slot_valid (eq_slot_valid),
     .u_xi          (u_xi),
     .u_xq          (u_xq),
@@ -207,6 +225,7 @@ module qrx_datapath #(
   logic               read_valid;
   logic               read_pilot;
   logic               read_filled;
+  logic [5:0]         read_count;
 
   symbol_buffer u_symbol_buffer (
     .clk           (clk),
@@ -219,13 +238,18 @@ module qrx_datapath #(
     .eq_yx_q       (eq_yx_q),
     .eq_yy_i       (eq_yy_i),
     .eq_yy_q       (eq_yy_q),
+    .eq_count      (eq_count),
+    .ahead_count   (ahead_count),
     .read_xi       (read_xi),
     .read_xq       (read_xq),
     .read_yi       (read_yi),
     .read_yq       (read_yq),
     .read_valid    (read_valid),
     .read_pilot    (read_pilot),
-    .read_filled   (read_filled)
+    .read_filled   (read_filled),
+    .read_count    (read_count),
+    .early_count   (early_count),
+    .early_filled  (early_filled)
   );
 
   // carrier phase, scaling and output
@@ -299,7 +323,7 @@ module qrx_datapath #(
     .scan_en       (scan_en),
     .load_odd      (load_odd),
     .load_even     (load_even),
-    .pilot_offset  (pilot_offset),
+    .read_count    (read_count),
     .scaled_xi     (scaled_xi),
     .scaled_xq     (scaled_xq),
     .scaled_yi     (scaled_yi),

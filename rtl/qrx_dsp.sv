@@ -37,6 +37,7 @@ module qrx_dsp #(
   localparam logic [11:0] AMPLITUDE_RESET = 12'd1024;
   localparam logic [15:0] SEED_RESET = 16'hACE1;
   localparam logic [15:0] SNU_SCALE_RESET = 16'd256;
+  localparam logic [15:0] ALIGN_STATE_RESET = 16'hACE1;
   localparam int          COEF_WIDTH = EQ_TAPS * 96;
 
   // xx and yy start as 1.0 on tap 0, the strobe sample (entries 0 and 3 * EQ_TAPS)
@@ -44,9 +45,10 @@ module qrx_dsp #(
     COEF_WIDTH'(24'd1024) | (COEF_WIDTH'(24'd1024) << (3 * EQ_TAPS * 24));
 
   // settings as carried into clk, low bit first
-  localparam int SETTINGS_WIDTH = COEF_WIDTH + 87;
+  localparam int SETTINGS_WIDTH = COEF_WIDTH + 118;
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_RESET = {
-    COEF_RESET, SNU_SCALE_RESET, 24'd0, SEED_RESET, AMPLITUDE_RESET, 5'd0, LOOP_RESET, 1'b0, 1'b0
+    COEF_RESET, 2'd0, 8'd0, 5'd0, ALIGN_STATE_RESET, SNU_SCALE_RESET, 24'd0, SEED_RESET,
+    AMPLITUDE_RESET, 5'd0, LOOP_RESET, 1'b0, 1'b0
   };
 
   // resets
@@ -76,6 +78,10 @@ module qrx_dsp #(
   logic [15:0]               live_seed;
   logic [23:0]               live_coarse_word;
   logic [15:0]               live_snu_scale;
+  logic [15:0]               live_align_state;
+  logic [4:0]                live_align_offset;
+  logic [7:0]                live_align_index;
+  logic [1:0]                live_align_count;
   logic [COEF_WIDTH-1:0]     live_coef_init;
   logic [SETTINGS_WIDTH-1:0] live;
   logic [SETTINGS_WIDTH-1:0] shadow;
@@ -88,14 +94,17 @@ module qrx_dsp #(
   logic                      rail_high;
   logic                      rail_low_held;
   logic                      rail_high_held;
+  logic                      align_pending;
+  logic                      align_missed;
 
   apb_regs #(
-    .EQ_TAPS         (EQ_TAPS),
-    .LOOP_RESET      (LOOP_RESET),
-    .AMPLITUDE_RESET (AMPLITUDE_RESET),
-    .SEED_RESET      (SEED_RESET),
-    .SNU_SCALE_RESET (SNU_SCALE_RESET),
-    .COEF_RESET      (COEF_RESET)
+    .EQ_TAPS           (EQ_TAPS),
+    .LOOP_RESET        (LOOP_RESET),
+    .AMPLITUDE_RESET   (AMPLITUDE_RESET),
+    .SEED_RESET        (SEED_RESET),
+    .SNU_SCALE_RESET   (SNU_SCALE_RESET),
+    .ALIGN_STATE_RESET (ALIGN_STATE_RESET),
+    .COEF_RESET        (COEF_RESET)
   ) u_apb_regs (
     .pclk            (pclk),
     .prst_n          (prst_sync_n),
@@ -112,6 +121,8 @@ module qrx_dsp #(
     .freq_locked     (freq_locked),
     .rail_low_held   (rail_low_held),
     .rail_high_held  (rail_high_held),
+    .align_pending   (align_pending),
+    .align_missed    (align_missed),
     .host_request    (host_request),
     .host_address    (host_address),
     .host_ack        (host_ack),
@@ -126,12 +137,17 @@ module qrx_dsp #(
     .seed            (live_seed),
     .coarse_word     (live_coarse_word),
     .snu_scale       (live_snu_scale),
+    .align_state     (live_align_state),
+    .align_offset    (live_align_offset),
+    .align_index     (live_align_index),
+    .align_count     (live_align_count),
     .coef_init       (live_coef_init)
   );
 
   assign live = {
-    live_coef_init, live_snu_scale, live_coarse_word, live_seed, live_pilot_amplitude,
-    live_pilot_offset, live_lms_shift, live_ted_ki, live_ted_kp, live_parity, live_run
+    live_coef_init, live_align_count, live_align_index, live_align_offset, live_align_state,
+    live_snu_scale, live_coarse_word, live_seed, live_pilot_amplitude, live_pilot_offset,
+    live_lms_shift, live_ted_ki, live_ted_kp, live_parity, live_run
   };
 
   cfg_sync #(
@@ -162,22 +178,32 @@ module qrx_dsp #(
   logic [15:0]           seed;
   logic [23:0]           coarse_word;
   logic [15:0]           snu_scale;
+  logic [15:0]           align_state;
+  logic [4:0]            align_offset;
+  logic [7:0]            align_index;
+  logic [1:0]            align_count;
   logic [COEF_WIDTH-1:0] coef_init;
   logic                  clear;
 
   assign {
-    coef_init, snu_scale, coarse_word, seed, pilot_amplitude,
-    pilot_offset, lms_shift, ted_ki, ted_kp, parity, run
+    coef_init, align_count, align_index, align_offset, align_state, snu_scale, coarse_word,
+    seed, pilot_amplitude, pilot_offset, lms_shift, ted_ki, ted_kp, parity, run
   } = shadow;
 
   assign clear = !rst_sync_n || !run;
+
+  // alignment strobes
+  logic        grid_switch;
+  logic [4:0]  switch_offset;
+  logic [15:0] switch_state;
+  logic        epoch_start;
 
   // datapath
   logic        eq_strobe;
   logic        eq_slot_valid;
   logic        eq_pilot;
+  logic        eq_epoch;
   logic [15:0] eq_pilot_index;
-  logic [15:0] eq_sym_count;
   logic [11:0] eq_yx_i;
   logic [11:0] eq_yx_q;
   logic [11:0] eq_yy_i;
@@ -192,13 +218,17 @@ module qrx_dsp #(
   logic [11:0] phase_x;
   logic [11:0] phase_y;
   logic        phase_valid;
+  logic [7:0]  early_count;
+  logic        early_filled;
   logic        started;
   logic        slot_run;
+  logic        load_even;
 
   qrx_datapath #(
     .EQ_TAPS (EQ_TAPS)
   ) u_datapath (
     .clk              (clk),
+    .reset            (!rst_sync_n),
     .clear            (clear),
     .scan_en          (scan_en),
     .adc_xi           (adc_xi),
@@ -215,11 +245,14 @@ module qrx_dsp #(
     .cfg_coarse_word  (coarse_word),
     .cfg_snu_scale    (snu_scale),
     .cfg_coef_init    (coef_init),
+    .grid_switch      (grid_switch),
+    .switch_offset    (switch_offset),
+    .coarse_reload    (epoch_start),
     .eq_strobe        (eq_strobe),
     .eq_slot_valid    (eq_slot_valid),
     .eq_pilot         (eq_pilot),
+    .eq_epoch         (eq_epoch),
     .eq_pilot_index   (eq_pilot_index),
-    .eq_sym_count     (eq_sym_count),
     .eq_yx_i          (eq_yx_i),
     .eq_yx_q          (eq_yx_q),
     .eq_yy_i          (eq_yy_i),
@@ -234,10 +267,13 @@ module qrx_dsp #(
     .phase_x          (phase_x),
     .phase_y          (phase_y),
     .phase_valid      (phase_valid),
+    .early_count      (early_count),
+    .early_filled     (early_filled),
     .rail_low         (rail_low),
     .rail_high        (rail_high),
     .started          (started),
     .slot_run         (slot_run),
+    .load_even        (load_even),
     .sym_xi           (sym_xi),
     .sym_xq           (sym_xq),
     .sym_yi           (sym_yi),
@@ -245,6 +281,24 @@ module qrx_dsp #(
     .sym_pilot        (sym_pilot),
     .sym_valid        (sym_valid),
     .sym_count        (sym_count)
+  );
+
+  // alignment commands
+  align_control u_align_control (
+    .clk           (clk),
+    .reset         (!rst_sync_n),
+    .clear         (clear),
+    .slot_run      (slot_run),
+    .load_even     (load_even),
+    .cfg_state     (align_state),
+    .cfg_offset    (align_offset),
+    .cfg_index     (align_index),
+    .cfg_count     (align_count),
+    .align_pending (align_pending),
+    .align_missed  (align_missed),
+    .grid_switch   (grid_switch),
+    .switch_offset (switch_offset),
+    .switch_state  (switch_state)
   );
 
   // pilot grid and pattern
@@ -257,24 +311,29 @@ module qrx_dsp #(
     .clear        (clear),
     .slot_run     (slot_run),
     .pilot_offset (pilot_offset),
+    .grid_switch  (grid_switch),
     .position     (position),
-    .grid_on      (grid_on)
+    .grid_on      (grid_on),
+    .epoch_start  (epoch_start)
   );
 
   pilot_pattern u_pilot_pattern (
-    .clk      (clk),
-    .clear    (clear),
-    .scan_en  (scan_en),
-    .slot_run (slot_run),
-    .seed     (seed),
-    .position (position),
-    .grid_on  (grid_on),
-    .pattern  (pattern)
+    .clk          (clk),
+    .clear        (clear),
+    .scan_en      (scan_en),
+    .slot_run     (slot_run),
+    .seed         (seed),
+    .position     (position),
+    .grid_on      (grid_on),
+    .grid_switch  (grid_switch),
+    .switch_state (switch_state),
+    .pattern      (pattern)
   );
 
   // pilot measurement
   logic        capture_strobe;
   logic        pilot_valid;
+  logic        pilot_epoch;
   logic [7:0]  pilot_row;
   logic        phase_strobe;
   logic [11:0] pilot_phase_x;
@@ -294,6 +353,7 @@ module qrx_dsp #(
     .eq_strobe      (eq_strobe),
     .eq_slot_valid  (eq_slot_valid),
     .eq_pilot       (eq_pilot),
+    .eq_epoch       (eq_epoch),
     .eq_pilot_index (eq_pilot_index),
     .eq_yx_i        (eq_yx_i),
     .eq_yx_q        (eq_yx_q),
@@ -303,6 +363,7 @@ module qrx_dsp #(
     .pattern        (pattern),
     .capture_strobe (capture_strobe),
     .pilot_valid    (pilot_valid),
+    .pilot_epoch    (pilot_epoch),
     .pilot_row      (pilot_row),
     .phase_strobe   (phase_strobe),
     .phase_x        (pilot_phase_x),
@@ -322,6 +383,8 @@ module qrx_dsp #(
     .scan_en      (scan_en),
     .position     (position),
     .grid_on      (grid_on),
+    .grid_switch  (grid_switch),
+    .epoch_start  (epoch_start),
     .joint_strobe (joint_strobe),
     .joint_phase  (joint_phase),
     .pilot_valid  (pilot_valid),
@@ -341,9 +404,11 @@ module qrx_dsp #(
     .phase_x          (pilot_phase_x),
     .phase_y          (pilot_phase_y),
     .pilot_valid      (pilot_valid),
-    .pilot_index      (pilot_row[1:0]),
+    .pilot_epoch      (pilot_epoch),
+    .pilot_index      (pilot_row[2:0]),
     .eq_strobe        (eq_strobe),
-    .eq_sym_count     (eq_sym_count),
+    .early_count      (early_count),
+    .early_filled     (early_filled),
     .slot_phase_x     (phase_x),
     .slot_phase_y     (phase_y),
     .slot_phase_valid (phase_valid)
@@ -375,10 +440,10 @@ module qrx_dsp #(
     .clk            (clk),
     .clear          (clear),
     .scan_en        (scan_en),
-    .position       (position),
-    .grid_on        (grid_on),
+    .epoch_start    (epoch_start),
     .capture_strobe (capture_strobe),
     .pilot_valid    (pilot_valid),
+    .pilot_epoch    (pilot_epoch),
     .pilot_row      (pilot_row),
     .entry_strobe   (entry_strobe),
     .absolute_x     (absolute_x),

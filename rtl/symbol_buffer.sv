@@ -2,7 +2,10 @@
 // polarization. Slot k is written at c + 12 into row k mod 240, and the next edge reads the
 // row that slot k + 1 is about to overwrite, which holds slot k - 239. So writes and reads
 // alternate, a row is read one cycle before it is rewritten, and the buffer delay is 479
-// cycles. A fill counter marks the reads of rows not yet written since the start.
+// cycles. A fill counter marks the reads of rows not yet written since the start. The spare
+// bits carry the low bits of each slot's count and of the count of the slot two later, so
+// that the read side follows the pilot grid across grid switches, and knows each slot's
+// place in it one slot before its data arrives.
 module symbol_buffer (
   input  logic              clk,
   input  logic              clear,
@@ -15,6 +18,8 @@ module symbol_buffer (
   input  logic signed [11:0] eq_yx_q,
   input  logic signed [11:0] eq_yy_i,
   input  logic signed [11:0] eq_yy_q,
+  input  logic [5:0]        eq_count,
+  input  logic [7:0]        ahead_count,
 
   output logic signed [11:0] read_xi,
   output logic signed [11:0] read_xq,
@@ -22,7 +27,10 @@ module symbol_buffer (
   output logic signed [11:0] read_yq,
   output logic              read_valid,
   output logic              read_pilot,
-  output logic              read_filled
+  output logic              read_filled,
+  output logic [5:0]        read_count,
+  output logic [7:0]        early_count,
+  output logic              early_filled
 );
 
   localparam int ROWS = 240;
@@ -84,8 +92,8 @@ module symbol_buffer (
   );
 
   always_ff @(posedge clk_write) begin
-    write_data_x <= {6'd0, eq_pilot, eq_slot_valid, eq_yx_i, eq_yx_q};
-    write_data_y <= {6'd0, eq_pilot, eq_slot_valid, eq_yy_i, eq_yy_q};
+    write_data_x <= {eq_count, eq_pilot, eq_slot_valid, eq_yx_i, eq_yx_q};
+    write_data_y <= {ahead_count, eq_yy_i, eq_yy_q};
   end
 
   // macros
@@ -109,13 +117,6 @@ module symbol_buffer (
     .write_data (write_data_y),
     .read_data  (read_data_y)
   );
-
-  // The upper bits are spare, and pol y's flags repeat pol x's.
-  logic [5:0] unused_spare_x;
-  logic [7:0] unused_spare_y;
-
-  assign unused_spare_x = read_data_x[31:26];
-  assign unused_spare_y = read_data_y[31:24];
 
   // read registers (c + 492 of the slot read)
   always_ff @(posedge clk) begin
@@ -144,6 +145,25 @@ module symbol_buffer (
     read_yq <= read_data_y[11:0];
     read_valid <= read_data_x[24];
     read_pilot <= read_data_x[25];
+    read_count <= read_data_x[31:26];
+  end
+
+  // Count of slot j, from row j - 2: it holds from c_j + 490, where the row j - 1 read lands,
+  // to c_j + 492, so the phase smoother reads it at c_j + 491. Slots 0 and 1 find rows not
+  // yet written, which early_filled marks.
+  logic [7:0] read_ahead;
+
+  always_ff @(posedge clk_read) begin
+    read_ahead <= read_data_y[31:24];
+    early_count <= read_ahead;
+  end
+
+  always_ff @(posedge clk_read) begin
+    if (clear) begin
+      early_filled <= 1'b0;
+    end else begin
+      early_filled <= read_filled;
+    end
   end
 
   always_ff @(posedge clk_read) begin

@@ -3,9 +3,11 @@
 // its phase-0 sample, between the strobes of slots k-1 and k. All three come straight from
 // the input registers. The error reaches the loop filter at c + 6, the target code follows
 // one edge later, and pi_code walks toward the target by at most one code per edge, so the
-// delay from the strobe at the pins to pi_code is 8 cycles and from the mid sample 9.
+// delay from the strobe at the pins to pi_code is 8 cycles and from the mid sample 9. A clear
+// walks pi_code back to 128 at the same one code per edge, and only a clk reset sets it at once.
 module timing_recovery (
   input  logic       clk,
+  input  logic       reset,
   input  logic       clear,
   input  logic       scan_en,
   input  logic       slot_run,
@@ -22,6 +24,7 @@ module timing_recovery (
   input  logic [3:0] cfg_ted_ki,
 
   output logic [7:0] pi_code,
+  output logic       code_centred,
   output logic       rail_low,
   output logic       rail_high
 );
@@ -228,12 +231,22 @@ module timing_recovery (
     end
   end
 
+  // During a clear the code heads for 128 instead of the target, which takes its reset value
+  // only at the first clear edge. The clear selects between the compares, so it stays off the
+  // path from the target register.
+  logic code_up;
+  logic code_down;
+
+  assign code_up = clear ? !pi_code[7] : (target > pi_code);
+  assign code_down = clear ? (pi_code[7] && (pi_code[6:0] != 7'd0)) : (target < pi_code);
+  assign code_centred = (pi_code == CODE_RESET);
+
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset) begin
       pi_code <= CODE_RESET;
-    end else if (target > pi_code) begin
+    end else if (code_up) begin
       pi_code <= pi_code + 8'd1;
-    end else if (target < pi_code) begin
+    end else if (code_down) begin
       pi_code <= pi_code - 8'd1;
     end
   end

@@ -70,8 +70,9 @@ reason = "the address is held from the request toggle until the acknowledge, and
 # status levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.rail_low_held", "u_cfg_sync.rail_high_held", "u_freq_estimator.freq_locked"]
-reason = "single-bit levels into STATUS, with each rail event stretched to 31 clk edges so that pclk samples it"
+from = ["u_cfg_sync.rail_low_held", "u_cfg_sync.rail_high_held", "u_freq_estimator.freq_locked",
+        "u_align_control.align_pending", "u_align_control.align_missed"]
+reason = "single-bit levels into STATUS, with each rail event stretched to 31 clk edges so that pclk samples it; the alignment levels each hold for at least 33 slots or until the next command, which comes a refresh (30 clk edges) later at the earliest"
 
 # Port budgets that the specification leaves to the implementation: the scan ports in both modes,
 # and the functional ports in shift mode, where the SDC keeps the functional budgets.

@@ -1,4 +1,5 @@
-// Self-checking top-level testbench of qrx_dsp, replaying tests/cases/NAME vectors (+test=NAME)
+// Self-checking top-level testbench of qrx_dsp, replaying tests/cases/NAME vectors (+test=NAME,
+// or +test=NAME,NAME,... to replay several in turn)
 `timescale 1ns/1ps
 
 module qrx_dsp_tb;
@@ -17,14 +18,14 @@ module qrx_dsp_tb;
   localparam int HOLD_LINES = 32;
   localparam int LOOP_WINDOW = 64;
 
-  // A clear sends pi_code back to its reset value, so a jump to it is allowed this many
-  // cycles after a clear was requested through rst_n, presetn or CTRL.run = 0.
-  localparam int CLEAR_WINDOW = 300;
+  // Only a clk-domain reset may step pi_code, straight to this value. A clear ramps it.
   localparam logic [7:0] PI_CODE_RESET = 8'd128;
 
   // Register map
   localparam logic [10:0] CTRL_WORD = 11'h000;
   localparam logic [10:0] PILOT_WORD = 11'h003;
+  localparam logic [10:0] ALIGN_STATE_WORD = 11'h007;
+  localparam int MAX_SEGMENTS = 8;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -103,12 +104,19 @@ module qrx_dsp_tb;
   int clk_count = 0;
   int pclk_count = 0;
 
+  // Each vector set after the first starts from the state that the one before left, so the
+  // first line of each domain is not compared: it still shows that state.
+  int segments = 0;
+  int segment_clk_start [MAX_SEGMENTS];
+  int segment_pclk_start [MAX_SEGMENTS];
+
   // Results
   int mismatches = 0;
   int violations = 0;
   int clk_compared = 0;
   int pclk_compared = 0;
   bit setup_failed = 1'b0;
+  bit clk_done = 1'b0;
   bit pclk_done = 1'b0;
   bit finished = 1'b0;
 
@@ -119,7 +127,9 @@ module qrx_dsp_tb;
   bit armed = 1'b0;
   real arm_time = 0.0;
   real settings_time = 0.0;
-  real clear_until = 0.0;
+
+  // Offsets that alignment commands may have moved the grid to since the start
+  logic [31:0] align_offsets = '0;
 
   // Current start
   bit start_known = 1'b0;
@@ -183,78 +193,133 @@ module qrx_dsp_tb;
   endtask
 
   // Vector files
-  task automatic load_vectors();
+  function automatic void load_segment(string name);
     string base;
     int file;
     int scanned;
+    int lines;
 
-    base = {"tests/cases/", test_name};
+    base = {"tests/cases/", name};
+    if (segments == MAX_SEGMENTS) begin
+      $display("error: more than %0d vector sets in one run", MAX_SEGMENTS);
+      setup_failed = 1'b1;
+      return;
+    end
     file = $fopen({base, ".len"}, "r");
     if (file == 0) begin
       $display("error: cannot read %s.len", base);
       setup_failed = 1'b1;
       return;
     end
-    scanned = $fscanf(file, "%d", clk_count);
+    scanned = $fscanf(file, "%d", lines);
     $fclose(file);
-    if (scanned != 1 || clk_count < 10 || clk_count > MAX_CLK_LINES) begin
-      $display("error: %s.len gives no line count between 10 and %0d", base, MAX_CLK_LINES);
+    if (scanned != 1 || lines < 10 || lines % 10 != 0 || clk_count + lines > MAX_CLK_LINES) begin
+      $display("error: %s.len gives no line count that is a multiple of 10 between 10 and %0d",
+               base, MAX_CLK_LINES - clk_count);
       setup_failed = 1'b1;
       return;
     end
-    pclk_count = clk_count / 10;
+    segment_clk_start[segments] = clk_count;
+    segment_pclk_start[segments] = pclk_count;
+    segments++;
 
-    // Every real line has its low bits at zero, so a line left at all ones was not in the file.
+    $readmemh({base, ".clk.hex"}, clk_lines, clk_count);
+    $readmemh({base, ".pclk.hex"}, pclk_lines, pclk_count);
+    for (int i = clk_count; i < clk_count + lines; i++) begin
+      if (clk_lines[i][2:0] != 3'd0) begin
+        $display("error: %s.clk.hex has no valid line %0d", base, i - clk_count);
+        setup_failed = 1'b1;
+        return;
+      end
+    end
+    for (int j = pclk_count; j < pclk_count + lines / 10; j++) begin
+      if (pclk_lines[j][11:0] != 12'd0) begin
+        $display("error: %s.pclk.hex has no valid line %0d", base, j - pclk_count);
+        setup_failed = 1'b1;
+        return;
+      end
+    end
+    clk_count += lines;
+    pclk_count += lines / 10;
+  endfunction
+
+  function automatic void load_vectors();
+    int from;
+
+    // Every real line has its low bits at zero, so a line left at all ones was not in a file.
     foreach (clk_lines[i]) clk_lines[i] = '1;
     foreach (pclk_lines[i]) pclk_lines[i] = '1;
-    $readmemh({base, ".clk.hex"}, clk_lines);
-    $readmemh({base, ".pclk.hex"}, pclk_lines);
-    for (int i = 0; i < clk_count; i++) begin
-      if (clk_lines[i][2:0] != 3'd0) begin
-        $display("error: %s.clk.hex has no valid line %0d", base, i);
-        setup_failed = 1'b1;
-        return;
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        if (k == from) begin
+          $display("error: empty name in +test=%s", test_name);
+          setup_failed = 1'b1;
+          return;
+        end
+        load_segment(test_name.substr(from, k - 1));
+        if (setup_failed)
+          return;
+        from = k + 1;
       end
     end
-    for (int j = 0; j < pclk_count; j++) begin
-      if (pclk_lines[j][11:0] != 12'd0) begin
-        $display("error: %s.pclk.hex has no valid line %0d", base, j);
-        setup_failed = 1'b1;
-        return;
-      end
-    end
-  endtask
+  endfunction
 
-  // Start rule: the first sample with adc_valid = 1 after the run bit has taken effect
-  task automatic track_start(int i, logic [135:0] line);
+  function automatic bit segment_start(int line, bit pclk_domain);
+    for (int k = 1; k < segments; k++)
+      if (line == (pclk_domain ? segment_pclk_start[k] : segment_clk_start[k]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Start rule: the first sample with adc_valid = 1 after the run bit has taken effect, taken
+  // while pi_code stands at 128
+  function automatic void track_start(int i, logic [135:0] line);
     real capture_time;
 
     capture_time = $realtime + period / 2.0;
     if (!line[134]) begin
       start_known = 1'b0;
       armed = 1'b0;
-      clear_until = $realtime + CLEAR_WINDOW * period;
     end else if (!previous_rst_n && run_written) begin
       armed = 1'b1;
       arm_time = capture_time;
     end
-    if (line[134] && line[133] && armed && capture_time > arm_time) begin
+    if (line[134] && line[133] && armed && capture_time > arm_time
+        && pi_code == PI_CODE_RESET) begin
       armed = 1'b0;
       start_line = i;
       start_parity = parity_written;
       start_offset = offset_written;
+      align_offsets = '0;
       start_known = capture_time - arm_time >= START_MARGIN * period
                     && capture_time - settings_time >= START_MARGIN * period;
       if (!start_known)
         $display("note: start at clk cycle %0d too soon after the run bit, not measured", i);
     end
-  endtask
+  endfunction
 
-  // Latency from the cycle in which a slot's first sample is at the pins to its symbol
-  task automatic measure_symbol(int i);
+  // Latency from the cycle in which a slot's first sample is at the pins to its symbol, or -1
+  // when the slot would come after the symbol
+  function automatic int latency_with(int i, logic [4:0] offset);
     longint first_line;
     longint slot;
+
+    first_line = longint'(start_line) + start_parity;
+    slot = (longint'(sym_count) + offset) % 65536;
+    if (first_line + 2 * slot > i)
+      return -1;
+    while (first_line + 2 * (slot + 65536) <= i)
+      slot += 65536;
+    return int'(i - first_line - 2 * slot);
+  endfunction
+
+  // After an alignment the count follows the new offset, which must be one that a command
+  // carried and must give the same latency.
+  function automatic void measure_symbol(int i);
     int latency;
+    logic [31:0] offsets;
+    int o;
 
     if (!sym_valid)
       return;
@@ -267,24 +332,30 @@ module qrx_dsp_tb;
       return;
     end
 
-    first_line = longint'(start_line) + start_parity;
-    slot = (longint'(sym_count) + start_offset) % 65536;
-    if (first_line + 2 * slot > i) begin
+    latency = latency_with(i, start_offset);
+    offsets = latency_count > 0 && latency != latency_min ? align_offsets : '0;
+    o = 0;
+    while (offsets != 0) begin
+      if (offsets[0] && latency_with(i, 5'(o)) == latency_min) begin
+        start_offset = 5'(o);
+        latency = latency_min;
+      end
+      offsets = offsets >> 1;
+      o++;
+    end
+    if (latency < 0) begin
       broken("clk", i, $sformatf("valid symbol with count %0d comes before its slot", sym_count));
       return;
     end
-    while (first_line + 2 * (slot + 65536) <= i)
-      slot += 65536;
-    latency = int'(i - first_line - 2 * slot);
     if (latency_count == 0 || latency < latency_min)
       latency_min = latency;
     if (latency_count == 0 || latency > latency_max)
       latency_max = latency;
     latency_count++;
-  endtask
+  endfunction
 
   // Timing loop: from the first sample that differs after a hold to the first pi_code step
-  task automatic measure_loop(int i, logic [135:0] line);
+  function automatic void measure_loop(int i, logic [135:0] line);
     logic [39:0] sample;
     bit valid;
 
@@ -314,10 +385,10 @@ module qrx_dsp_tb;
     hold_lines = valid && previous_valid && sample == previous_sample ? hold_lines + 1 : int'(valid);
     previous_valid = valid;
     previous_sample = sample;
-  endtask
+  endfunction
 
   // Port rules of the clk domain
-  task automatic check_clk_rules(int i);
+  function automatic void check_clk_rules(int i);
     int step;
 
     if (sym_valid && previous_sym_valid)
@@ -325,9 +396,15 @@ module qrx_dsp_tb;
     if (!sym_valid && (sym_xi != 0 || sym_xq != 0 || sym_yi != 0 || sym_yq != 0))
       broken("clk", i, "symbol data nonzero while sym_valid is low");
     step = int'(pi_code) - int'(previous_pi_code);
-    if ((step > 1 || step < -1) && !(pi_code == PI_CODE_RESET && $realtime <= clear_until))
+    if ((step > 1 || step < -1) && !(pi_code == PI_CODE_RESET && !previous_rst_n))
       broken("clk", i, $sformatf("pi_code moved from %0d to %0d in one cycle", previous_pi_code, pi_code));
-  endtask
+  endfunction
+
+  // Each line is driven by its domain's process and checked 1 ps later by a separate block
+  event clk_driven;
+  event pclk_driven;
+  int clk_at = 0;
+  int pclk_at = 0;
 
   task automatic drive_clk_domain();
     logic [135:0] line;
@@ -342,42 +419,49 @@ module qrx_dsp_tb;
       adc_yi = line[112:103];
       adc_yq = line[102:93];
       #0.001;
-
-      if (line[135]) begin
-        clk_compared++;
-        compare("clk", i, "pi_code", 32'(line[92:85]), 32'(pi_code));
-        compare("clk", i, "sym_valid", 32'(line[84]), 32'(sym_valid));
-        compare("clk", i, "sym_pilot", 32'(line[83]), 32'(sym_pilot));
-        compare("clk", i, "sym_count", 32'(line[82:67]), 32'(sym_count));
-        compare("clk", i, "sym_xi", 32'(line[66:51]), 32'(sym_xi));
-        compare("clk", i, "sym_xq", 32'(line[50:35]), 32'(sym_xq));
-        compare("clk", i, "sym_yi", 32'(line[34:19]), 32'(sym_yi));
-        compare("clk", i, "sym_yq", 32'(line[18:3]), 32'(sym_yq));
-      end
-
-      // Outputs are judged from the first release of rst_n, once the reset has acted.
-      if (!line[134])
-        clk_reset_seen = 1'b1;
-      else if (clk_reset_seen)
-        clk_rules_on = 1'b1;
-      if (clk_rules_on) begin
-        check_clk_rules(i);
-        measure_symbol(i);
-      end
-
-      // The outputs of this line precede its inputs, so the start is tracked last.
-      measure_loop(i, line);
-      track_start(i, line);
-
-      previous_pi_code = pi_code;
-      previous_sym_valid = sym_valid;
-      previous_rst_n = line[134];
+      clk_at = i;
+      -> clk_driven;
     end
+    #(period / 4.0);
   endtask
+
+  function automatic void check_clk_line(int i);
+    logic [135:0] line;
+
+    line = clk_lines[i];
+    if (line[135] && !segment_start(i, 1'b0)) begin
+      clk_compared++;
+      compare("clk", i, "pi_code", 32'(line[92:85]), 32'(pi_code));
+      compare("clk", i, "sym_valid", 32'(line[84]), 32'(sym_valid));
+      compare("clk", i, "sym_pilot", 32'(line[83]), 32'(sym_pilot));
+      compare("clk", i, "sym_count", 32'(line[82:67]), 32'(sym_count));
+      compare("clk", i, "sym_xi", 32'(line[66:51]), 32'(sym_xi));
+      compare("clk", i, "sym_xq", 32'(line[50:35]), 32'(sym_xq));
+      compare("clk", i, "sym_yi", 32'(line[34:19]), 32'(sym_yi));
+      compare("clk", i, "sym_yq", 32'(line[18:3]), 32'(sym_yq));
+    end
+
+    // Outputs are judged from the first release of rst_n, once the reset has acted.
+    if (!line[134])
+      clk_reset_seen = 1'b1;
+    else if (clk_reset_seen)
+      clk_rules_on = 1'b1;
+    if (clk_rules_on) begin
+      check_clk_rules(i);
+      measure_symbol(i);
+    end
+
+    // The outputs of this line precede its inputs, so the start is tracked last.
+    measure_loop(i, line);
+    track_start(i, line);
+
+    previous_pi_code = pi_code;
+    previous_sym_valid = sym_valid;
+    previous_rst_n = line[134];
+  endfunction
 
   task automatic drive_pclk_domain();
     logic [95:0] line;
-    bit completing;
 
     for (int j = 0; j < pclk_count; j++) begin
       @(negedge pclk);
@@ -389,58 +473,71 @@ module qrx_dsp_tb;
       apb_paddr = line[90:78];
       apb_pwdata = line[77:46];
       #0.001;
-
-      if (line[95]) begin
-        pclk_compared++;
-        compare("pclk", j, "apb_prdata", line[45:14], apb_prdata);
-        compare("pclk", j, "apb_pready", 32'(line[13]), 32'(apb_pready));
-        compare("pclk", j, "apb_pslverr", 32'(line[12]), 32'(apb_pslverr));
-      end
-
-      completing = apb_psel && apb_penable && apb_pready;
-      if (!presetn)
-        pclk_reset_seen = 1'b1;
-      else if (pclk_reset_seen)
-        pclk_rules_on = 1'b1;
-      if (pclk_rules_on) begin
-        if (apb_prdata != 0 && !(completing && !apb_pwrite))
-          broken("pclk", j, $sformatf("apb_prdata 0x%0h outside a completing read", apb_prdata));
-        if (apb_pslverr && !completing)
-          broken("pclk", j, "apb_pslverr outside a completing transfer");
-      end
-
-      // Settings that place the start, taking effect at the next pclk edge
-      if (!presetn) begin
-        run_written = 1'b0;
-        parity_written = 1'b0;
-        offset_written = '0;
-        armed = 1'b0;
-        settings_time = $realtime;
-        clear_until = $realtime + CLEAR_WINDOW * period;
-      end else if (completing && apb_pwrite && !apb_pslverr) begin
-        if (apb_paddr[12:2] == CTRL_WORD) begin
-          if (apb_pwdata[0] && !run_written) begin
-            armed = 1'b1;
-            arm_time = $realtime + 5.0 * period;
-          end
-          if (!apb_pwdata[0]) begin
-            armed = 1'b0;
-            clear_until = $realtime + CLEAR_WINDOW * period;
-          end
-          run_written = apb_pwdata[0];
-          parity_written = apb_pwdata[1];
-          settings_time = $realtime + 5.0 * period;
-        end
-        if (apb_paddr[12:2] == PILOT_WORD) begin
-          offset_written = apb_pwdata[4:0];
-          settings_time = $realtime + 5.0 * period;
-        end
-      end
+      pclk_at = j;
+      -> pclk_driven;
     end
-    pclk_done = 1'b1;
+    #(period / 4.0);
   endtask
 
-  task automatic report();
+  function automatic void check_pclk_line(int j);
+    logic [95:0] line;
+    bit completing;
+
+    line = pclk_lines[j];
+    if (line[95] && !segment_start(j, 1'b1)) begin
+      pclk_compared++;
+      compare("pclk", j, "apb_prdata", line[45:14], apb_prdata);
+      compare("pclk", j, "apb_pready", 32'(line[13]), 32'(apb_pready));
+      compare("pclk", j, "apb_pslverr", 32'(line[12]), 32'(apb_pslverr));
+    end
+
+    completing = apb_psel && apb_penable && apb_pready;
+    if (!presetn)
+      pclk_reset_seen = 1'b1;
+    else if (pclk_reset_seen)
+      pclk_rules_on = 1'b1;
+    if (pclk_rules_on) begin
+      if (apb_prdata != 0 && !(completing && !apb_pwrite))
+        broken("pclk", j, $sformatf("apb_prdata 0x%0h outside a completing read", apb_prdata));
+      if (apb_pslverr && !completing)
+        broken("pclk", j, "apb_pslverr outside a completing transfer");
+    end
+
+    // Settings that place the start, taking effect at the next pclk edge
+    if (!presetn) begin
+      run_written = 1'b0;
+      parity_written = 1'b0;
+      offset_written = '0;
+      armed = 1'b0;
+      settings_time = $realtime;
+    end else if (completing && apb_pwrite && !apb_pslverr) begin
+      if (apb_paddr[12:2] == CTRL_WORD) begin
+        if (apb_pwdata[0] && !run_written) begin
+          armed = 1'b1;
+          arm_time = $realtime + 5.0 * period;
+        end
+        if (!apb_pwdata[0])
+          armed = 1'b0;
+        run_written = apb_pwdata[0];
+        parity_written = apb_pwdata[1];
+        settings_time = $realtime + 5.0 * period;
+      end
+      if (apb_paddr[12:2] == PILOT_WORD) begin
+        offset_written = apb_pwdata[4:0];
+        settings_time = $realtime + 5.0 * period;
+      end
+      if (apb_paddr[12:2] == ALIGN_STATE_WORD)
+        align_offsets[apb_pwdata[20:16]] = 1'b1;
+    end
+  endfunction
+
+  always @(clk_driven)
+    check_clk_line(clk_at);
+
+  always @(pclk_driven)
+    check_pclk_line(pclk_at);
+
+  function automatic void report();
     bit failed;
 
     failed = mismatches != 0 || violations != 0;
@@ -487,7 +584,11 @@ module qrx_dsp_tb;
       $display("BENCH FAIL");
     else
       $display("BENCH PASS");
-  endtask
+  endfunction
+
+  // Setup, then one process per domain. They stay separate processes to keep each one's
+  // generated code small.
+  bit loaded = 1'b0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period))
@@ -501,31 +602,48 @@ module qrx_dsp_tb;
     if (setup_failed) begin
       $display("BENCH FAIL");
       $finish;
-    end else begin
-      fork
-        run_clk();
-        run_pclk();
-        drive_pclk_domain();
-      join_none
+    end
+    loaded = 1'b1;
+  end
 
-      // Watchdog
-      fork
-        begin
-          #((clk_count + 200) * period);
-          if (!finished) begin
-            $display("error: timed out after %0d clk cycles", clk_count + 200);
-            $display("BENCH FAIL");
-            $finish;
-          end
-        end
-      join_none
+  initial begin
+    wait (loaded);
+    run_clk();
+  end
 
-      drive_clk_domain();
-      wait (pclk_done);
-      finished = 1'b1;
-      report();
+  initial begin
+    wait (loaded);
+    run_pclk();
+  end
+
+  initial begin
+    wait (loaded);
+    drive_pclk_domain();
+    pclk_done = 1'b1;
+  end
+
+  // Watchdog
+  initial begin
+    wait (loaded);
+    #((clk_count + 200) * period);
+    if (!finished) begin
+      $display("error: timed out after %0d clk cycles", clk_count + 200);
+      $display("BENCH FAIL");
       $finish;
     end
+  end
+
+  initial begin
+    wait (loaded);
+    drive_clk_domain();
+    clk_done = 1'b1;
+  end
+
+  initial begin
+    wait (clk_done && pclk_done);
+    finished = 1'b1;
+    report();
+    $finish;
   end
 
 endmodule

@@ -52,7 +52,7 @@ class Channel:
                                     config.rolloff)
                       for index in range(2 * PULSE_SPAN * PULSE_STEPS + 1)]
         self.symbols = []           # (xi, xq, yi, yq, pilot)
-        self.alignments = []        # (first pilot symbol, seed)
+        self.alignments = []        # (first pilot symbol, seed, pattern position)
         self.pattern = {}
         self.noise = []
         self.noise_index = 0
@@ -74,16 +74,25 @@ class Channel:
 
     # Transmitter
 
-    def align(self, first_pilot_symbol, seed):
-        """Pilots from first_pilot_symbol on, every 32 symbols, pattern from seed."""
+    def align(self, first_pilot_symbol, seed, position=0):
+        """Pilots from first_pilot_symbol on, every 32 symbols, pattern from seed, which is the
+        state of the transmitter's pattern at its pilot number position."""
         if first_pilot_symbol < len(self.symbols):
             raise ValueError("pilot alignment set after its symbols were sent")
-        self.alignments.append((first_pilot_symbol, seed & 0xFFFF))
+        self.alignments.append((first_pilot_symbol, seed & 0xFFFF, position))
+
+    def report(self, line):
+        """What the transmitter tells over the classical channel, with the fibre delay known:
+        the line at which its pilot nearest to line reaches the receiver's pins, and that
+        pilot's number in its pattern."""
+        start, _, position = self.alignments[-1]
+        number = max(0, int(round((line / 2.0 - start) / PILOT_SPACING)))
+        return 2 * (start + PILOT_SPACING * number), position + number
 
     def _pilot_symbols(self, n):
         """Pattern symbols (b_x, b_y) of symbol n, or None for a data symbol."""
         alignment = None
-        for start, seed in self.alignments:
+        for start, seed, _ in self.alignments:
             if n >= start:
                 alignment = (start, seed)
         if alignment is None or (n - alignment[0]) % PILOT_SPACING:
@@ -122,6 +131,10 @@ class Channel:
         value = self.noise[self.noise_index]
         self.noise_index += 1
         return value
+
+    def step_carrier(self, turns):
+        """Carrier phase step, from the next sample on."""
+        self.config.carrier_phase += turns
 
     def drift_from(self, line, schedule):
         """Timing drift steps (offset from line, clk periods per line)."""

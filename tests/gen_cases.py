@@ -4,9 +4,11 @@ from the reference model in model/ and the channel in tests/channel.py."""
 
 import argparse
 import cmath
+import copy
 import filecmp
 import math
 import os
+import random
 import sys
 import tempfile
 import time
@@ -19,6 +21,7 @@ sys.path.insert(0, HERE)
 
 from model.qrx_model import QrxModel  # noqa: E402
 from model.datapath import entry_fields  # noqa: E402
+from model.fixed import pattern_step  # noqa: E402
 from channel import Channel, ChannelConfig  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
@@ -35,6 +38,8 @@ PILOT = 0x00C
 SEED = 0x010
 COARSE_FREQ = 0x014
 SNU_SCALE = 0x018
+ALIGN_STATE = 0x01C
+ALIGN_INDEX = 0x020
 COEF_BASE = 0x040
 HIST_BASE = 0x1000
 
@@ -60,6 +65,10 @@ def pilot_word(offset, amplitude=1024):
 
 def coef_word(real, imaginary):
     return (real & 0xFFF) | ((imaginary & 0xFFF) << 16)
+
+
+def align_state_word(state, offset):
+    return (state & 0xFFFF) | ((offset & 31) << 16)
 
 
 class Harness:
@@ -261,6 +270,53 @@ class Harness:
         while self.line % 10:
             self.step()
         self.snapshot()
+        self._alignment_segments()
+
+    def _alignment_segments(self):
+        """Each alignment that fired begins a segment for the summary, from the output of the
+        first slot on its grid."""
+        for edge, fire, _, offset in self.model.datapath.align_log:
+            start = [s for s in self.starts if s["line"] <= edge][-1]
+            first_output = start["slot0_line"] + 2 * (fire - 31) + 502
+            self.starts.append({"line": first_output, "slot0_line": start["slot0_line"],
+                                "offset": offset, "symbol0": start["symbol0"],
+                                "aligned": True})
+        self.starts.sort(key=lambda s: s["line"])
+
+    # Host helpers
+
+    def read_status(self):
+        self.apb_read(STATUS, "status")
+        self.apb_drain()
+        return [r["data"] for r in self.reads if r["tag"] == "status"][-1]
+
+    def read_entries(self, polarization, pilots, whole=True):
+        """History entries of the given pilot indices, as field dicts (None after an error)."""
+        tag = ("entries", len(self.reads), polarization)
+        for p in pilots:
+            self.apb_read(hist_address(polarization, p & 255, 0), tag + (p, 0))
+            if whole:
+                self.apb_read(hist_address(polarization, p & 255, 1), tag + (p, 1))
+        self.apb_drain()
+        words = {}
+        for r in self.reads:
+            if isinstance(r["tag"], tuple) and r["tag"][:3] == tag:
+                words[r["tag"][3:]] = None if r["error"] or not r["known"] else r["data"]
+        fields = []
+        for p in pilots:
+            low = words.get((p, 0))
+            high = words.get((p, 1), 0) if whole else 0
+            fields.append(None if low is None or high is None
+                          else entry_fields(low | (high << 32)))
+        return fields
+
+    def probe(self, action, lines=120):
+        """Runs a copy of the harness with action(copy) applied and returns the copy after
+        lines more lines, to place a command at a chosen refresh."""
+        trial = copy.deepcopy(self)
+        action(trial)
+        trial.run(lines)
+        return trial
 
     def write(self, folder):
         base = os.path.join(folder, self.name)
@@ -477,6 +533,19 @@ def run_rails():
             h.apb_read(STATUS, "status")
         h.apb_drain()
     h.run(400)
+
+    # Back to the low rail, then a clear shorter than the ramp with adc_valid held high:
+    # pi_code climbs one code per cycle and the new start waits until it is at 128
+    h.channel.drift_from(h.line, ((0, -4 * drift), (2200, 0.0)))
+    h.run_until(lambda: h.model.datapath.timing.pi_code == 0)
+    h.run(300)
+    h.note("clear of about 40 cycles at pi_code %d" % h.model.datapath.timing.pi_code)
+    h.apb_write(CTRL, 0)
+    h.apb_drain()
+    h.run(20)
+    h.apb_write(CTRL, 1)
+    h.apb_drain()
+    h.run(1200)
     h.finish()
     return h
 
@@ -489,7 +558,8 @@ def run_apb_map():
     h.rst_n = 1
 
     # Reset values, from the first cycle after presetn has been released
-    registers = [CTRL, STATUS, LOOP, PILOT, SEED, COARSE_FREQ, SNU_SCALE]
+    registers = [CTRL, STATUS, LOOP, PILOT, SEED, COARSE_FREQ, SNU_SCALE, ALIGN_STATE,
+                 ALIGN_INDEX]
     registers += [coef_address(f, t) for f in range(4) for t in range(EQ_TAPS)]
     for address in registers:
         h.apb_read(address)
@@ -503,7 +573,7 @@ def run_apb_map():
     h.apb_drain()
 
     # Unmapped addresses, taps beyond EQ_TAPS, HIST writes, ignored address bits
-    unmapped = [0x01C, 0x020, 0x03C, 0x080, 0x0FC, 0x100, 0x800, 0xFFC]
+    unmapped = [0x024, 0x03C, 0x080, 0x0FC, 0x100, 0x800, 0xFFC]
     unmapped += [coef_address(f, t) for f in range(4) for t in range(EQ_TAPS, 4)]
     for address in unmapped:
         h.apb_write(address, 0xFFFFFFFF)
@@ -609,6 +679,8 @@ def run_reset_clk():
     h.apb_drain()
     h.start_traffic(offset=12, seed=0x2468, after=release)
     h.run(4200)
+    restart_on_valid_samples(h, offset=12, seed=0x2468)
+    h.run(3000)
     h.finish()
     return h
 
@@ -692,6 +764,7 @@ def run_freq():
     h.run(14000)
     h.apb_read(STATUS, "status")
     h.apb_drain()
+    carrier_phase_steps(h, 40)
     h.finish()
     return h
 
@@ -710,6 +783,394 @@ def run_polswap():
     return h
 
 
+# Alignment runs
+
+def pattern_state(origin, pilots):
+    """LFSR state of a pattern that starts from origin, at its pilot number pilots."""
+    state = origin
+    for _ in range(4 * pilots):
+        state, _ = pattern_step(state)
+    return state
+
+
+def receiver_pilot(h, line=None):
+    """Full pilot index and offset of the newest pilot slot reached by line (the model's own
+    count, for placing commands)."""
+    datapath = h.model.datapath
+    slot = ((h.line if line is None else line) - datapath.s0) // 2
+    offset = datapath.grid.offset
+    return (slot - offset) // 32, offset
+
+
+def align(h, state, offset, index):
+    """ALIGN_STATE, then ALIGN_INDEX, and STATUS read 6 pclk cycles after the index write."""
+    h.apb_write(ALIGN_STATE, align_state_word(state, offset))
+    h.apb_write(ALIGN_INDEX, index & 255)
+    h.apb_drain()
+    h.run(60)
+    return h.read_status()
+
+
+def index_load(trial):
+    """Steps trial until its shadows take a new ALIGN_INDEX count; returns that edge."""
+    count = trial.model.cfg_sync.shadow.align_count
+    for _ in range(400):
+        trial.step()
+        if trial.model.cfg_sync.shadow.align_count != count:
+            return trial.line - 1
+    raise RuntimeError("%s: no ALIGN_INDEX load" % trial.name)
+
+
+def placed_command(h, offset, distance=None, window=None, state=None, index=None):
+    """Issues ALIGN_STATE (when state, a function of the index, is given) and ALIGN_INDEX so
+    that the command is taken at a load edge e whose slot k_e gives D = distance for the
+    offset, or lies in window = (first, last) slot with the given index. Returns (index, k_e,
+    e) with the index as a full pilot count. The settings refresh has a period of exactly 30 cycles, so writes issued
+    30 cycles later are taken 30 cycles later, whatever their values."""
+    def issue(target, index):
+        if state is not None:
+            target.apb_write(ALIGN_STATE, align_state_word(state(index), offset))
+        target.apb_write(ALIGN_INDEX, index & 255)
+
+    s0 = h.model.datapath.s0
+    first = index_load(h.probe(lambda trial: issue(trial, 0), 0))
+    for wait in range(0, 2000, 30):
+        slot = (first + wait - s0) >> 1
+        if distance is not None and (slot + distance - offset) % 32 == 0:
+            break
+        if window is not None and window[0] <= slot <= window[1]:
+            break
+    else:
+        raise RuntimeError("%s: no load edge fits" % h.name)
+    h.run(wait)
+    if distance is not None:
+        index = (slot + distance - offset) // 32
+    issue(h, index)
+    load = index_load(h.probe(lambda trial: None, 0))
+    if load != first + wait:
+        raise RuntimeError("%s: refresh not periodic (%d, %d)" % (h.name, load, first + wait))
+    h.apb_drain()
+    return index, slot, load
+
+
+TRANSMITTER_ORIGIN = 0xACE1
+TRANSMITTER_FIRST_PILOT = 781
+PILOT_MAGNITUDE = 400        # an equalized pilot reads about 843, data about 50
+STEADY_PHASE = 400           # 2^-12 turn between pilots of a correctly aligned pattern
+
+
+def run_align():
+    config = ChannelConfig(seed=1313, freq_offset_hz=150e3, linewidth_hz=2e3, timing_offset=0.52,
+                           pol_angle=0.12, pol_phase=0.2)
+    h = Harness("align", config)
+    bring_up(h, configure(offset=0))
+    slot0 = h.start_traffic(offset=0, realign=False)
+
+    # The transmitter is 781 pilots into its pattern, and the fibre delay is unknown
+    shift = random.Random(config.seed).randrange(32)
+    first_pilot = slot0 // 2 + shift - 4 * 32
+    h.channel.align(first_pilot, pattern_state(TRANSMITTER_ORIGIN, TRANSMITTER_FIRST_PILOT),
+                    TRANSMITTER_FIRST_PILOT)
+    h.note("transmitter pilots at slot %d mod 32, pattern from its pilot %d"
+           % (shift, TRANSMITTER_FIRST_PILOT))
+
+    # The host counts pilots from the line at which it enabled the ADC
+    def newest(offset):
+        return ((h.line - slot0) // 2 - offset) // 32 - 2
+
+    def command(state, offset, index):
+        while True:
+            status = align(h, state, offset, index)
+            if status & 0x30 == 0x10:
+                return index
+            index = newest(offset) + 8
+
+    # Find the offset from the history magnitudes, moving the grid one slot per try
+    h.run(4000)
+    offset = 0
+    tries = 0
+    while True:
+        last = newest(offset)
+        entries = h.read_entries(0, range(last - 2, last + 1), whole=False)
+        if all(e is not None and e["valid"] and e["mag"] > PILOT_MAGNITUDE for e in entries):
+            break
+        if tries == 32:
+            raise RuntimeError("align: no offset shows pilot magnitudes")
+        offset = (offset + 1) % 32
+        tries += 1
+        index = command(TRANSMITTER_ORIGIN, offset, last + 5)
+        h.run_until(lambda: newest(offset) >= index + 3)
+    h.note("offset %d found after %d tries" % (offset, tries))
+
+    # The classical channel gives the transmitter's pilot number at a receiver pilot. The host
+    # tries it and its neighbours until the history phases are steady.
+    arrival, number = h.channel.report(h.line)
+    reference = int(round(((arrival - slot0) / 2.0 - offset) / 32))
+    for delta in (0, -1, 1):
+        index = newest(offset) + 6
+        state = pattern_state(TRANSMITTER_ORIGIN, number + index - reference + delta)
+        index = command(state, offset, index)
+        h.run_until(lambda: newest(offset) >= index + 9)
+        entries = h.read_entries(0, range(index + 1, index + 9))
+        phases = [e["abs"] for e in entries if e is not None and e["valid"]]
+        steps = [abs(((b - a + 2 ** 19) % 2 ** 20) - 2 ** 19) for a, b in zip(phases, phases[1:])]
+        if len(phases) == 8 and max(steps) < STEADY_PHASE:
+            break
+    else:
+        raise RuntimeError("align: no pattern candidate gives steady phases")
+    h.note("pattern aligned at pilot %d (candidate %+d)" % (index, delta))
+
+    # The estimator locks again in the new epoch
+    h.run(64 * 135)
+    if not h.read_status() & 4:
+        raise RuntimeError("align: frequency not locked after the alignment")
+    h.run(3000)
+    h.finish()
+    return h
+
+
+def run_align_passed():
+    config = ChannelConfig(seed=1414, freq_offset_hz=-50e3, linewidth_hz=2e3, timing_offset=0.49)
+    seed = 0x6B6B
+    h = Harness("align_passed", config)
+    bring_up(h, configure(offset=13, seed=seed))
+    h.start_traffic(offset=13, seed=seed)
+    h.run(3500)
+    datapath = h.model.datapath
+
+    def status_after(load):
+        h.run_until(lambda: h.line >= load + 25)
+        return h.read_status() & 0x30
+
+    # An index that has passed, and one 128 pilots ahead: both dropped
+    p, offset = receiver_pilot(h)
+    assert align(h, 0x1111, offset, p - 3) & 0x30 == 0x20
+    _, _, load = placed_command(h, offset, distance=4096)
+    assert status_after(load) == 0x20
+
+    # The farthest index that arms, replaced by one inside the 64-slot lead
+    _, _, load = placed_command(h, 20, distance=4095, state=lambda index: 0x2222)
+    assert status_after(load) == 0x10
+    _, _, load = placed_command(h, 20, distance=63)
+    assert status_after(load) == 0x20 and datapath.align_command is None
+    h.note("dropped: a passed index, D = 4096, and D = 63 replacing an armed D = 4095")
+
+    # The nearest index that arms, with the pattern state for it. align_pending is seen
+    # between the load and the commit 66 cycles later.
+    index, slot, load = placed_command(h, offset, distance=64,
+                                       state=lambda index: pattern_state(seed, index))
+    fire = slot + 64
+    assert status_after(load) == 0x10
+    h.note("armed with D = 64 at slot %d, fires at slot %d" % (slot, fire))
+
+    # The same index again inside the commit window: dropped, and the committed command fires
+    _, _, load = placed_command(h, offset, window=(fire - 30, fire - 1), index=index)
+    assert status_after(load) == 0x20
+    h.run(64 * 8)
+    assert len(datapath.align_log) == 1 and datapath.align_log[0][1] == fire
+    h.run(64 * 140)
+    assert h.read_status() & 0x34 == 0x24
+    h.run(2000)
+    h.finish()
+    return h
+
+
+def run_align_reset():
+    config = ChannelConfig(seed=1515, freq_offset_hz=80e3, linewidth_hz=2e3, timing_offset=0.5)
+    seed = 0x3D3D
+    h = Harness("align_reset", config)
+    bring_up(h, configure(offset=6, seed=seed))
+    h.start_traffic(offset=6, seed=seed)
+    h.run(3000)
+    datapath = h.model.datapath
+
+    # A rewrite before the first command commits replaces it, and a later ALIGN_STATE write
+    # does not change the command that its index write issued
+    p, offset = receiver_pilot(h)
+    assert align(h, 0x5A5A, 25, p + 20) & 0x30 == 0x10
+    index = p + 30
+    assert align(h, pattern_state(seed, index), offset, index) & 0x30 == 0x10
+    h.run(40)
+    h.apb_write(ALIGN_STATE, align_state_word(0x0F0F, 3))
+    h.apb_drain()
+    h.run_until(lambda: len(datapath.align_log) == 1)
+    assert datapath.align_log[0][1:] == (32 * index + offset, pattern_state(seed, index), offset)
+    h.note("the rewrite for pilot %d fired" % index)
+    h.run(64 * 10)
+
+    # Two index writes in one refresh issue one command with the later index
+    p, offset = receiver_pilot(h)
+    h.apb_write(ALIGN_STATE, align_state_word(pattern_state(seed, p + 25), offset))
+    h.apb_drain()
+    for wait in (0, 10, 20):
+        def pair(trial, wait=wait):
+            trial.run(wait)
+            trial.apb_write(ALIGN_INDEX, p + 15)
+            trial.apb_write(ALIGN_INDEX, p + 25)
+        trial = h.probe(pair, 120 + wait)
+        count = (h.model.cfg_sync.shadow.align_count + 2) % 4
+        command = trial.model.datapath.align_command
+        if trial.model.cfg_sync.shadow.align_count == count \
+                and command is not None and command[0] == 32 * (p + 25) + offset:
+            break
+    else:
+        raise RuntimeError("align_reset: no pclk cycle puts both writes in one refresh")
+    h.run(wait)
+    h.apb_write(ALIGN_INDEX, (p + 15) & 255)
+    h.apb_write(ALIGN_INDEX, (p + 25) & 255)
+    h.apb_drain()
+    h.run_until(lambda: len(datapath.align_log) == 2)
+    assert datapath.align_log[1][1] == 32 * (p + 25) + offset
+    h.note("an index pair in one refresh fired for pilot %d" % (p + 25))
+    h.run(64 * 10)
+
+    # A committed command meets a clear
+    p, offset = receiver_pilot(h)
+    assert align(h, pattern_state(seed, p + 8), offset, p + 8) & 0x30 == 0x10
+    h.run_until(lambda: datapath.align_pending == 0 and datapath.next_grid is not None)
+    h.note("clear while a command is committed")
+    h.apb_write(CTRL, 0)
+    h.apb_drain()
+    h.run(40)
+    assert len(datapath.align_log) == 2 and datapath.next_grid is None
+    h.stop_traffic()
+    h.apb_write(CTRL, 1)
+    h.apb_drain()
+    h.start_traffic(offset=6, seed=seed)
+    h.run(3000)
+
+    # An armed command meets rst_n
+    p, offset = receiver_pilot(h)
+    assert align(h, 0x7777, 9, p + 60) & 0x30 == 0x10
+    h.clk_reset(40)
+    release = h.line
+    h.stop_traffic()
+    h.apb_drain()
+    h.run(100)
+    assert h.read_status() & 0x30 == 0
+    h.start_traffic(offset=6, seed=seed, after=release)
+    h.run(2000)
+
+    # Commands in flight when rst_n falls and written during it
+    p, offset = receiver_pilot(h)
+    count = h.model.cfg_sync.shadow.align_count
+    h.apb_write(ALIGN_STATE, align_state_word(0x1234, 15))
+    h.apb_write(ALIGN_INDEX, (p + 20) & 255)
+    h.apb_drain()
+    h.note("rst_n falls with an index write on its way to the shadows")
+    h.clk_reset(10, quiet=True)
+    assert h.model.cfg_sync.shadow.align_count == 0 != count
+    h.apb_write(ALIGN_INDEX, (p + 40) & 255)
+    h.clk_reset(30, quiet=True)
+    assert not h.apb_queue and h.apb_phase == "idle"
+    release = h.line
+    h.stop_traffic()
+    h.apb_drain()
+    h.run(150)
+    assert h.read_status() & 0x30 == 0
+    h.start_traffic(offset=6, seed=seed, after=release)
+    h.run(64 * 30)
+    assert len(datapath.align_log) == 2
+    h.finish()
+    return h
+
+
+def run_live():
+    config = ChannelConfig(seed=1616, freq_offset_hz=100e3, linewidth_hz=2e3, timing_offset=0.57,
+                           pol_angle=0.1, pol_phase=0.2)
+    coarse = int(round(100e3 / FREQ_LSB_HZ))
+    h = Harness("live", config)
+    bring_up(h, configure(offset=17, seed=0x4E4E))
+    h.start_traffic(offset=17, seed=0x4E4E)
+    h.run(4000)
+    datapath = h.model.datapath
+    s0 = datapath.s0
+
+    # Live settings, each taken where its unit next takes it
+    h.note("LOOP, SNU_SCALE and PILOT.amplitude written while traffic runs")
+    h.apb_write(LOOP, loop_word(7, 4, 4))
+    h.apb_drain()
+    h.run(700)
+    h.apb_write(SNU_SCALE, 1700)
+    h.apb_drain()
+    h.run(700)
+    h.apb_write(PILOT, pilot_word(9, 1280))
+    h.apb_drain()
+    h.run(700)
+
+    # Settings taken at the start wait for the next one
+    h.note("SEED, COARSE_FREQ, COEF, PILOT.offset and CTRL.parity written while traffic runs")
+    word = wrap24(datapath.nco.word)
+    h.apb_write(SEED, 0x1357)
+    h.apb_write(COARSE_FREQ, coarse)
+    h.apb_write(coef_address(0, 0), coef_word(1000, 60))
+    h.apb_write(coef_address(3, 0), coef_word(1000, -60))
+    h.apb_write(CTRL, 3)
+    h.apb_drain()
+    h.run(1500)
+    assert datapath.grid.offset == 17 and datapath.s0 == s0
+    assert wrap24(datapath.nco.word) != coarse and word != coarse
+
+    # Restart: the new settings take effect
+    h.apb_write(CTRL, 2)
+    h.apb_drain()
+    h.stop_traffic()
+    h.run(60)
+    h.apb_write(CTRL, 3)
+    h.apb_drain()
+    first_line = h.start_traffic(offset=9, seed=0x1357, parity=1)
+    h.run(40)
+    assert datapath.s0 == first_line + 1 and datapath.nco.word == coarse
+    assert (datapath.equalizer.coef_i[0], datapath.equalizer.coef_q[0]) == (1000, 60)
+    h.run(64 * 150)
+    assert datapath.grid.offset == 9 and datapath.nco.loaded
+    h.finish()
+    return h
+
+
+# Segments that extend the runs above
+
+def first_slot_after(h, action):
+    """Line of slot 0 of the next start if action(h) is taken now and traffic runs on,
+    found on a copy of the harness."""
+    trial = copy.deepcopy(h)
+    action(trial)
+    datapath = trial.model.datapath
+    trial.run_until(lambda: not datapath.started)
+    trial.run_until(lambda: datapath.started)
+    return datapath.s0 - 1
+
+
+def restart_on_valid_samples(h, offset, seed):
+    """rst_n low for 40 cycles while adc_valid stays high across the release, so the datapath
+    starts again on the first sample after the settings arrive."""
+    def reset(harness):
+        harness.clk_reset(40)
+
+    # Settings arrive on a fixed phase of pclk, so slot 0 may fall on an odd line. The channel
+    # then moves its symbols by one sample at the release to keep the strobes on the slots.
+    first = first_slot_after(h, reset)
+    h.channel.align(first // 2 + offset, seed)
+    reset(h)
+    if first % 2:
+        h.channel.timing += 1.0
+    h.starts.append({"line": first, "slot0_line": first, "offset": offset,
+                     "symbol0": first // 2})
+    h.note("adc_valid high across the release, slot 0 at line %d, offset %d" % (first, offset))
+
+
+def carrier_phase_steps(h, count, spacing=8 * 64, turns=0.4285):
+    """count carrier phase steps of the given size, alternately up and down, spacing cycles
+    apart (8 pilots by default)."""
+    # The smoothing window centred next to a step sums six offsets of about 1755 (2^-12 turn)
+    # of one sign. Near that sum of 10,500 the carry out of the low half of 5041 times the
+    # sum depends on the middle bits of its carry-save pair, which small sums never reach.
+    h.note("%d carrier phase steps of +-%.4f turn, every %d cycles" % (count, turns, spacing))
+    for k in range(count):
+        h.channel.step_carrier(turns if k % 2 == 0 else -turns)
+        h.run(spacing)
+
+
 RUNS = {
     "workload": run_workload,
     "gaps": run_gaps,
@@ -723,6 +1184,10 @@ RUNS = {
     "reset_both": run_reset_both,
     "freq": run_freq,
     "polswap": run_polswap,
+    "align": run_align,
+    "align_passed": run_align_passed,
+    "align_reset": run_align_reset,
+    "live": run_live,
 }
 
 
@@ -742,6 +1207,12 @@ def summarize(h):
             lines.append("  from line %d: word %d (true %.0f)%s, pi_code %d (ideal %.0f)"
                          % (start["line"], word, true_word, ", locked" if locked else "",
                             code, min(255, max(0, timing * 256))))
+        if start.get("aligned"):
+            # Short epochs of an offset search have no lock to show
+            if following is not None and following - start["line"] < 64 * 40:
+                continue
+            lines.append("  aligned, output from line %d: offset %d"
+                         % (start["line"], start["offset"]))
         settled = start["line"] + 64 * 140
         result, noise_limited = evaluate(h, settled, following)
         note = "after lock"

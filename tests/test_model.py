@@ -363,3 +363,362 @@ def test_workload_makes_engineering_sense(workload):
         assert abs(pilot["phase_deg"]) < 2
         assert pilot["evm"] < 0.1
         assert data["evm"] < noise_limited * 1.15
+
+
+# pi_code at a clear and a reset
+
+def gardner_push(rel):
+    """Lanes whose Gardner error is large and positive in every slot, which drives the
+    timing loop into the low rail within a few hundred cycles."""
+    slot = rel >> 1
+    level = 100 if slot % 2 == 0 else -100
+    return (level, level, level, level)
+
+
+def pushed_to_rail(name):
+    harness = gen_cases.Harness(name)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=0))
+    slot0 = harness.start_traffic(offset=0)
+    harness.channel.sample = lambda line, pi_code: gardner_push(line - slot0)
+    harness.run(600)
+    assert harness.model.datapath.timing.pi_code == 0
+    return harness
+
+
+def codes_of(harness):
+    return [(line >> 85) & 255 for line in harness.clk_lines]
+
+
+def shadow_load_line(harness, field, value, limit=200):
+    """Steps until the shadow field takes value; returns the line of that edge."""
+    for _ in range(limit):
+        harness.step()
+        if getattr(harness.model.cfg_sync.shadow, field) == value:
+            return harness.line - 1
+    raise AssertionError("%s never reached %r" % (field, value))
+
+
+def test_clear_ramps_pi_code_and_the_start_waits_for_it():
+    """A clear of about 40 cycles from the low rail with adc_valid high: the code climbs one
+    code per cycle from the first cleared edge, and the new start is the first valid sample
+    taken with the code back at 128."""
+    harness = pushed_to_rail("ramp")
+    harness.apb_write(gen_cases.CTRL, 0)
+    clear_load = shadow_load_line(harness, "run", 0)
+    harness.run(10)
+    harness.apb_write(gen_cases.CTRL, 1)
+    run_load = shadow_load_line(harness, "run", 1)
+    assert run_load - clear_load < 80
+    harness.run(200)
+    codes = codes_of(harness)
+    first_cleared = clear_load + 1
+    assert codes[first_cleared - 1] == 0
+    for step in range(128):
+        assert codes[first_cleared + step] == step + 1
+    arrival = first_cleared + 127
+    assert arrival > run_load
+    assert codes[arrival + 1:arrival + 10] == [128] * 9
+    assert harness.model.datapath.s0 == arrival + 1
+
+
+def test_clear_at_128_keeps_the_code():
+    harness = gen_cases.Harness("still")
+    gen_cases.bring_up(harness, gen_cases.configure(offset=0))
+    harness.start_traffic(offset=0, hold=1000)
+    harness.run(300)
+    harness.apb_write(gen_cases.CTRL, 0)
+    harness.apb_write(gen_cases.CTRL, 1)
+    harness.run(400)
+    assert set(codes_of(harness)) == {128}
+
+
+def test_clk_reset_steps_pi_code_to_128_at_once():
+    harness = pushed_to_rail("reset_step")
+    begin = harness.line
+    harness.clk_reset(40)
+    harness.stop_traffic()
+    harness.run(10)
+    codes = codes_of(harness)
+    # rst_n driven low on line begin acts at the next edge
+    assert codes[begin] == 0
+    assert codes[begin + 1:begin + 41] == [128] * 40
+
+
+# Alignment command registers and their evaluation
+
+def status_bits(harness):
+    harness.apb_read(gen_cases.STATUS, "status")
+    harness.apb_drain()
+    return [r["data"] for r in harness.reads if r["tag"] == "status"][-1]
+
+
+def test_align_registers_read_back_and_count_index_writes():
+    harness = gen_cases.Harness("align_registers")
+    gen_cases.bring_up(harness, [])
+    apb = harness.model.apb
+    fields = (apb.align_state, apb.align_offset, apb.align_index, apb.align_count)
+    assert fields == (0xACE1, 0, 0, 0)
+    harness.apb_write(gen_cases.ALIGN_STATE, 0xFFFFFFFF)
+    harness.apb_read(gen_cases.ALIGN_STATE, "state")
+    harness.apb_write(gen_cases.ALIGN_INDEX, 0xFFFFFFFF)
+    harness.apb_read(gen_cases.ALIGN_INDEX, "index")
+    harness.apb_drain()
+    values = {r["tag"]: r["data"] for r in harness.reads if r["kind"] == "read"}
+    assert values == {"state": 0x1FFFFF, "index": 0xFF}
+    assert apb.align_count == 1
+    for _ in range(4):
+        harness.apb_write(gen_cases.ALIGN_INDEX, 5)
+    harness.apb_write(gen_cases.ALIGN_STATE, 7)
+    harness.apb_drain()
+    assert apb.align_count == 1
+    harness.pclk_reset(4)
+    harness.run(80)
+    fields = (apb.align_state, apb.align_offset, apb.align_index, apb.align_count)
+    assert fields == (0xACE1, 0, 0, 0)
+
+
+class Shadow:
+    def __init__(self, index, offset, state=0x1234):
+        self.align_index = index
+        self.align_offset = offset
+        self.align_state = state
+
+
+def running_datapath():
+    harness = gen_cases.Harness("align_rule")
+    gen_cases.bring_up(harness, gen_cases.configure(offset=0))
+    harness.start_traffic(offset=0)
+    harness.run(1000)
+    return harness.model.datapath
+
+
+@pytest.mark.parametrize("distance, armed", [
+    (0, False), (1, False), (63, False), (64, True), (65, True), (4095, True),
+    (4096, False), (8191, False), (8192 - 32 * 5, False),
+])
+def test_align_command_lead_and_horizon(distance, armed):
+    """D = (32 P + o - k_e) mod 2^13 arms the command for 64 <= D < 2^12, with P the low
+    8 bits of the pilot index."""
+    datapath = running_datapath()
+    n = datapath.s0 + 2 * 300 + 1
+    slot = 300
+    target = slot + distance
+    offset = target % 32
+    index = (target // 32) % 256
+    datapath.align_missed = 0
+    datapath.command(n, Shadow(index, offset))
+    if armed:
+        assert datapath.align_command == (slot + distance, 0x1234, offset)
+        assert (datapath.align_pending, datapath.align_missed) == (1, 0)
+    else:
+        assert datapath.align_command is None
+        assert (datapath.align_pending, datapath.align_missed) == (0, 1)
+
+
+def test_a_later_command_replaces_an_armed_one_even_when_dropped():
+    datapath = running_datapath()
+    n = datapath.s0 + 2 * 300
+    datapath.command(n, Shadow(20, 3))
+    assert datapath.align_command == (32 * 20 + 3, 0x1234, 3)
+    datapath.command(n + 2, Shadow(1, 0))
+    assert datapath.align_command is None
+    assert (datapath.align_pending, datapath.align_missed) == (0, 1)
+    datapath.command(n + 4, Shadow(30, 0, 0x4321))
+    assert datapath.align_command == (960, 0x4321, 0)
+    assert (datapath.align_pending, datapath.align_missed) == (1, 0)
+
+
+def align_index_loads(harness, lines):
+    """Lines of the shadow loads that brought a new ALIGN_INDEX count."""
+    loads = []
+    count = harness.model.cfg_sync.shadow.align_count
+    for _ in range(lines):
+        harness.step()
+        shadow = harness.model.cfg_sync.shadow
+        if shadow.align_count != count:
+            loads.append(harness.line - 1)
+            count = shadow.align_count
+    return loads
+
+
+def test_command_while_stopped_is_neither_armed_nor_missed():
+    harness = gen_cases.Harness("align_stopped")
+    gen_cases.bring_up(harness, [])
+    harness.apb_write(gen_cases.ALIGN_STATE, gen_cases.align_state_word(0x1111, 4))
+    harness.apb_write(gen_cases.ALIGN_INDEX, 3)
+    harness.apb_drain()
+    assert len(align_index_loads(harness, 100)) == 1
+    datapath = harness.model.datapath
+    assert (datapath.align_pending, datapath.align_missed, datapath.align_command) == (0, 0, None)
+    assert status_bits(harness) & 0x30 == 0
+
+
+def test_command_status_bits_and_two_writes_in_one_refresh():
+    harness = gen_cases.Harness("align_status")
+    gen_cases.bring_up(harness, gen_cases.configure(offset=0))
+    harness.start_traffic(offset=0)
+    harness.run(2000)
+    datapath = harness.model.datapath
+
+    # An index long gone is missed
+    harness.apb_write(gen_cases.ALIGN_INDEX, 1)
+    harness.apb_drain()
+    harness.run(60)
+    assert datapath.align_missed == 1
+    assert status_bits(harness) & 0x30 == 0x20
+
+    # Two index writes back to back: one load carries both when they make one refresh
+    pilot = (harness.line - datapath.s0) // 64
+    harness.apb_write(gen_cases.ALIGN_INDEX, pilot + 40)
+    harness.apb_write(gen_cases.ALIGN_INDEX, pilot + 50)
+    loads = align_index_loads(harness, 120)
+    assert 1 <= len(loads) <= 2
+    assert datapath.align_command[0] == 32 * (pilot + 50)
+    assert status_bits(harness) & 0x30 == 0x10
+
+
+# Alignment command firing
+
+def output_of_slot(harness, slot):
+    """(sym_valid, sym_pilot, sym_count) loaded for slot k at edge c_k + 501."""
+    line = harness.clk_lines[harness.model.datapath.s0 + 2 * slot + 501]
+    return (line >> 84) & 1, (line >> 83) & 1, (line >> 67) & 0xFFFF
+
+
+@pytest.fixture(scope="module")
+def fired():
+    """Offset 5 moved to 2 by a command placed with D = 100, with the pattern state and an
+    initial coefficient that the command picks up. The coarse word written while running is
+    what the alignment returns the NCO to."""
+    seed = 0x5151
+    harness = gen_cases.Harness("fired", ChannelConfig(seed=77, freq_offset_hz=200e3,
+                                                        timing_offset=0.5))
+    gen_cases.bring_up(harness, gen_cases.configure(offset=5, seed=seed))
+    harness.start_traffic(offset=5, seed=seed)
+    harness.run(3000)
+    harness.apb_write(gen_cases.COARSE_FREQ, 0x001234)
+    harness.apb_write(gen_cases.coef_address(0, 0), gen_cases.coef_word(900, -40))
+    harness.apb_drain()
+    datapath = harness.model.datapath
+    state = 0x9D2C
+    index, slot, load = gen_cases.placed_command(harness, 2, distance=100,
+                                                 state=lambda index: state)
+    fire = slot + 100
+    c_fire = datapath.s0 + 2 * fire
+    equalizer = datapath.equalizer
+    pending = []
+    snapshots = {}
+    while harness.line < c_fire + 40:
+        harness.step()
+        edge = harness.line - 1
+        pending.append((edge, datapath.align_pending))
+        if edge == c_fire + 11:
+            snapshots["step"] = list(equalizer.pending_step)
+            snapshots["coefficients"] = harness.model.cfg_sync.shadow.coefficients
+        if edge in (c_fire + 31, c_fire + 33):
+            snapshots[edge - c_fire] = (list(equalizer.acc_i), list(equalizer.acc_q))
+    harness.run(64 * 20)
+    return {"harness": harness, "index": index, "k_e": slot, "load": load, "state": state,
+            "fire": fire, "pending": pending, "snapshots": snapshots}
+
+
+def test_fire_slot_and_pending_level(fired):
+    datapath = fired["harness"].model.datapath
+    fire = fired["fire"]
+    assert fire % 32 == 2 and (fire // 32) % 256 == fired["index"] % 256
+    commit = datapath.s0 + 2 * (fire - 31)
+    levels = dict(fired["pending"])
+    assert levels[fired["load"] - 1] == 0 and levels[fired["load"]] == 1
+    assert levels[commit - 1] == 1 and levels[commit] == 0
+    assert datapath.align_log[0][:2] == (datapath.s0 + 2 * fire, fire)
+
+
+def test_grid_switch_sym_count_and_skipped_index(fired):
+    harness = fired["harness"]
+    fire = fired["fire"]
+    counts = [output_of_slot(harness, k)[2] for k in range(fire - 80, fire + 40)]
+    pilots = [k for k in range(fire - 80, fire + 40) if output_of_slot(harness, k)[1]]
+    # Old grid up to slot k_f - 32, new grid from k_f - 31. The count is (k - offset), so it
+    # steps by 1 + 5 - 2, and the last old pilot is 61 slots before pilot P.
+    switch = 80 - 31
+    assert all(b - a == 1 for a, b in zip(counts[:switch], counts[1:switch]))
+    assert counts[switch] - counts[switch - 1] == 1 + 5 - 2
+    assert all(b - a == 1 for a, b in zip(counts[switch:], counts[switch + 1:]))
+    assert pilots == [fire - 61, fire, fire + 32]
+    indices = [record[0] for record in harness.model.datapath.pilot_log]
+    p = fire // 32
+    assert p - 2 in indices and p - 1 not in indices and p in indices
+
+
+def test_pattern_and_nco_word_after_firing(fired):
+    """Pilot P and its successors step the command's state, and the NCO runs on the coarse
+    word written while running, with freq_locked low until the new epoch's first estimate."""
+    datapath = fired["harness"].model.datapath
+    log = datapath.pilot_log
+    first = next(i for i, record in enumerate(log) if record[0] == fired["fire"] // 32)
+    assert datapath.pilots.pattern_state == gen_cases.pattern_state(fired["state"],
+                                                                    len(log) - first)
+    assert datapath.nco.word == 0x001234 and not datapath.nco.loaded
+
+
+def test_blanking_after_an_alignment(fired):
+    harness = fired["harness"]
+    fire = fired["fire"]
+    valid = [k for k in range(fire - 400, fire + 250) if output_of_slot(harness, k)[0]]
+    gaps = [(a, b) for a, b in zip(valid, valid[1:]) if b - a > 1]
+    assert len(gaps) == 1
+    last_old_pilot = fire - 61
+    assert gaps[0] == (last_old_pilot - 6 * 32, fire + 6 * 32)
+    g = fire - last_old_pilot
+    assert gaps[0][1] - gaps[0][0] - 1 == 383 + g
+
+
+def test_coefficients_reload_at_the_first_pilot_update(fired):
+    """Slot k_f + 16 (equalized at c_{k_f} + 33) uses the COEF shadows of edge c_{k_f} + 11
+    plus pilot P's update, and slot k_f + 15 still the old epoch's coefficients."""
+    snapshots = fired["snapshots"]
+    coefficients = snapshots["coefficients"]
+    assert coefficients[0] == (900, -40)
+    acc_i, acc_q = snapshots[33]
+    for index, ((re, im), (step_i, step_q)) in enumerate(zip(coefficients, snapshots["step"])):
+        assert acc_i[index] == (re << 8) + step_i
+        assert acc_q[index] == (im << 8) + step_q
+    old_i, _ = snapshots[31]
+    assert old_i[0] != (900 << 8) + snapshots["step"][0][0]
+
+
+def test_dropped_command_changes_no_output():
+    def scenario(command):
+        harness = gen_cases.Harness("dropped", ChannelConfig(seed=91, timing_offset=0.5))
+        gen_cases.bring_up(harness, gen_cases.configure(offset=8, seed=0x2B2B))
+        harness.start_traffic(offset=8, seed=0x2B2B)
+        harness.run(3000)
+        if command:
+            p = (harness.line - harness.model.datapath.s0) // 64
+            gen_cases.align(harness, 0x1111, 20, p - 2)
+        else:
+            harness.apb_write(gen_cases.SNU_SCALE, gen_cases.SNU_DEFAULT)
+            harness.apb_write(gen_cases.SNU_SCALE, gen_cases.SNU_DEFAULT)
+            harness.apb_drain()
+            harness.run(60)
+            harness.read_status()
+        harness.run(2000)
+        return harness
+
+    dropped = scenario(True)
+    assert dropped.model.datapath.align_missed == 1
+    plain = scenario(False)
+    assert [line >> 3 & ((1 << 90) - 1) for line in dropped.clk_lines] == \
+        [line >> 3 & ((1 << 90) - 1) for line in plain.clk_lines]
+
+
+def test_align_run_locks_after_the_alignment():
+    harness = gen_cases.run_align()
+    last = harness.starts[-1]
+    assert last.get("aligned")
+    result, noise_limited = gen_cases.evaluate(harness, last["line"] + 64 * 140)
+    for a in (0, 1):
+        pilot = result[("pilot", a)]
+        assert abs(pilot["gain"] - 4 * gen_cases.SNU_DEFAULT / 256) < 1.0
+        assert abs(pilot["phase_deg"]) < 2
+        assert result[("data", a)]["evm"] < noise_limited * 1.15
