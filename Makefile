@@ -17,6 +17,7 @@ ci:
 .PHONY: signoff
 signoff: final views
 	status=0; \
+	$(MAKE) views-check || status=1; \
 	signoff run signoff/qrx_dsp.toml -D flow=$(FLOW_BUILD) -D odb=$(FLOW_BUILD)/6_final.odb -j $(NUM_CORES) --out build/signoff/qrx_dsp || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

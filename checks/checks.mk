@@ -8,7 +8,8 @@ CHECK_NAMES    := scan_shift reset_x slices vt_share floorplan_figures port_cloc
 # line picks another.
 CHECKS_ODB  ?= $(firstword $(wildcard build/flow/6_final.odb build/flow/5_2_route.odb build/flow/4_cts.odb) \
                  build/flow/3_place_dp.odb)
-CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_ODB)),$(wildcard build/flow/views/$(DESIGN).spef))
+# The final layout is read with its extracted parasitics, which must exist.
+CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_ODB)),$(dir $(CHECKS_ODB))views/$(DESIGN)_ss.spef)
 SYNTH_ODB   ?= build/flow/2_1_init.odb
 CHAIN_REPORT ?= build/flow/reports/scan_chains.tsv
 SLOT_REPORT ?= build/flow/reports/slice_slots.tsv

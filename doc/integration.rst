@@ -8,6 +8,87 @@ over APB on the north edge. It steers the ADC clock phase through ``pi_code``. P
 protocols are specified in the interface description, and the function and its limits in the
 specification.
 
+Every figure below that comes from a layout comes from the run 6 layout (RTL d813568), measured on
+its views with ``make views`` and ``make views-check`` (runs/views.rst) or taken from its whole
+sign-off run. The block is flat, so nothing below depends on a hierarchy inside it.
+
+
+Outline and pins
+================
+
+The block is a rectangle of 198.72 x 99.36 um with its origin at the lower left corner. The core
+is 194.40 x 95.04 um, 2.16 um inside the outline on every side. The abstract (views/qrx_dsp.lef)
+is of class BLOCK and has the same size.
+
+Signal pins sit at the outline, 0.192 um deep, on the 48 nm pin tracks of their layer. The west
+and east pins are on M4 and are reached horizontally, and the north pins are on M5 and are reached
+vertically. Bit n of the four ADC lanes, and of the four symbol quadratures, stand side by side
+in the order of the bit-slice rows that they feed, 96 nm apart at the closest.
+
+====== ===== ========================================= ==========================================
+Edge   Layer Ports                                     Position (um)
+====== ===== ========================================= ==========================================
+west   M4    ``adc_valid``                             y 13.872
+west   M4    ``adc_xi``, ``adc_xq``, ``adc_yi``,       y 15.312 to 30.216, interleaved by bit
+             ``adc_yq``
+west   M4    ``pi_code``                               y 76.176 to 77.544
+east   M4    ``sym_xi``, ``sym_xq``, ``sym_yi``,       y 12.096 to 36.696, interleaved by bit
+             ``sym_yq``
+east   M4    ``sym_valid``, ``sym_pilot``              y 36.960, 37.056
+east   M4    ``sym_count``                             y 37.152 to 38.616
+north  M5    ``apb_paddr``, ``apb_pwdata``             x 47.328 to 55.800
+north  M5    ``apb_psel``, ``apb_penable``,            x 55.968 to 56.376
+             ``apb_pwrite``
+north  M5    ``apb_prdata``, ``apb_pready``,           x 56.544 to 62.904
+             ``apb_pslverr``
+north  M5    ``clk``, ``pclk``, ``rst_n``,             x 63.072 to 63.864
+             ``presetn``, ``scan_en``
+north  M5    ``scan_in``, ``scan_out``                 x 64.032 to 66.936
+====== ===== ========================================= ==========================================
+
+The abstract gives each pin's exact rectangle. The layout has 49 pins on the west edge, 82 on the
+east and 103 on the north, and no signal pin or signal wire on M8 or M9.
+
+
+Power
+=====
+
+The supply pins VDD and VSS are the block's M9 straps. Each net has nine straps, 1.6 um wide and
+21.6 um apart, running north to south from y = 2.151 um to 97.209 um. VSS straps start at
+x = 3.36 um and VDD straps at x = 6.96 um. The straps end inside the outline, so the chip reaches
+them from above, through V9, and not by abutment.
+
+Below M9 the block's grid is its own, and the chip connects to nothing else:
+
+======== =============================== =======================================================
+Layer    Shapes                          Purpose
+======== =============================== =======================================================
+M1, M2   rails on every row boundary     cell supply, doubled on M2 for the vias up to M5
+M5       0.12 um straps, 5.4 um pitch    cell grid, and 2.4 um pitch over each SRAM to reach
+                                         its M4 supply pins
+M6       0.288 um straps, 5.4 um pitch
+M7       0.544 um straps, 10.8 um pitch
+M8       1.6 um straps, 21.6 um pitch    horizontal, under the M9 pins
+M9       1.6 um straps, 21.6 um pitch    the supply pins
+======== =============================== =======================================================
+
+The sign-off command fed every M9 strap along its whole length and found a static drop of 2.07%
+on VSS (14.5 mV) and 1.67% on VDD (11.7 mV) at 38.8 mW on the bench workload. These figures
+assume 3 mW for each SRAM and are estimates. The specification allows 3% per rail in all, and the
+drops of the levels add, so the chip's own grid down to the M9 straps may drop 0.9% on VSS and
+1.3% on VDD at most. The block's figures hold only for a feed along every strap, so the chip must
+connect every strap with vias along its length.
+
+
+Keep-outs
+=========
+
+The abstract obstructs M1 to M9 over the whole width of the block from y = 1.921 um to the north
+edge, so the chip places no cell inside the outline and routes across the block on no layer. The
+1.92 um strip along the south edge is left open in the abstract because the block has no metal
+there. The abstract sets no halo. The chip must leave room at each edge for the wires that leave
+the pins in their layer's direction.
+
 
 Clocks
 ======
@@ -22,24 +103,117 @@ pclk         100 MHz             the host bus clock, asynchronous to clk
 shift        100 MHz on both     the tester, with ``scan_en`` high
 ============ =================== ===========================================================
 
-No phase relation between clk and pclk is assumed. Every crossing inside the block is synchronized.
+No phase relation between clk and pclk is assumed. Every crossing inside the block is
+synchronized. The clock pins load their nets with 11.3 fF (clk) and 7.5 fF (pclk) at SS, and
+11.8 fF and 8.0 fF at FF.
+
+Each clock has its own tree inside the block, and the SRAM clock pins hang on the clk register
+tree. The insertion delay below is the latency of the registers' clock pins from the block's clock
+pin, midway between early and late, with a BUFx2 driving the pin as the sign-off constraints
+assume. The port registers are the flops that capture an input or launch an output of each group.
+
+====== ====== ================== ===================================================
+Clock  Corner All registers (ps) Port registers (ps)
+====== ====== ================== ===================================================
+clk    SS     269.4 to 369.9,    ADC 319.0 to 332.2, ``pi_code`` 323.7 to 353.6,
+              mean 310.3         symbol port 315.1 to 318.7
+clk    TT     193.8 to 267.5,    at most 40.0 from the mean
+              mean 223.6
+clk    FF     151.8 to 213.8,    ADC 184.0 to 195.7, ``pi_code`` 186.8 to 213.8,
+              mean 175.2         symbol port 180.7 to 184.9
+pclk   SS     177.7 to 197.5,    APB inputs 188.9 to 195.3, APB outputs 189.7 to 191.7
+              mean 192.4
+pclk   TT     126.5 to 141.5,    at most 2.5 from the mean
+              mean 137.6
+pclk   FF     97.9 to 110.3,     APB inputs 104.7 to 109.5, APB outputs 107.1 to 109.2
+              mean 107.1
+====== ====== ================== ===================================================
+
+The port registers of clk lie within 43.3 ps of the mean at SS and 38.6 ps at FF, inside the 50 ps
+that sign-off allows. With an ideal edge at the pin, the means drop to 257.7 ps (clk) and
+153.1 ps (pclk) at SS and 156.4 ps and 91.5 ps at FF, because BUFx2 drives the clock pins with a
+slow edge. The timing models count from an ideal edge, and give the insertion as the clock pins'
+tree paths:
+
+====== ====== ========================== ==========================
+Model  Clock  min_clock_tree_path (ps)   max_clock_tree_path (ps)
+====== ====== ========================== ==========================
+SS     clk    210.1                      324.9
+SS     pclk   134.6                      164.3
+FF     clk    129.9                      197.0
+FF     pclk   80.5                       97.7
+====== ====== ========================== ==========================
+
+The chip should balance the deserializer's and the reconciliation engine's flops to the block's
+mean clk arrival, and the host's APB flops to the mean pclk arrival, because the port budgets
+count from there.
 
 
 Resets
 ======
 
-Both resets are active low, asserted asynchronously and released through a synchronizer in their
-own domain. Hold rst_n low for at least 40 clk cycles and presetn for at least 4 pclk cycles, with
-both clocks running, because the registers behind the synchronizers are cleared synchronously. The
-specification gives the reasons for these lengths. The two resets can be applied in either order or
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer
+in their own domain. They have no input delay, and the path from each pin to its synchronizer is
+bounded to one clk period. Both clocks must run during either reset, because the registers behind
+the synchronizers are cleared synchronously. The two resets can be applied in either order or
 together.
+
+=========== ============================== ===============================================
+Reset       Minimum length                 Reason
+=========== ============================== ===============================================
+rst_n       40 clk cycles (4 pclk cycles)  the clk logic's cleared edge and its
+                                           synchronizer, and the pclk side seeing the clk
+                                           reset and ending a waiting history read
+presetn     4 pclk cycles (40 clk cycles)  the pclk logic's cleared edge and its
+                                           synchronizer, and a history request realigning
+                                           with its acknowledge
+=========== ============================== ===============================================
 
 After presetn, ``CTRL.run`` is 0 and the datapath stays stopped until the host starts it. A
 presetn alone stops a running datapath at the first settings refresh after the reset.
 
-After rst_n alone, the clk side reloads the host's settings from the APB registers, and if
-``CTRL.run`` is still 1 the datapath starts again at the first valid sample. That start is a new
-start like any other, so the pilot offset and parity must be checked again (see below).
+After rst_n alone, the clk side reloads the host's settings from the APB registers between the
+26th and the 35th clk edge after rst_n rises, and if ``CTRL.run`` is still 1 the datapath starts
+again at the first valid sample. That start is a new start like any other, so the pilot offset
+and parity must be checked again (see below).
+
+
+Port budgets
+============
+
+The budgets of the specification count from the mean clock arrival at the block's registers, so
+an outside flop clocked at that mean sees the whole outside delay. The block's share is the period
+less the outside delay and the 30 ps setup uncertainty, and hold has a minimum outside delay of 0
+and 8 ps of uncertainty. The table gives what the block leaves of its share, as slack, timed on
+the netlist with its parasitics under the func constraints (these equal sign-off's figures). The
+scan ports' budgets in the func mode are the project's own.
+
+========================= ======== ======= ============ ============ ===========
+Ports                     Outside  Block's Setup slack  Hold slack   Hold slack
+                          delay    share   SS (ps)      FF (ps)      SS (ps)
+========================= ======== ======= ============ ============ ===========
+ADC inputs                400 ps   570 ps  312.4        13.2         57.7
+``pi_code``               450 ps   520 ps  226.0        89.0         183.9
+symbol port               550 ps   420 ps  209.1        60.7         128.2
+APB inputs                5 ns     4.97 ns 4109.7       13.3         33.0
+APB outputs               5 ns     4.97 ns 4672.9       61.9         138.3
+``scan_in`` 0 to 6 (clk)  500 ps   470 ps  189.8        1.3          12.4
+``scan_out`` 0 to 6 (clk) 500 ps   470 ps  169.6        56.0         133.6
+========================= ======== ======= ============ ============ ===========
+
+Every budget is met at both corners, so the ADC inputs, for example, use 257.6 ps of their
+570 ps at SS. The thinnest margins are hold at the inputs at FF. An input may change no earlier
+than the block's mean clock arrival less its hold slack, which is 13.2 ps for the ADC inputs and
+1.3 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
+shift-mode slack is 476.4 ps (setup, SS) and 1.3 ps (hold, FF, at ``scan_in[2]``). No port path
+runs through an SRAM.
+
+Timed through the Liberty models instead, as the chip will time them, setup and input hold agree
+with the netlist within 0.3 ps. Hold at the outputs reads better in the models, by up to 11.1 ps
+at FF and 22.0 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
+should keep 12 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
+models carry no derates, so the chip applies its own, and they must be read with propagated
+clocks, or their clock-to-output arcs lose the clock tree paths.
 
 
 Starting the receiver
@@ -60,18 +234,17 @@ The host brings the receiver up in this order:
    arrives.
 4. Check timing lock. ``STATUS`` rail bits that keep setting after being cleared mean that the
    sampling point cannot be reached, and the host restarts with the other parity.
-5. Find the pilot offset. Once the timing loop has settled, read recent history entries (their
+5. Check the pilot offset. Once the timing loop has settled, read recent history entries (their
    index field tells the pilot) and look at the magnitude field. Pilots stand well above the data
    (an equalized pilot of 0.5 + 0.5j reads about 843), so data-level magnitudes mean that the grid
-   is on data slots. The host then moves the grid with an alignment command (below) that carries
-   the next offset to try, and checks the entries written after it fired.
+   is on data slots. The host then restarts with the next offset (run = 0, ``PILOT.offset``,
+   run = 1), or moves the grid while traffic runs (see Pilot pattern alignment), and checks again.
 6. Align the pattern (see Pilot pattern alignment), and wait for ``STATUS.freq_locked``, about
    8.3 us after the alignment when every pilot is valid. The first valid symbols come from pilot
    P+6 on, and ``sym_valid`` tells the reconciliation engine which symbols to use.
 
 Every setting taken at the start (offset, parity, seed, coarse word and initial coefficients) takes
-effect only at the next start, so changing one means writing run = 0 and then run = 1. The
-offset and the pattern state can also be changed while traffic runs, by an alignment command.
+effect only at the next start, so changing one means writing run = 0 and then run = 1.
 
 The start falls at the first valid sample after the run bit reaches the clk domain through the
 settings refresh, which is not in step with the ADC stream. With ``adc_valid`` held high, the slot
@@ -80,30 +253,31 @@ fitted one start need not fit the next. Steps 4 and 5 are repeated after every s
 fit.
 
 
-Limitations
-===========
+Phase code
+==========
 
-Timing loop range (R2)
+``pi_code`` moves by at most one code (3.9 ps) per cycle while the datapath runs, so no clk period
+is shortened or lengthened by more than one code.
+
+At a rail
+---------
+
+``pi_code`` saturates at 0 and 255, as the requirements state, and the loop's integrator is
+clamped there, so it does not wind up. The interpolator covers one sample (1 ns), and the block
+cannot slip a sample. The timing loop therefore assumes that the ADC clock is frequency-locked to
+the transmitter's symbol clock, so that the phase wander stays inside the interpolator's range. A
+residual clock offset drives the code into a rail (about 0.5 ms at 1 ppm), after which the loop no
+longer tracks. Each clamped edge holds the rail's level for 31 more clk edges, so that pclk samples
+it, and the sticky rail bits in ``STATUS`` record it. The only recovery is a restart.
+
+At a clear and a reset
 ----------------------
 
-``pi_code`` saturates at 0 and 255, as the requirements state. The interpolator covers one sample
-(1 ns), and the block cannot slip a sample. The timing loop therefore assumes that the ADC clock is
-frequency-locked to the transmitter's symbol clock, so that the phase wander stays inside the
-interpolator's range. A residual clock offset drives the code into a rail (about 0.5 ms at 1 ppm),
-after which the loop no longer tracks. The sticky rail bits in ``STATUS`` report it, and the only
-recovery is a restart.
-
-Phase code at a clear and a reset
----------------------------------
-
-A clear (``CTRL.run`` written to 0) moves ``pi_code`` back to 128 at one code per cycle, so every
-clk period stays within one code of nominal, and the next start waits until the code is at 128
-(at most 128 cycles). A clk-domain reset (rst_n) returns the code to 128 at its first edge, a step
-of up to 128 codes (500 ps). The interpolator must settle from that step within 32 clk cycles,
-which the minimum rst_n length of 40 cycles covers while the clk logic is held in reset. The
-deserializer and the reconciliation engine see the same short or long period, so they must be
-held in reset with rst_n.
-
+The specification states that a clear (``CTRL.run`` written to 0) moves ``pi_code`` back to 128 at
+one code per cycle, and that a start waits until the code is at 128. A clk-domain reset (rst_n)
+returns the code to 128 at its first edge, a step of up to 128 codes (500 ps). The interpolator
+must settle from that step within 32 clk cycles, and the deserializer and the reconciliation engine,
+which see the same short or long period, must be held in reset with rst_n.
 
 
 Pilot pattern alignment
@@ -142,41 +316,163 @@ seventh-last pilot of the old grid up to pilot P+6. When the offset decreases, p
 never written, and its history row keeps an older entry with a matching index field.
 
 
-Neighbouring blocks
-===================
+Symbol port and ``sym_count``
+=============================
 
-The ADC port has no back-pressure. ``adc_valid`` low marks a sample as missing, and the block keeps
-counting time across it. The east port delivers at most one symbol every two cycles, with
-``sym_valid`` high for one cycle, and the latency from the pins to ``sym_valid`` is constant. The
-reconciliation engine tags symbols by ``sym_count`` and needs no FIFO.
+The reconciliation engine tags each symbol by ``sym_count`` and keeps no FIFO, because the
+latency from the ADC pins to the symbol port is constant. The outputs of slot k are loaded 502
+cycles after the slot's first sample was at the ADC pins, and every slot is loaded, valid or not,
+one slot every two cycles from the first slot after a start. ``sym_valid`` is high for one cycle
+when the symbol can be used, and the quadratures are 0 otherwise. ``sym_pilot`` and ``sym_count``
+hold until the next slot is loaded.
+
+``sym_count`` of slot k is ``(k - offset) mod 65536``, so it steps by one in every loaded slot,
+valid or not, and is 0 modulo 32 at every pilot slot, where ``sym_pilot`` is 1. It counts from
+``-offset`` at slot 0, so the first pilot after a start has count 0, and it wraps every 65,536
+slots (131 us). For example, with an offset of 21 the first slot loaded after a start carries
+65515, and pilot 0 comes 21 slots later with 0. Every slot before pilot 6's slot is invalid,
+because its phase has no full smoothing window. A clear or a reset returns every output of the
+symbol port to 0, and the count starts again at the next start, so the engine takes the first slot
+after each start as a new epoch of tags. An alignment command moves the count once (see Pilot
+pattern alignment).
+
+An invalid slot (a gap in ``adc_valid``) still takes its count, so the engine's count and the
+block's stay in step across gaps. One invalid pilot blanks the 416 slots from the one after the
+pilot seven before it through the pilot six after it.
 
 
 Scan
 ====
 
-Every flop is on one of eight scan chains, stitched by the flow. Chains 0 to 6 hold clk-domain flops
-and chain 7 holds pclk-domain flops, so no chain mixes clocks. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. During shift ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_en`` also
-drives the test enable of every clock gate, so every gated clock runs during shift. In the RTL,
-``scan_out`` is tied low in the RTL until the flow stitches the chains. In the current layout chains 0 to 6 hold 996 or 997 clk flops each and chain 7 holds 468 pclk flops. The four reset-synchronizer flops have no scan twin and stay off the chains.
+Every flop that has a scan twin is on one of eight chains, stitched by the flow in serpentine
+order along the rows. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. During shift
+``scan_en`` is 1 and both clocks run at 100 MHz, and ``scan_en`` also drives the test enable of
+every clock gate, so every gated clock runs. With ``scan_en`` at 0 the flops capture as in the
+func mode, which is timed at 1 GHz. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied
+low, because the flow stitches the chains.
+
+===== ===== ====== ============================
+Chain Clock Flops  scan_out against scan_in
+===== ===== ====== ============================
+0     clk   996    same
+1     clk   997    inverted
+2     clk   996    same
+3     clk   997    inverted
+4     clk   996    same
+5     clk   997    inverted
+6     clk   997    inverted
+7     pclk  468    same
+===== ===== ====== ============================
+
+The kit's scan flop has only an inverting output, so every stage inverts, and a chain of odd
+length returns its input inverted. No chain mixes clocks, and no chain ends on a synchronizer's
+first stage. A full load takes 997 shift cycles (10 us). Off the chains are the four
+reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
+latches and the SRAM contents. The chains of a layout are listed in
+build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
+chain of the final netlist (run 6: all eight chains PASS). No test patterns are delivered.
+
+
+Bit slices
+==========
+
+The sliced registers (the equalizer's hold, coefficient and accumulator registers and the pipeline
+registers of both derotators) sit in rows of one bit each that run west to east across both
+polarizations. flow/scripts/slices.py places them, and flow/slices.tsv names them: one line per
+group, with a pattern on the register's RTL name and the slice row of its bit 0. Bit rows are six
+cell rows apart, from y = 12.15 um (bit 0) to 42.93 um (bit 19) in run 6, and the placement stage
+writes each register's slot into build/flow/reports/slice_slots.tsv.
+
+``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another)
+and the slot report, and fails when a sliced register is missing, unplaced or more than two rows
+or 2 um from its slot. On run 6 it found 596 sliced registers, every one on its slot.
+
+
+Reference model on a capture
+============================
+
+The reference model in model/ is cycle-accurate at every port, and ``QrxModel`` must be built with
+the block's ``EQ_TAPS`` of 1 (its default is 2). A capture of both clock domains' inputs, in the
+vector format of tests/cases/ (one clk line and one pclk line every ten cycles), is replayed
+edge by edge, and each cycle's outputs are compared with the captured ones::
+
+    import sys
+    from model.qrx_model import QrxModel
+
+
+    def signed(value, bits):
+        return value - (1 << bits) if value >> (bits - 1) else value
+
+
+    def clk_inputs(word):
+        lanes = [signed(word >> shift & 0x3FF, 10) for shift in (123, 113, 103, 93)]
+        return (word >> 134 & 1, word >> 133 & 1, *lanes)
+
+
+    def pclk_inputs(word):
+        return (word >> 94 & 1, word >> 93 & 1, word >> 92 & 1, word >> 91 & 1,
+                word >> 78 & 0x1FFF, word >> 46 & 0xFFFFFFFF)
+
+
+    def clk_outputs(word):
+        data = [signed(word >> shift & 0xFFFF, 16) for shift in (51, 35, 19, 3)]
+        return (word >> 85 & 0xFF, word >> 84 & 1, word >> 83 & 1, word >> 67 & 0xFFFF, *data)
+
+
+    name = sys.argv[1]
+    clk = [int(line, 16) for line in open(name + ".clk.hex")]
+    pclk = [int(line, 16) for line in open(name + ".pclk.hex")]
+    model = QrxModel(eq_taps=1)
+    applied, bus = (0,) * 6, (0,) * 6
+    differ = 0
+    for word in clk:
+        if model.run_cycle(applied, bus):
+            bus = pclk_inputs(pclk[model.pclk_edges - 1])
+        differ += model.clk_outputs() != clk_outputs(word)
+        applied = clk_inputs(word)
+    print(f"{len(clk)} cycles, {differ} differ")
+
+Saved as replay.py and run from the repository's root as ``PYTHONPATH=. python3 replay.py
+tests/cases/workload``, it reports 13,000 cycles and none that differ, and with ``eq_taps=2`` 5,815
+that differ. The model applies each line's inputs at the next clk edge, and pclk edge j falls
+between clk edges 10j and 10j + 1. A capture taken from a chip must therefore be aligned to that
+order, with the pclk lines in step with the clk lines, and it must begin with both resets, since the
+model starts from reset and the SRAM contents from before a capture are unknown to it. The ADC
+samples in a capture are the ones that the chip's ``pi_code`` sampled, so the model's ``pi_code``
+can be compared with the captured one but does not steer anything.
 
 
 Hand-off views
 ==============
 
-The block is handed over as these views:
+``make final`` builds the layout and its GDS, ``make views`` writes the views into
+build/flow/views/, and ``make views-check`` reads them back as described in runs/views.rst.
 
-* GDS and LEF of the block.
-* Liberty models at the SS and FF corners.
-* The final netlist and its SPEF.
-* The SDC for the ``func`` and ``shift`` modes.
-* The bit-slice placement script.
-* The reference model.
+================== ========================================================================
+File               Content
+================== ========================================================================
+qrx_dsp.gds        the layout, with the SRAM cells empty because the kit ships only their
+                   abstracts
+qrx_dsp.lef        the abstract: pins, M9 supply pins, obstructions on M1 to M9
+qrx_dsp_ss.lib     timing model at SS (0.63 V, 100 C), func mode
+qrx_dsp_ff.lib     timing model at FF (0.77 V, 0 C), func mode
+qrx_dsp.v          the final netlist, without fill and tap cells
+qrx_dsp_ss.spef    parasitics for SS
+qrx_dsp_ff.spef    parasitics for FF, the same as for SS, because the kit has one set of
+                   extraction rules
+qrx_dsp_func.sdc   constraints of the func mode
+qrx_dsp_shift.sdc  constraints of the shift mode
+================== ========================================================================
 
-``make final`` builds the layout and its GDS, and ``make views`` writes the others into
-build/flow/views/: qrx_dsp.gds, qrx_dsp.lef, qrx_dsp_ss.lib, qrx_dsp_ff.lib, qrx_dsp.v,
-qrx_dsp.spef and qrx_dsp.sdc. Each Liberty model is written in a session with its one corner
-loaded, from the SDC without set_driving_cell, so that the chip's own drivers are timed once. The
-slice placement script is flow/scripts/slices.py with its table flow/slices.tsv, and the reference
-model is model/. The SRAM cells are empty in the GDS, because the kit ships only their abstracts.
-The views have not yet been compared with the layout by the sign-off command.
+Each timing model is written in a session with its one corner loaded, from the func SDC without
+its driving cell, so that the chip's own clock drivers are timed once. The models hold setup and
+hold arcs against clk and pclk for every input that a register reads, except the resets, whose
+release has a setup arc only, and a clock-to-output arc for every output. The six APB inputs that
+no register reads (``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no arc. The models are of the
+func mode, with ``scan_en`` at 0, and there is none of the shift mode. The SDC files source the
+sign-off command's helper (/opt/signoff/sdc.tcl), which places the port budgets at the layout's
+mean clock arrival, so they are read with the netlist and its SPEF in OpenSTA or OpenROAD.
+
+The abstract and both models are also kept in views/, and every whole sign-off run compares them
+with the ones just built. The slice placement script is flow/scripts/slices.py with its table
+flow/slices.tsv, and the reference model is model/.

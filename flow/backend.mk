@@ -8,7 +8,7 @@ CLOCK_WIRE_LAYER := M5
 CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 SETUP_MARGIN_PS  := 0
-HOLD_MARGIN_PS   := 10
+HOLD_MARGIN_PS   := 15
 TT_LIBS          := $(call corner_libs,TT)
 CLOCK_SLEW_LIMIT_PS := 60
 
@@ -79,26 +79,21 @@ $(FLOW_BUILD)/objects/5_2_route.spef: $(STAMPS)/5_2_extract
 	IN_ODB=$(FLOW_BUILD)/5_2_route.odb OUT_SPEF=$@ CORNERS=ss \
 	  $(call run,5_2_extract) $(OPENROAD) $(SCRIPTS)/extract.tcl
 
-# hold and setup repair on extracted parasitics, and the router once more on the nets it changed
-# ROUTE_REPAIR = 0 takes the routed database as it is. It is the default because the routed
-# slack of run 5 needed no repair and the repair's reroute of the whole die did not converge
-# (runs/r04_first_full_pass.rst); ROUTE_REPAIR = 1 runs the repair. Otherwise the stage
-# runs at most three times, and each failed run names the pins at which the router stopped.
-ROUTE_REPAIR ?= 0
-$(STAMPS)/5_3_repair: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/objects/5_2_route.spef FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(ROUTE_REPAIR),\
-	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/route_repair.tcl)
+# ECO on the routed layout: setup and hold repair on extracted parasitics at SS and FF, then
+# routing of the nets that the repair changed, with every other net held as routed
+$(STAMPS)/5_3_eco: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/objects/5_2_route.spef FORCE
+	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS),\
+	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/eco_repair.tcl)
+$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
+	IN_ODB=$(FLOW_BUILD)/5_2_route.odb IN_SPEF=$(FLOW_BUILD)/objects/5_2_route.spef OUT_ODB=$@ \
+	  OUT_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt $(call run,5_3_eco) $(OPENROAD) $(SCRIPTS)/eco_repair.tcl
+
+$(STAMPS)/5_3_repair: $(FLOW_BUILD)/5_3_eco.odb FORCE
+	$(call stamp,$(BACKEND_SETTINGS) $(GRT_ADJUSTMENTS) $(DRT_THREADS),\
+	  $< $(FLOW_BUILD)/objects/5_3_eco_nets.txt $(SCRIPTS)/eco_route.py)
 $(FLOW_BUILD)/5_3_repair.odb: $(STAMPS)/5_3_repair
-	@if [ "$(ROUTE_REPAIR)" = 0 ]; then cp $(FLOW_BUILD)/5_2_route.odb $@; exit 0; fi; \
-	pins=""; for attempt in 1 2 3; do \
-	  echo "repair and route, run $$attempt"; \
-	  if IN_ODB=$(FLOW_BUILD)/5_2_route.odb IN_SPEF=$(FLOW_BUILD)/objects/5_2_route.spef OUT_ODB=$@ \
-	     NUM_CORES=$(DRT_THREADS) REROUTE_PINS="$$pins" \
-	     $(call run,5_3_repair) $(OPENROAD) $(SCRIPTS)/route_repair.tcl; then exit 0; fi; \
-	  more=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_3_repair.log); \
-	  test -n "$$more" || exit 1; \
-	  pins="$$pins $$more"; \
-	done; exit 1
+	IN_ODB=$(FLOW_BUILD)/5_3_eco.odb ECO_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt OUT_ODB=$@ \
+	  NUM_CORES=$(DRT_THREADS) $(call run,5_3_route_eco) $(ODB_PY) $(SCRIPTS)/eco_route.py
 
 # fill, final database, netlist and DEF
 $(STAMPS)/6_final: $(FLOW_BUILD)/5_3_repair.odb FORCE

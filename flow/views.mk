@@ -1,45 +1,45 @@
-# qrx_dsp hand-off views: make views
+# qrx_dsp hand-off views: make views, views-check, views-commit
 
-VIEWS := $(FLOW_BUILD)/views
+VIEWS        := $(FLOW_BUILD)/views
+VIEW_CORNERS := ss ff
+VIEW_MODES   := func shift
+VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+MODEL_SDC    := $(FLOW_BUILD)/objects/$(DESIGN)_model.sdc
 
-.PHONY: views
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
-       $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).gds \
-       $(REPORTS)/timing_6_func.txt $(REPORTS)/timing_6_shift.txt \
+.PHONY: views views-check views-commit
+views: $(VIEW_FILES) $(REPORTS)/timing_6_func.txt $(REPORTS)/timing_6_shift.txt \
        $(REPORTS)/clock_6_tt.txt $(REPORTS)/clock_6_ss.txt $(REPORTS)/clock_6_ff.txt
 
-# hand-off views: parasitics, abstract, one timing model a corner, constraints, netlist, GDS
-$(STAMPS)/views: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(notdir $(FF_LIBS)) $(notdir $(RCX_RULES)),$< $(SDC_FUNC) $(CORNERS_TCL) \
-	  $(SCRIPTS)/extract.tcl)
-$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
+# parasitics of the final layout
+# The kit has one set of extraction rules, so the SS and FF files carry the same parasitics,
+# as the sign-off command's do.
+$(STAMPS)/6_extract: $(FLOW_BUILD)/6_final.odb FORCE
+	$(call stamp,$(notdir $(RCX_RULES)),$< $(CORNERS_TCL) $(SCRIPTS)/extract.tcl)
+$(VIEWS)/$(DESIGN)_ss.spef: $(STAMPS)/6_extract
 	@mkdir -p $(VIEWS)
-	IN_ODB=$(FLOW_BUILD)/6_final.odb OUT_SPEF=$@ OUT_LEF=$(VIEWS)/$(DESIGN).lef CORNERS=ss \
+	IN_ODB=$(FLOW_BUILD)/6_final.odb OUT_SPEF=$@ CORNERS=ss \
 	  $(call run,6_extract) $(OPENROAD) $(SCRIPTS)/extract.tcl
-$(VIEWS)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).spef
-	@test -f $@ || { echo "$@ missing after extraction" >&2; exit 1; }
+$(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
+	cp $< $@
 
-# routed timing by mode at SS and FF, and the clock at each corner
-$(REPORTS)/timing_6_func.txt: $(VIEWS)/$(DESIGN).spef $(SDC_FUNC) $(SCRIPTS)/timing_routed.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=func MODE_SDC=$(SDC_FUNC) OUT_REPORT=$@ \
-	  $(call run,timing_6_func) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
-$(REPORTS)/timing_6_shift.txt: $(VIEWS)/$(DESIGN).spef $(SDC_SHIFT) $(SCRIPTS)/timing_routed.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=shift MODE_SDC=$(SDC_SHIFT) OUT_REPORT=$@ \
-	  $(call run,timing_6_shift) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
-$(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN).spef $(SCRIPTS)/clock_report.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< OUT_REPORT=$@ CORNERS=$* \
-	  $(call run,clock_6_$*) $(OPENROAD) $(SCRIPTS)/clock_report.tcl
+# abstract
+$(VIEWS)/$(DESIGN).lef: $(FLOW_BUILD)/6_final.odb $(SCRIPTS)/abstract.tcl
+	@mkdir -p $(VIEWS)
+	IN_ODB=$< OUT_LEF=$@ $(call run,6_abstract) $(OPENROAD) $(SCRIPTS)/abstract.tcl
 
-# The timing models are written from the SDC without its driving cell, which would
+# Timing models, one session a corner. Their SDC leaves out the driving cell, which would
 # otherwise be counted into every arc of the clock port.
-$(FLOW_BUILD)/objects/$(DESIGN)_model.sdc: $(SDC_FUNC)
+$(MODEL_SDC): $(SDC_FUNC)
 	@mkdir -p $(dir $@)
 	grep -v '^ *set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(FLOW_BUILD)/objects/$(DESIGN)_model.sdc $(SCRIPTS)/views.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< IN_SDC=$(FLOW_BUILD)/objects/$(DESIGN)_model.sdc OUT_LIB=$@ CORNERS=$* \
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(CORNERS_TCL) $(SCRIPTS)/views.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< IN_SDC=$(MODEL_SDC) OUT_LIB=$@ CORNERS=$* \
 	  $(call run,6_model_$*) $(OPENROAD) $(SCRIPTS)/views.tcl
 
-$(VIEWS)/$(DESIGN).sdc: $(SDC_FUNC)
+# constraints by mode, netlist and GDS
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 $(VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
@@ -49,3 +49,33 @@ $(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# routed timing by mode at SS and FF, and the clock at each corner
+$(REPORTS)/timing_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef constraints/%.sdc $(SCRIPTS)/timing_routed.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=$* MODE_SDC=constraints/$*.sdc OUT_REPORT=$@ \
+	  $(call run,timing_6_$*) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
+$(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef $(SCRIPTS)/clock_report.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< OUT_REPORT=$@ CORNERS=$* \
+	  $(call run,clock_6_$*) $(OPENROAD) $(SCRIPTS)/clock_report.tcl
+
+# The views as the chip reads them: the abstract against the layout, and the port budgets
+# timed through both Liberty models and through the netlist with its parasitics.
+VIEW_BUDGETS := $(REPORTS)/views_budgets.txt
+views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+             $(VIEWS)/$(DESIGN)_func.sdc
+	status=0; \
+	$(call run,views_lef) $(ODB_PY) $(SCRIPTS)/views_lef.py $(FLOW_BUILD)/6_final.odb $(VIEWS)/$(DESIGN).lef || status=1; \
+	rm -f $(VIEW_BUDGETS); \
+	for corner in $(VIEW_CORNERS); do \
+	  for view in netlist bare model; do \
+	    tool="$(OPENROAD)"; test $$view = model && tool="sta -no_splash -exit"; \
+	    CORNER=$$corner VIEW=$$view VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) OUT_REPORT=$(VIEW_BUDGETS) \
+	      $(call run,views_$${view}_$${corner}) $$tool $(SCRIPTS)/views_budgets.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Copies of the abstract and the timing models for the repository, from the layout that
+# FLOW_BUILD holds. views/README.rst names that layout.
+views-commit: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	cp $^ views/

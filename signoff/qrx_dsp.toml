@@ -114,3 +114,12 @@ output_ns = [0.0, 5.0]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are 32 bits wide at word addresses, so the byte-address bits are not decoded, and no register has a field above bit 27"
+
+# hand-off views: the committed abstract and timing models against the ones make views just built
+[[rebuilt]]
+committed = "views/qrx_dsp.lef"
+built = "$flow/views/qrx_dsp.lef"
+
+[[rebuilt]]
+committed = "views/qrx_dsp_*.lib"
+built = "$flow/views/qrx_dsp_*.lib"

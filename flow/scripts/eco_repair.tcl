@@ -1,0 +1,74 @@
+# qrx_dsp ECO on the routed layout: timing repair on extracted parasitics at SS and FF
+source $::env(FLOW_SCRIPTS)/corners.tcl
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/timing_5_3_eco.txt
+file delete $report
+
+# Nets that the repair changes are estimated from placement, and every other net keeps its
+# extracted parasitics.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+foreach corner $::corners {
+  read_spef -corner $corner $::env(IN_SPEF)
+}
+unset_case_analysis [get_ports scan_en]
+report_corners routed $report
+
+# cells as routed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -verbose
+report_corners repaired $report
+
+# Only new and resized cells are legalized: every other cell is locked meanwhile.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net on a new, moved or resized cell are taken out, and the route stage
+# connects those nets alone.
+set changed {}
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] &&
+      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set file [open $::env(OUT_NETS) w]
+foreach name [lsort [dict keys $changed]] {
+  puts $file $name
+}
+close $file
+puts "cells changed $touched, nets to route [dict size $changed]"
+
+global_connect
+write_db $::env(OUT_ODB)
