@@ -267,7 +267,14 @@ whole refresh period (30 edges) after the refresh that carried run = 0.
 Not covered
 ===========
 
-No bench run uses ``EQ_TAPS`` = 2 or 3 on the whole RTL (the model and the datapath's own unit
-bench cover those). A clear that lands between ``c_p + 30`` and ``c_p + 32`` of a pilot whose row
-the host then reads is not exercised, nor is a command that arrives at the very edge where an
+No bench run uses ``EQ_TAPS`` = 2 or 3 on the whole RTL. The model's unit tests cover them, and
+so does the datapath's unit bench (``tests/unit/run_datapath.sh``). It drives qrx_datapath alone
+with random samples and settings, and with random LMS references, frequency words and slot phases
+in place of the pilot path, and compares every output in every cycle with the model's clk datapath
+for ``EQ_TAPS`` = 1, 2 and 3 (``early_count`` only while ``early_filled`` is 1). Each seed makes
+three runs, started after a reset, after a 26-edge clear by the run bit and after a reset in
+mid-traffic, with seven grid switches timed as the alignment control times them, among them the
+largest forward and backward steps of ``sym_count``. The pilot path and the alignment control
+are not in that bench. A clear that lands between ``c_p + 30`` and ``c_p + 32`` of a pilot whose
+row the host then reads is not exercised, nor is a command that arrives at the very edge where an
 armed one commits, nor a transmitter pattern found from the history alone.

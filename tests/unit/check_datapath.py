@@ -1,35 +1,51 @@
 #!/usr/bin/env python3
-"""Checks a datapath_tb trace, edge by edge, against the numeric and timing rules of qrx_datapath."""
+"""Checks a datapath_tb trace, edge by edge, against the reference model's clk datapath."""
 
 import pathlib
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2]))
 
-from model.fixed import rnd, rotate_back, sat, wrap  # noqa: E402
+from model.control import PilotHistory  # noqa: E402
+from model.datapath import (LMS_DELAY_SLOTS, LMS_SHIFT_EDGE, phase_derotator,  # noqa: E402
+                            snu_scaler)
+from model.fixed import wrap  # noqa: E402
+from model.qrx_model import ALIGN_SWITCH, ClkDatapath, ZERO_SAMPLE  # noqa: E402
+from model.settings import Settings  # noqa: E402
 
-OUTPUTS = ["line", "pi_code", "rail_low", "rail_high", "started", "slot_run", "eq_strobe",
-           "eq_slot_valid", "eq_pilot", "eq_pilot_index", "eq_sym_count", "eq_yx_i", "eq_yx_q",
-           "eq_yy_i", "eq_yy_q", "eq_nco_phase", "sym_xi", "sym_xq", "sym_yi", "sym_yq",
-           "sym_pilot", "sym_valid", "sym_count"]
-INPUTS = ["clear", "xi", "xq", "yi", "yq", "valid", "parity", "kp", "ki", "lms_shift", "offset",
-          "coarse", "scale", "ref_xi", "ref_xq", "ref_yi", "ref_yq", "freq_word", "load",
-          "phase_x", "phase_y", "phase_valid", "taps"]
+OUTPUTS = ["line", "pi_code", "rail_low", "rail_high", "started", "slot_run", "load_even",
+           "eq_strobe", "eq_slot_valid", "eq_pilot", "eq_epoch", "eq_pilot_index", "eq_yx_i",
+           "eq_yx_q", "eq_yy_i", "eq_yy_q", "eq_nco_phase", "early_count", "early_filled",
+           "sym_xi", "sym_xq", "sym_yi", "sym_yq", "sym_pilot", "sym_valid", "sym_count"]
+INPUTS = ["reset", "clear", "xi", "xq", "yi", "yq", "valid", "parity", "kp", "ki", "lms_shift",
+          "offset", "coarse", "scale", "ref_xi", "ref_xq", "ref_yi", "ref_yq", "freq_word",
+          "load", "phase_x", "phase_y", "phase_valid", "grid_switch", "switch_offset",
+          "coarse_reload", "taps"]
 SIGNED_16 = ("sym_xi", "sym_xq", "sym_yi", "sym_yq")
 
-# Edge offsets from c_k, the capture edge of slot k's phase-0 sample
-LOOP_UPDATE = 5
+# Edges at the datapath's own ports, counted from c_k, the capture edge of slot k's phase-0
+# sample. The model keeps these inside qrx_dsp, so they come from the unit timing.
 EQ_OUTPUT = 10
-ERROR_SIGN = 11
 PHASE_SAMPLE = 493
-SCALE_SAMPLE = 498
-SYMBOL_OUTPUT = 501
-LMS_DELAY_SLOTS = 16
+EARLY_COUNT = 490
+EARLY_FIRST_SLOT = 2
 
-RESET = dict(pi_code=128, rail_low=0, rail_high=0, started=0, slot_run=0, eq_strobe=0,
-             eq_slot_valid=0, eq_pilot=0, eq_pilot_index=0, eq_sym_count=0, eq_yx_i=0,
-             eq_yx_q=0, eq_yy_i=0, eq_yy_q=0, eq_nco_phase=0, sym_xi=0, sym_xq=0, sym_yi=0,
-             sym_yq=0, sym_pilot=0, sym_valid=0, sym_count=0)
+CLEARED = dict(rail_low=0, rail_high=0, started=0, slot_run=0, load_even=1, eq_strobe=0,
+               eq_slot_valid=0, eq_pilot=0, eq_epoch=0, eq_pilot_index=0, eq_yx_i=0, eq_yx_q=0,
+               eq_yy_i=0, eq_yy_q=0, eq_nco_phase=0, early_filled=0, sym_xi=0, sym_xq=0,
+               sym_yi=0, sym_yq=0, sym_pilot=0, sym_valid=0, sym_count=0)
+
+
+class BenchError(Exception):
+    """The trace drives the datapath outside the way qrx_dsp drives it."""
+
+
+def known(text):
+    """An output with unknown bits (a four-state simulator's x or z) is None."""
+    try:
+        return int(text)
+    except ValueError:
+        return None
 
 
 class Trace:
@@ -41,7 +57,7 @@ class Trace:
             fields = text.split()
             if len(fields) != len(OUTPUTS) + len(INPUTS) + 1:
                 raise SystemExit(f"unreadable trace line: {text.strip()}")
-            self.outputs.append(dict(zip(OUTPUTS, map(int, fields[:len(OUTPUTS)]))))
+            self.outputs.append(dict(zip(OUTPUTS, map(known, fields[:len(OUTPUTS)]))))
             self.inputs.append(dict(zip(INPUTS, map(int, fields[len(OUTPUTS):-1]))))
             self.coefficients.append(int(fields[-1], 16))
         if not self.outputs:
@@ -55,201 +71,166 @@ class Trace:
         """Input value that edge takes."""
         return self.inputs[edge - 1][name]
 
-    def sample(self, edge):
-        return [self.at(edge, lane) * 4 for lane in ("xi", "xq", "yi", "yq")]
+    def settings(self, edge):
+        taps = self.taps
+        packed = self.coefficients[edge - 1]
+        coefficients = tuple((wrap(packed >> (24 * i), 12), wrap(packed >> (24 * i + 12), 12))
+                             for i in range(4 * taps))
+        return Settings(run=1, parity=self.at(edge, "parity"), ted_kp=self.at(edge, "kp"),
+                        ted_ki=self.at(edge, "ki"), lms_shift=self.at(edge, "lms_shift"),
+                        pilot_offset=self.at(edge, "offset"), pilot_amplitude=0, seed=0,
+                        coarse_word=self.at(edge, "coarse"), snu_scale=self.at(edge, "scale"),
+                        coefficients=coefficients, align_state=0, align_offset=0,
+                        align_index=0, align_count=0)
 
 
-def expected_outputs(trace):
-    expected = [None] * len(trace)
-    edge = 1
-    while edge < len(trace):
-        if trace.at(edge, "clear"):
-            expected[edge] = dict(RESET)
-            edge += 1
-            continue
-        last = edge
-        while last + 1 < len(trace) and not trace.at(last + 1, "clear"):
-            last += 1
-        Run(trace, edge, last, expected).evaluate()
-        edge = last + 1
-    return expected
+class PortDatapath(ClkDatapath):
+    """The model's clk datapath with the pilot path replaced by the bench's ports: the LMS
+    references, frequency word loads and slot phases come from the trace, and a grid_switch
+    commits an alignment as align_control would."""
 
-
-class Run:
-    """Edges first .. last between two clears."""
-
-    def __init__(self, trace, first, last, expected):
+    def __init__(self, trace):
+        super().__init__(trace.taps, PilotHistory())
         self.trace = trace
-        self.first = first
-        self.last = last
-        self.expected = expected
-        self.m0 = next((e for e in range(first, last + 1) if trace.at(e, "valid")), None)
-        self.s0 = None
-        if self.m0 is not None and self.m0 + trace.at(self.m0, "parity") <= last:
-            self.s0 = self.m0 + trace.at(self.m0, "parity")
+        self.records = {}
 
-    def c(self, k):
-        return self.s0 + 2 * k
+    def clear(self, n=-1, reset=True):
+        super().clear(n, reset)
+        self.records = {}
 
-    def slot_valid(self, k):
-        c = self.c(k)
-        return c + 1 <= self.last and self.trace.at(c, "valid") and self.trace.at(c + 1, "valid")
-
-    def is_pilot(self, k):
-        return k >= self.offset and (k - self.offset) % 32 == 0
-
-    def evaluate(self):
-        if self.s0 is not None:
-            self.offset = self.trace.at(self.s0, "offset")
-            self.slots = (self.last - self.s0) // 2 + 1
-            self.nco()
-        self.timing_loop()
-        if self.s0 is not None:
-            self.equalizer()
-            self.symbols()
-
-    def nco(self):
+    def step(self, n):
         trace = self.trace
-        self.phase = {}
-        word = 0
-        for e in range(self.first, self.last + 1):
-            if e <= self.s0:
-                self.phase[e] = 0
-            else:
-                self.phase[e] = (self.phase[e - 1] + word) & 0xFFFFFFFF
-            if e == self.s0:
-                word = wrap(trace.at(e, "coarse"), 24)
-            elif e > self.s0 and trace.at(e, "load"):
-                word = wrap(trace.at(e, "freq_word"), 24)
-        self.derotated = {}
-        for m in range(self.s0, self.last + 1):
-            index = (((self.phase[m] & 0xFFFFFF) + 8192) >> 14) & 1023
-            s = trace.sample(m)
-            self.derotated[m] = rotate_back(s[0], s[1], index) + rotate_back(s[2], s[3], index)
+        if trace.at(n, "clear"):
+            self.clear(n, trace.at(n, "reset"))
+            if trace.at(n, "grid_switch") or trace.at(n, "coarse_reload"):
+                raise BenchError(f"edge {n}: alignment strobe during a clear")
+            return
+        if trace.at(n, "reset"):
+            raise BenchError(f"edge {n}: reset without clear")
 
-    def timing_loop(self):
-        trace = self.trace
-        errors = {}
-        if self.s0 is not None:
-            for k in range(self.slots):
-                c = self.c(k)
-                error = 0
-                if k >= 1 and self.slot_valid(k) and self.slot_valid(k - 1):
-                    strobe, previous, mid = trace.sample(c), trace.sample(c - 2), trace.sample(c - 1)
-                    error = rnd(sum(mid[i] * (strobe[i] - previous[i]) for i in range(4)), 12)
-                errors[c + LOOP_UPDATE] = error
-        integ, prop, target, code = 32768, 0, 128, 128
-        for e in range(self.first, self.last + 1):
-            raw = ((integ + 128) >> 8) - prop
-            next_code = code + (1 if target > code else -1 if target < code else 0)
-            if e in errors:
-                integ = min(max(integ - rnd(errors[e], trace.at(e, "ki")), 0), 65535)
-                prop = rnd(errors[e], trace.at(e, "kp"))
-            code = next_code
-            target = min(max(raw, 0), 255)
-            values = dict(RESET)
-            values.update(pi_code=code, rail_low=int(raw < 0), rail_high=int(raw > 255),
-                          started=int(self.m0 is not None and e >= self.m0),
-                          slot_run=int(self.s0 is not None and e >= self.s0))
-            self.expected[e] = values
+        running = self.started and n > self.s0
+        if trace.at(n, "grid_switch"):
+            if not running or (n - self.s0) & 1:
+                raise BenchError(f"edge {n}: grid_switch away from an even edge of a run")
+            slot = (n - self.s0) >> 1
+            offset = trace.at(n, "switch_offset")
+            if (slot - 1 - offset) % 32:
+                raise BenchError(f"edge {n}: grid_switch after slot {slot - 1} to offset {offset}")
+            self.align_command = (slot + ALIGN_SWITCH, 0, offset)
+        reload = running and n == self.nco.reset_edge
+        if trace.at(n, "coarse_reload") != reload:
+            raise BenchError(f"edge {n}: coarse_reload is {trace.at(n, 'coarse_reload')}, "
+                             f"the alignment asks for {int(reload)}")
+        if running and trace.at(n, "load"):
+            self.nco.load_edge = n
+            self.nco.load_word = wrap(trace.at(n, "freq_word"), 24)
 
-    def equalizer(self):
-        trace = self.trace
-        taps = trace.taps
-        initial = trace.coefficients[self.s0 - 1]
-        acc = []
-        for f in range(4):
-            for t in range(taps):
-                base = (f * taps + t) * 24
-                acc.append([wrap(initial >> base, 12) << 8, wrap(initial >> (base + 12), 12) << 8])
-        pending = {}
-        self.y = {}
-        for k in range(self.slots):
-            c = self.c(k)
-            if c + EQ_OUTPUT > self.last:
-                break
-            for i, (step_i, step_q) in enumerate(pending.pop(k, [])):
-                acc[i][0] = sat(acc[i][0] + step_i, 20)
-                acc[i][1] = sat(acc[i][1] + step_q, 20)
-            coef = [(sat(rnd(a[0], 8), 12), sat(rnd(a[1], 8), 12)) for a in acc]
-            tap = [self.derotated.get(c + 1 - t, (0, 0, 0, 0)) for t in range(taps)]
-            y = []
-            for a in range(2):
-                sum_i = sum_q = 0
-                for b in range(2):
-                    for t in range(taps):
-                        c_i, c_q = coef[(2 * a + b) * taps + t]
-                        u_i, u_q = tap[t][2 * b], tap[t][2 * b + 1]
-                        sum_i += c_i * u_i - c_q * u_q
-                        sum_q += c_i * u_q + c_q * u_i
-                y += [sat(rnd(sum_i, 10), 12), sat(rnd(sum_q, 10), 12)]
-            self.y[k] = y
-            if self.is_pilot(k) and self.slot_valid(k) and c + ERROR_SIGN <= self.last:
-                ref = [trace.at(c + ERROR_SIGN, n) for n in ("ref_xi", "ref_xq", "ref_yi", "ref_yq")]
-                shift = trace.at(c + ERROR_SIGN, "lms_shift")
-                steps = []
-                for a in range(2):
-                    sign_i = 1 if ref[2 * a] - y[2 * a] >= 0 else -1
-                    sign_q = 1 if ref[2 * a + 1] - y[2 * a + 1] >= 0 else -1
-                    for b in range(2):
-                        for t in range(taps):
-                            x_i, x_q = tap[t][2 * b], tap[t][2 * b + 1]
-                            steps.append((rnd(sign_i * x_i + sign_q * x_q, shift),
-                                          rnd(sign_q * x_i - sign_i * x_q, shift)))
-                pending[k + LMS_DELAY_SLOTS] = steps
-        for e in range(self.s0 + EQ_OUTPUT, self.last + 1):
-            k = (e - self.s0 - EQ_OUTPUT) // 2
-            if k not in self.y:
-                break
-            c = self.c(k)
-            count = (k - self.offset) % (1 << 21)
-            y = self.y[k]
-            self.expected[e].update(eq_strobe=int(e == c + EQ_OUTPUT), eq_slot_valid=int(self.slot_valid(k)),
-                                    eq_pilot=int(self.is_pilot(k)), eq_pilot_index=count >> 5,
-                                    eq_sym_count=count & 0xFFFF, eq_yx_i=y[0], eq_yx_q=y[1],
-                                    eq_yy_i=y[2], eq_yy_q=y[3], eq_nco_phase=self.phase[c])
+        sample = tuple(trace.at(n, lane) << 2 for lane in ("xi", "xq", "yi", "yq"))
+        self.edge(n, trace.at(n, "valid"), sample, trace.settings(n))
 
-    def symbols(self):
-        trace = self.trace
-        for e in range(self.s0 + SYMBOL_OUTPUT, self.last + 1):
-            k = (e - self.s0 - SYMBOL_OUTPUT) // 2
-            c = self.c(k)
-            values = dict(sym_pilot=int(self.is_pilot(k)), sym_count=(k - self.offset) & 0xFFFF)
-            if e == c + SYMBOL_OUTPUT:
-                valid = int(self.slot_valid(k) and trace.at(c + PHASE_SAMPLE, "phase_valid") == 1)
-                data = [0, 0, 0, 0]
-                if valid:
-                    scale = trace.at(c + SCALE_SAMPLE, "scale")
-                    for a, name in enumerate(("phase_x", "phase_y")):
-                        phi = trace.at(c + PHASE_SAMPLE, name)
-                        parts = rotate_back(self.y[k][2 * a], self.y[k][2 * a + 1], ((phi + 2) >> 2) & 1023)
-                        data[2 * a] = sat(rnd(parts[0] * scale, 8), 16)
-                        data[2 * a + 1] = sat(rnd(parts[1] * scale, 8), 16)
-                values.update(sym_xi=data[0], sym_xq=data[1], sym_yi=data[2], sym_yq=data[3],
-                              sym_valid=valid)
-            self.expected[e].update(values)
+    def _slot(self, n, slot, adc_valid, sample, derotated, shadow):
+        super()._slot(n, slot, adc_valid, sample, derotated, shadow)
+        _, _, word_x, word_y = self.buffer_writes[-1]
+        _, grid = self.slot_grid[-1]
+        self.records[slot] = (word_x, word_y, grid, self.slot_nco_phase)
+
+    def _pilot_extract(self, c, slot, p, taps, y, slot_valid, shadow):
+        """Pilot slot k at edge c + 1. The first pilot of an alignment reloads the
+        coefficients, and a valid pilot trains on the references at the ports at c + 11."""
+        grid = self.grid
+        if grid.base is None:
+            grid.base = 0
+            self.schedule(c + LMS_SHIFT_EDGE, self._reload_coefficients, slot + LMS_DELAY_SLOTS)
+        if slot_valid:
+            self.schedule(c + LMS_SHIFT_EDGE, self._train, slot, list(taps), list(y))
+
+    def _train(self, n, shadow, slot, taps, y):
+        references = [self.trace.at(n, name) for name in ("ref_xi", "ref_xq", "ref_yi", "ref_yq")]
+        self.equalizer.train(slot, taps, y, references)
+        self.equalizer.take_shift(shadow.lms_shift)
+
+    def _output_framer(self, scale):
+        """Slot k's symbol at c + 501, derotated by the phases at the ports at c + 493."""
+        slot, filled, word_x, word_y = self.buffer_reads.popleft()
+        grid_slot, grid = self.slot_grid.popleft()
+        assert grid_slot == slot
+        count, pilot, _, _, _ = grid.slot(slot)
+        self.sym_count = count
+        self.sym_pilot = pilot
+        edge = self.s0 + 2 * slot + PHASE_SAMPLE
+        valid = filled and (word_x >> 24) & 1 and self.trace.at(edge, "phase_valid")
+        if not valid:
+            self.sym_valid = 0
+            self.sym_data = ZERO_SAMPLE
+            return
+        out = []
+        for word, name in ((word_x, "phase_x"), (word_y, "phase_y")):
+            parts = phase_derotator(wrap(word >> 12, 12), wrap(word, 12), self.trace.at(edge, name))
+            out += [snu_scaler(part, scale) for part in parts]
+        self.sym_valid = 1
+        self.sym_data = tuple(out)
+
+    def outputs(self, n):
+        """Expected outputs after edge n; early_count is left out while early_filled is 0."""
+        timing = self.timing
+        values = dict(CLEARED)
+        values.update(pi_code=timing.pi_code, rail_low=timing.rail_low,
+                      rail_high=timing.rail_high)
+        if self.is_clear:
+            return values
+        values.update(started=self.seen_valid, slot_run=self.started)
+        if not self.started:
+            return values
+
+        rel = n - self.s0
+        values.update(load_even=rel & 1, sym_pilot=self.sym_pilot, sym_valid=self.sym_valid,
+                      sym_count=self.sym_count)
+        values.update(zip(("sym_xi", "sym_xq", "sym_yi", "sym_yq"), self.sym_data))
+        if rel >= EQ_OUTPUT:
+            slot = (rel - EQ_OUTPUT) >> 1
+            word_x, word_y, grid, phase = self.records[slot]
+            _, pilot, index, _, _ = grid.slot(slot)
+            epoch = pilot and grid.epoch > 0 and slot == grid.first_pilot
+            values.update(eq_strobe=int(rel & 1 == 0), eq_slot_valid=(word_x >> 24) & 1,
+                          eq_pilot=pilot, eq_epoch=int(epoch), eq_pilot_index=index,
+                          eq_yx_i=wrap(word_x >> 12, 12), eq_yx_q=wrap(word_x, 12),
+                          eq_yy_i=wrap(word_y >> 12, 12), eq_yy_q=wrap(word_y, 12),
+                          eq_nco_phase=phase)
+        slot = (rel - EARLY_COUNT) >> 1
+        if slot >= EARLY_FIRST_SLOT:
+            count = self.records[slot][2].slot(slot)[0]
+            values.update(early_count=count & 0xFF, early_filled=1)
+        return values
 
 
 def main():
     if len(sys.argv) != 2:
         raise SystemExit("usage: check_datapath.py TRACE")
     trace = Trace(sys.argv[1])
-    expected = expected_outputs(trace)
+    datapath = PortDatapath(trace)
     mismatches = 0
     compared = 0
     for line in range(1, len(trace)):
-        for name, value in expected[line].items():
+        try:
+            datapath.step(line)
+        except BenchError as error:
+            # An output mismatch that moves the start also moves the bench's grid switches.
+            print(f"bench fault at {error}, after {mismatches} mismatches")
+            return 1
+        for name, value in datapath.outputs(line).items():
             got = trace.outputs[line][name]
-            if name in SIGNED_16:
+            if name in SIGNED_16 and got is not None:
                 got = wrap(got, 16)
             compared += 1
             if got != value:
                 mismatches += 1
                 if mismatches <= 20:
                     print(f"line {line}: {name} is {got}, expected {value}")
-    symbols = sum(out["sym_valid"] for out in trace.outputs)
-    print(f"{compared} values compared, {symbols} valid symbols, {mismatches} mismatches")
-    return 1 if mismatches or symbols == 0 else 0
+    symbols = sum(out["sym_valid"] == 1 for out in trace.outputs)
+    switches = sum(line["grid_switch"] for line in trace.inputs)
+    print(f"{compared} values compared, {symbols} valid symbols, {switches} grid switches, "
+          f"{mismatches} mismatches")
+    return 1 if mismatches or symbols == 0 or switches == 0 else 0
 
 
 if __name__ == "__main__":
