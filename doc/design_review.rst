@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through it: a
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Only faults that could be shown with a failing case were kept, and the
 plan was fixed as each row says. Faults found by later work on the architecture are kept in the same
-table as rows F1 to F7.
+table as rows F1 to F11. The pilot pattern alignment command (F2) changed the architecture, so its
+specification was reviewed again in the same way, from the requirements and the changed
+specification alone. Its findings are rows A1 to A12.
 
 Runs named in the last column are testbench runs (``+test=NAME``) unless the column says otherwise.
 
@@ -131,13 +133,17 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        at the pilot, and the estimate replaces the word.
      - model unit test of the estimator's steady state, and freq
    * - F2
-     - The reference pattern starts from the seed at the receiver's first pilot. No setting can
-       align it with a transmitter that is already far into its pattern.
+     - The reference pattern starts from the seed at the receiver's first pilot. A transmitter at
+       pilot 781 of its pattern, behind an arbitrary fibre delay, gets every pilot multiplied by the
+       wrong reference, so phase, frequency and LMS training are wrong while ``sym_valid`` is high.
      - serious
-     - open
-     - A load of the pattern state at a stated future pilot index is not built. The integration notes
-       list the limitation.
-     - none yet
+     - fixed
+     - An alignment command (``ALIGN_STATE``, ``ALIGN_INDEX``) loads a pattern state and a pilot
+       offset at a stated future pilot while traffic runs. The pilot epoch restarts there, and the
+       coefficients and the NCO word reload from the shadows, without a restart of the slot counter
+       or ``sym_count``. The interface states the outcome for a passed index, a rewrite and a reset.
+     - align (transmitter at pilot 781, offset found from the history by 27 commands, then the
+       state loaded), align_passed, align_reset, the unit benches align_tb and datapath_tb
    * - F3
      - An unlimited step of ``pi_code`` shortens one clk period by up to 16 codes of 3.9 ps
        (62.5 ps).
@@ -182,3 +188,130 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        model's workload now gives a data EVM of 0.84 and 0.89 on the two polarizations.
      - model unit tests of the single tap and of the timing loop delay, and every run (all at
        ``EQ_TAPS`` = 1)
+   * - F8
+     - With ``pi_code`` at 250, writing ``CTRL.run`` = 0 returned it to 128 in one edge, so one clk
+       period was 476 ps short or long while the shadows, the handshakes, the rail stretchers and
+       the SRAMs kept running on clk.
+     - serious
+     - fixed
+     - A clear ramps the code to 128 at one code per cycle, and the start waits until it is there.
+       Only a clk-domain reset steps it, with every clk register in reset. The interpolator must
+       settle within 32 cycles, inside the 40-cycle minimum of rst_n, and the blocks on the ADC clock
+       are reset with rst_n.
+     - the testbench's one-code rule at every edge outside rst_n (the old RTL fails it in offset,
+       rails, live and the reset runs), and datapath_tb
+   * - F9
+     - The slice group of the phase derotator's sine and cosine registers matched 20 of its 48
+       flops, because synthesis named the rest after Booth-digit aliases. Those 28 pipeline
+       registers, and 24 frequency-derotator sample flops, had no slot.
+     - serious
+     - fixed
+     - Synthesis names each flop after its register before fine mapping. The slot stage and the
+       slice check count every group's bits in the elaborated RTL and fail on a shortfall, so all
+       648 bits are placed on slots.
+     - make check-slices and its bad input slices_short (the old naming fails with four short
+       groups)
+   * - F10
+     - Settings reach clk through the free-running refresh while the datapath runs, but no run
+       changed one during traffic, so a torn or early update would have gone unseen.
+     - moderate
+     - fixed
+     - The interface states where each live setting is taken and that start-only settings wait for
+       the next start.
+     - live (loop gains, LMS step, amplitude and scale changed mid-traffic, start-only settings
+       written, then a restart)
+   * - F11
+     - Eight mutants survived every run (86.7% and 80%).
+     - moderate
+     - fixed in part
+     - freq ends with carrier phase steps that reach the smoother's upper carry bits, and reset_clk
+       with a reset whose release meets a valid sample. The six others change no output, for the
+       reasons that doc/verification.rst gives.
+     - freq, reset_clk (28 of 30 and 16 of 20 caught on the same draw)
+   * - A1
+     - A second command that arrives between the grid switch at slot ``k_f - 31`` and the firing
+       slot had no defined outcome, and three readings gave different symbols.
+     - serious
+     - fixed
+     - An armed command commits where the grid switches. Later commands are judged on their own
+       against the new grid.
+     - align_passed (a repeat inside the commit window is dropped)
+   * - A2
+     - The rst_n step of up to 128 codes also shortens a period of the deserializer and the
+       reconciliation engine, which run on the same clock.
+     - serious
+     - fixed
+     - The specification and the integration notes require those blocks to be reset with rst_n.
+     - review only (a chip-level requirement)
+   * - A3
+     - ``freq_locked`` and the NCO word carried on through an alignment, so a word estimated from a
+       misaligned pattern (biased by about 2 MHz) stayed in use with ``freq_locked`` already 1.
+     - moderate
+     - fixed
+     - The word reloads from the coarse word at ``c_k + 1`` of the firing slot and ``freq_locked``
+       returns to 0.
+     - align, datapath_tb
+   * - A4
+     - The clear ramp's first edge and the start test allowed three different start edges, and the
+       ramp from 255 takes 127 edges, not 128.
+     - moderate
+     - fixed
+     - Both edges are stated, as the clear is judged on the run shadow before the edge.
+     - every run with a clear, datapath_tb
+   * - A5
+     - Whether a clear resets the stretched rail levels was not stated.
+     - moderate
+     - fixed
+     - A clear keeps the rail stretchers and ``align_missed``; only rst_n clears them.
+     - rails, align_reset
+   * - A6
+     - "Running" was not defined at the start edge, so a command loaded there could be armed or
+       ignored.
+     - moderate
+     - fixed
+     - Commands are judged only at loads after ``s0`` that do not clear the datapath.
+     - align_reset
+   * - A7
+     - The host cannot read the 16-bit pilot index, only its low 8 bits in the history, so a command
+       for a full index could fire 1.2 ms late.
+     - moderate
+     - fixed
+     - ``ALIGN_INDEX`` holds the low 8 bits, and an index less than 128 pilots ahead is future.
+     - align, align_passed
+   * - A8
+     - The history alone cannot give the transmitter's pattern position before the equalizer is
+       trained, and the classical channel gives it only with the fibre delay known to 32 ns.
+     - moderate
+     - fixed
+     - The integration notes take the count from the classical channel and try the neighbouring
+       candidates, keeping the one with steady pilot phases.
+     - align (the host tries the reported position and its neighbours)
+   * - A9
+     - The coefficient reload did not say whether the values held from the start or the current
+       shadows are used.
+     - moderate
+     - fixed
+     - The ``COEF`` shadows as they stand at ``c_k + 11`` of the firing slot.
+     - align, datapath_tb
+   * - A10
+     - A grid moved earlier skips pilot index P-1, whose history row keeps an older entry with a
+       matching index field.
+     - minor
+     - documented
+     - The specification and the integration notes state the skip.
+     - datapath_tb (offset 31 to 0)
+   * - A11
+     - The stated host lead was too short, and no wait before ``STATUS`` shows a command's outcome
+       was given.
+     - minor
+     - fixed
+     - The index must be 4 or more pilots ahead of the newest entry read, and a ``STATUS`` read 6
+       pclk edges after the write sees the outcome.
+     - align_passed
+   * - A12
+     - Wording: the blanked count, the ``sym_count`` step and its sign, the offset in force for a
+       slot, epochs judged per pilot, and the first estimate of the new epoch.
+     - minor
+     - fixed
+     - Restated (383 + g blanked slots, a step of 1 + d, the offset of slot k, ``c_{P+128} + 64``).
+     - align, datapath_tb
