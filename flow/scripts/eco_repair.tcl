@@ -42,15 +42,18 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# pin access for every pin, the new cells' included, which the route stage reuses
+pin_access
+
 # The wires of every net on a new, moved or resized cell are taken out, and the route stage
 # connects those nets alone.
 set changed {}
-set touched 0
+set cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] &&
       [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  incr touched
+  lappend cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -64,11 +67,14 @@ foreach net [dict values $changed] {
   }
 }
 set file [open $::env(OUT_NETS) w]
+foreach name [lsort $cells] {
+  puts $file "cell $name"
+}
 foreach name [lsort [dict keys $changed]] {
-  puts $file $name
+  puts $file "net $name"
 }
 close $file
-puts "cells changed $touched, nets to route [dict size $changed]"
+puts "cells changed [llength $cells], nets to route [dict size $changed]"
 
 global_connect
 write_db $::env(OUT_ODB)

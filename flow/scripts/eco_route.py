@@ -8,8 +8,8 @@ import openroad
 # The router checks and repairs every routed net of the die again when it is run on a routed
 # block, and it gave 547 violations between untouched nets there (runs/r06_eco.rst). So every
 # routed net that the ECO did not change is turned into a special net for the routing, with its
-# wire copied into special boxes that the router only avoids. Its own wire stays in place, and the
-# special boxes are removed again afterwards.
+# wire copied into special boxes that the router only avoids. Its own wire is set aside and put
+# back afterwards, and the special boxes are removed.
 
 
 def setting(name):
@@ -23,17 +23,32 @@ design = openroad.Design(tech)
 design.readDb(setting("IN_ODB"))
 block = design.getBlock()
 
+changed = set()
+cells = []
 with open(setting("ECO_NETS")) as file:
-    changed = {line.strip() for line in file if line.strip()}
-missing = [name for name in changed if block.findNet(name) is None]
-if missing:
-    sys.exit(f"{setting('ECO_NETS')} names nets that the database lacks: {' '.join(missing[:5])}")
+    for number, line in enumerate(file, 1):
+        fields = line.split()
+        if len(fields) != 2 or fields[0] not in ("cell", "net"):
+            sys.exit(f"{setting('ECO_NETS')} line {number} not understood: {line.rstrip()!r}")
+        found = block.findNet(fields[1]) if fields[0] == "net" else block.findInst(fields[1])
+        if found is None:
+            sys.exit(f"{setting('ECO_NETS')} names a {fields[0]} that the database lacks: {fields[1]}")
+        if fields[0] == "net":
+            changed.add(fields[1])
+        else:
+            cells.append(found.getBBox())
+
+# A held wire on the lower layers over a new or moved cell would block that cell's pins, and the
+# router could not move it. Such nets are routed again with the changed ones.
+LOWER_LAYERS = ("M1", "V1", "M2", "V2")
+CLEARANCE = 100
+areas = [(box.xMin() - CLEARANCE, box.yMin() - CLEARANCE, box.xMax() + CLEARANCE, box.yMax() + CLEARANCE)
+         for box in cells]
 
 
-def hold(net):
-    """Copies the net's routed shapes into special boxes on the same net."""
-    special = odb.dbSWire_create(net, "ROUTED")
-    shapes = 0
+def wire_shapes(net):
+    """The net's routed shapes as (via, x, y, layer, box): via and origin, or layer and box."""
+    shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
     path = odb.dbWirePath()
@@ -41,56 +56,106 @@ def hold(net):
         item = odb.dbWirePathShape()
         while paths.getNextShape(item):
             shape = item.shape
+            box = shape.getBox()
+            corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
             if shape.isVia():
                 x, y = shape.getViaXY()
-                via = shape.getTechVia() or shape.getVia()
-                odb.dbSBox_create(special, via, x, y, "NONE")
+                shapes.append((shape.getTechVia() or shape.getVia(), x, y, None, corners))
             else:
-                box = shape.getBox()
-                odb.dbSBox_create(special, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(),
-                                  box.yMax(), "NONE")
-            shapes += 1
-    net.setSpecial()
+                shapes.append((None, 0, 0, shape.getTechLayer(), corners))
     return shapes
 
 
+def shape_layers(via, layer):
+    if via is None:
+        return [layer.getName()]
+    bottom = via.getBottomLayer().getName()
+    return [bottom, via.getTopLayer().getName(), "V" + bottom[1:]]
+
+
+def over_cells(shapes):
+    for via, _, _, layer, (x_min, y_min, x_max, y_max) in shapes:
+        if not set(shape_layers(via, layer)) & set(LOWER_LAYERS):
+            continue
+        for x1, y1, x2, y2 in areas:
+            if x_min < x2 and x1 < x_max and y_min < y2 and y1 < y_max:
+                return True
+    return False
+
+
+def hold(net, shapes):
+    """Copies the net's routed shapes into special boxes on the same net and sets its wire aside."""
+    wires[net.getName()] = net.getWire()
+    net.getWire().detach()
+    special = odb.dbSWire_create(net, "ROUTED")
+    for via, x, y, layer, corners in shapes:
+        if via is not None:
+            odb.dbSBox_create(special, via, x, y, "NONE")
+        else:
+            odb.dbSBox_create(special, layer, *corners, "NONE")
+    net.setSpecial()
+
+
+# The guides of the first routing are dropped, since the router reads every guide in the database.
+for net in block.getNets():
+    net.clearGuides()
+
+
+def run(command):
+    print(command)
+    design.evalTclString(f"set eco_status [catch {{{command}}} eco_message]")
+    if design.evalTclString("set eco_status") != "0":
+        sys.exit(f"{command.split()[0]} failed: {design.evalTclString('set eco_message')}")
+
+
+run(f"set_thread_count {setting('NUM_CORES')}")
+run(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
+    f"-clock {setting('MIN_CLOCK_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
+
 held = []
+wires = {}
 held_shapes = 0
+cleared = []
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial() or net.getName() in changed:
         continue
     if net.getWire() is None:
         continue
-    held_shapes += hold(net)
+    shapes = wire_shapes(net)
+    if over_cells(shapes):
+        odb.dbWire_destroy(net.getWire())
+        cleared.append(net.getName())
+        continue
+    hold(net, shapes)
+    held_shapes += len(shapes)
     held.append(net)
-print(f"nets held {len(held)} with {held_shapes} shapes, nets to route {len(changed)}")
+changed.update(cleared)
+print(f"nets held {len(held)} with {held_shapes} shapes, nets to route {len(changed)}, "
+      f"{len(cleared)} of them over the {len(cells)} changed cells")
 
-# Route the changed nets alone, with the layers and adjustments of the flow's routing.
+# Route the changed nets alone, with the adjustments of the flow's routing.
 adjustments = setting("GRT_ADJUSTMENTS").split()
-commands = [
-    f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
-    f"-clock {setting('MIN_CLOCK_LAYER')}-{setting('MAX_ROUTING_LAYER')}",
-]
 for layer, adjustment in zip(adjustments[::2], adjustments[1::2]):
-    commands.append(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+    run(f"set_global_routing_layer_adjustment {layer} {adjustment}")
 drc = os.path.join(setting("REPORTS_DIR"), "route_eco_drc.rpt")
 if os.path.exists(drc):
     os.remove(drc)
-commands += [
-    f"global_route -congestion_report_file {setting('REPORTS_DIR')}/congestion_eco.rpt",
-    f"detailed_route -output_drc {drc} -verbose 1",
-]
-for command in commands:
-    print(command)
-    design.evalTclString(command)
+run(f"global_route -congestion_report_file {setting('REPORTS_DIR')}/congestion_eco.rpt")
+# The router takes the pin access that the ECO stage found for every pin while all nets were
+# ordinary. Found again here, with most nets held, its write-back crashes in
+# dbITerm::setAccessPoint.
+run(f"detailed_route -no_pin_access -output_drc {drc} -verbose 1")
 
-# The held nets return to ordinary nets with their own wires, which the router never touched.
+# The held nets return to ordinary nets with their own wires. The router rewrites the wires of
+# every net, special ones included, so each wire was detached from its net meanwhile.
 lost = []
 for net in held:
     net.destroySWires()
     net.clearSpecial()
-    if net.getWire() is None:
+    if net.getWire() is not None:
         lost.append(net.getName())
+        continue
+    wires[net.getName()].attach(net)
 unrouted = [name for name in changed
             if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) +
             len(block.findNet(name).getBTerms()) > 1]
@@ -103,9 +168,9 @@ with open(os.path.join(setting("REPORTS_DIR"), "route_eco.txt"), "w") as file:
     file.write(f"nets_held {len(held)}\n")
     file.write(f"nets_rerouted {len(changed)}\n")
     file.write(f"nets_unrouted {len(unrouted)}\n")
-    file.write(f"held_nets_without_wire {len(lost)}\n")
+    file.write(f"held_nets_rewired_by_router {len(lost)}\n")
     file.write(f"router_violations {violations}\n")
-print(f"router_violations {violations}, nets unrouted {len(unrouted)}, held nets without wire {len(lost)}")
+print(f"router_violations {violations}, nets unrouted {len(unrouted)}, held nets rewired {len(lost)}")
 if lost or unrouted or violations:
     sys.exit("the ECO routing is not clean: " + " ".join((lost + unrouted)[:10]))
 
