@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The global router follows the repair's edits, which would otherwise crash it.
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -verbose
 report_corners repaired $report
@@ -41,6 +43,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental
 
 # pin access for every pin, the new cells' included, which the route stage reuses
 pin_access
