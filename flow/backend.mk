@@ -88,12 +88,25 @@ $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	IN_ODB=$(FLOW_BUILD)/5_2_route.odb IN_SPEF=$(FLOW_BUILD)/objects/5_2_route.spef OUT_ODB=$@ \
 	  OUT_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt $(call run,5_3_eco) $(OPENROAD) $(SCRIPTS)/eco_repair.tcl
 
+# The route stage runs at most three rounds. After each, the area of every routed net is checked,
+# and both nets of each violation are routed again in the next round.
 $(STAMPS)/5_3_repair: $(FLOW_BUILD)/5_3_eco.odb FORCE
 	$(call stamp,$(BACKEND_SETTINGS) $(GRT_ADJUSTMENTS) $(DRT_THREADS),\
-	  $< $(FLOW_BUILD)/objects/5_3_eco_nets.txt $(SCRIPTS)/eco_route.py)
+	  $< $(FLOW_BUILD)/objects/5_3_eco_nets.txt $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_check.tcl)
 $(FLOW_BUILD)/5_3_repair.odb: $(STAMPS)/5_3_repair
-	IN_ODB=$(FLOW_BUILD)/5_3_eco.odb ECO_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt OUT_ODB=$@ \
-	  NUM_CORES=$(DRT_THREADS) $(call run,5_3_route_eco) $(ODB_PY) $(SCRIPTS)/eco_route.py
+	@in=$(FLOW_BUILD)/5_3_eco.odb; nets=$(FLOW_BUILD)/objects/5_3_eco_nets.txt; \
+	for round in 1 2 3; do \
+	  echo "ECO routing, round $$round"; \
+	  out=$(FLOW_BUILD)/objects/5_3_round$$round.odb; \
+	  IN_ODB=$$in ECO_NETS=$$nets OUT_ODB=$$out ROUTED_NETS=$(FLOW_BUILD)/objects/5_3_round$$round.routed \
+	    NUM_CORES=$(DRT_THREADS) $(call run,5_3_route_eco_$$round) $(ODB_PY) $(SCRIPTS)/eco_route.py || exit 1; \
+	  IN_ODB=$$out ROUTED_NETS=$(FLOW_BUILD)/objects/5_3_round$$round.routed \
+	    OUT_NETS=$(FLOW_BUILD)/objects/5_3_round$$round.again \
+	    $(call run,5_3_check_eco_$$round) $(OPENROAD) $(SCRIPTS)/eco_check.tcl || exit 1; \
+	  if [ ! -s $(FLOW_BUILD)/objects/5_3_round$$round.again ]; then cp $$out $@; exit 0; fi; \
+	  in=$$out; nets=$(FLOW_BUILD)/objects/5_3_round$$round.again; \
+	done; \
+	echo "the ECO routing still has violations after three rounds" >&2; exit 1
 
 # fill, final database, netlist and DEF
 $(STAMPS)/6_final: $(FLOW_BUILD)/5_3_repair.odb FORCE

@@ -1915,31 +1915,31 @@ MACRO qrx_dsp
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER LVTP ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER RVTN ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER RVTP ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M1 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M2 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M3 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M4 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M5 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M6 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M7 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M8 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
     LAYER M9 ;
-     RECT  0 1.921 198.72 99.36 ;
+     RECT  0 0 198.72 99.36 ;
   END
 END qrx_dsp
 END LIBRARY

@@ -96,6 +96,12 @@ def hold(net, shapes):
     net.setSpecial()
 
 
+# Nets of a later round still carry the previous round's wires, which are taken out.
+for name in changed:
+    net = block.findNet(name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+
 # The guides of the first routing are dropped, since the router reads every guide in the database.
 for net in block.getNets():
     net.clearGuides()
@@ -159,6 +165,17 @@ for net in held:
 unrouted = [name for name in changed
             if block.findNet(name).getWire() is None and len(block.findNet(name).getITerms()) +
             len(block.findNet(name).getBTerms()) > 1]
+
+# the area of every routed net, for the check that follows
+with open(setting("ROUTED_NETS"), "w") as file:
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net.getWire() is None:
+            continue
+        boxes = [corners for _, _, _, _, corners in wire_shapes(net)]
+        if boxes:
+            file.write(f"{name} {min(box[0] for box in boxes)} {min(box[1] for box in boxes)} "
+                       f"{max(box[2] for box in boxes)} {max(box[3] for box in boxes)}\n")
 
 violations = 0
 if os.path.exists(drc):
