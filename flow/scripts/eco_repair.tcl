@@ -50,12 +50,26 @@ pin_access
 
 # The wires of every net on a new, moved or resized cell are taken out, and the route stage
 # connects those nets alone.
+# A cell swapped to another threshold voltage in place keeps its footprint and pins, so its nets
+# keep their wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+  return $base
+}
 set changed {}
 set cells {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] &&
-      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[dict exists $placed $name]} {
+    lassign [dict get $placed $name] location old_master
+    if {$location eq [$inst getLocation] && $old_master eq $master} continue
+    if {$location eq [$inst getLocation] && [footprint $old_master] eq [footprint $master]} {
+      incr swapped
+      continue
+    }
+  }
   lappend cells $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -77,7 +91,7 @@ foreach name [lsort [dict keys $changed]] {
   puts $file "net $name"
 }
 close $file
-puts "cells changed [llength $cells], nets to route [dict size $changed]"
+puts "cells swapped in place $swapped, cells changed [llength $cells], nets to route [dict size $changed]"
 
 global_connect
 write_db $::env(OUT_ODB)

@@ -118,6 +118,15 @@ run(f"set_thread_count {setting('NUM_CORES')}")
 run(f"set_routing_layers -signal {setting('MIN_ROUTING_LAYER')}-{setting('MAX_ROUTING_LAYER')} "
     f"-clock {setting('MIN_CLOCK_LAYER')}-{setting('MAX_ROUTING_LAYER')}")
 
+if not changed and not cells:
+    print("no net to route")
+    open(setting("ROUTED_NETS"), "w").close()
+    with open(os.path.join(setting("REPORTS_DIR"), "route_eco.txt"), "w") as file:
+        file.write("nets_held 0\nnets_rerouted 0\nnets_unrouted 0\nheld_nets_rewired_by_router 0\n"
+                   "router_violations 0\n")
+    run(f"write_db {setting('OUT_ODB')}")
+    sys.exit(0)
+
 held = []
 wires = {}
 held_shapes = 0
