@@ -97,7 +97,31 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r05_clock_slew.rst
+   * - 7
+     - d813568, clean checkout
+     - detailed route (stopped)
+     - 56,756
+     - \-
+     - 0.0
+     - 0
+     - +9.8
+     - 0
+     - \-
+     - r06_eco.rst
+   * - 8
+     - 907953f, clean checkout
+     - routed, ECO, GDS, sign-off
+     - 57,504
+     - 8,991
+     - +12.8
+     - 0
+     - +8.1
+     - 0
+     - 9 + 1
+     - r07_alignment_rtl.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
-tap). Routed slack is the sign-off command's, at its worst corner.
+tap). Routed slack is the sign-off command's, at its worst corner. Run 7's slack and hold are the
+flow's at global routing (SS setup, FF hold), where it stopped. Run 8's DRC column gives the
+sign-off routing check's violations and the DRC deck's.
