@@ -180,8 +180,8 @@ Model unit tests
 Results
 =======
 
-The model's 54 unit tests pass, and ``signoff run signoff/qrx_dsp.toml --only design,bench`` passes
-all twelve runs with no mismatch and no rule error:
+The model's 77 unit tests pass, and ``signoff run signoff/qrx_dsp.toml --only design,bench`` passes
+all twelve bench entries (sixteen vector sets) with no mismatch and no rule error:
 
 ====================== ================== ============
 Figure                 Result             Goal
