@@ -104,8 +104,11 @@ apb_map        4,380     Every register written and read back, unmapped addresse
 history_sweep  53,320    Both histories read whole while pilots arrive, with each        R5
                          entry's index and halves checked, then a clk reset while a
                          history read waits.
-reset_clk      9,180     rst_n low for 40 cycles in mid-traffic, history reads across    R4
-                         it, and the restart.
+reset_clk      13,990    rst_n low for 40 cycles in mid-traffic, history reads across    R4
+                         it, and the restart. Then rst_n again and a clear of 210
+                         cycles by ``CTRL.run``, each with ``adc_valid`` held high, so
+                         that slot 0 begins at the first edge after the settings
+                         arrive.
 reset_pclk     9,370     presetn low for 4 pclk cycles in mid-traffic, reads in the
                          first cycle after it, the settings written again and the
                          restart.
@@ -122,11 +125,13 @@ align          43,650    The transmitter is 781 pilots into its pattern, at a sl
                          the classical channel gives it, loads the pattern state and
                          checks that the history phases are steady. The symbols after
                          the alignment reach the noise-limited EVM.
-align_passed   18,190    Commands with a passed index, with D = 4096, and with D = 63    F2
+align_passed   20,510    Commands with a passed index, with D = 4096, and with D = 63    F2
                          replacing an armed D = 4095 are dropped (``align_missed``),
                          and nothing changes. D = 64 arms (``align_pending``) and
                          fires, and a repeat inside the commit window is dropped
-                         without stopping it.
+                         without stopping it. Three more commands move the offset from
+                         13 to 0, 31 and back to 13. The move from 0 to 31 gives the
+                         largest backward step of ``sym_count`` (-30).
 align_reset    16,470    A rewrite before the commit wins, an ``ALIGN_STATE`` write      F2
                          after its index changes nothing, and two index writes in one
                          refresh issue the later one. A committed command meets a
@@ -207,16 +212,34 @@ in control logic. The project's scan shift simulation shifted every chain clean 
 netlist, and the four-state reset simulation in Icarus found no unknown control output after
 either reset, in three release orders.
 
-Two mutants of the default draw were missed by every run, and the ends of freq and reset_clk were
-written for them. In the first, bit 9 of the smoother's carry-save sum is dropped from the carry
-out of the low half of 5041 times the window sum. That carry depends on the bit only for window
-sums between about 8,900 and 10,900 or -13,100 and -10,900 (2^-12 turn), far beyond what phase
-noise gives, so freq ends with 40 carrier phase steps of 0.4285 turn, alternately up and down,
-8 pilots apart. The window centred next to a step then sums to about 10,500. In the second, a
-clear sets ``exists_6`` in ``adc_capture``, which makes one false equalizer strobe only when slot 0
-begins at the first edge after the clear, so reset_clk ends with a clk reset during which
-``adc_valid`` stays high. With both, the default draw catches 28 of the 30 mutants (93.3%) and 16
-of the 20 in control logic (80%).
+Mutants that every run missed were answered with new segments at the ends of three runs. In
+the first, bit 9 of the smoother's carry-save sum is dropped from the carry out of the low half of
+5041 times the window sum. That carry depends on the bit only for window sums between about 8,900
+and 10,900 or -13,100 and -10,900 (2^-12 turn), far beyond what phase noise gives, so freq ends
+with 40 carrier phase steps of 0.4285 turn, alternately up and down, 8 pilots apart. The window
+centred next to a step then sums to about 10,500.
+
+The other two are mutants 14 and 16 of the default draw:
+
+* Mutant 14 sets ``exists_6`` in ``adc_capture`` during a clear. With parity 0, when slot 0
+  begins at the first edge after the clear, this makes one false equalizer strobe. The symbol
+  buffer then writes one extra row, which carries the slot count held during the clear
+  (``-offset``), and the output framer loads that row two cycles before slot 0. Its data are
+  blanked and ``sym_count`` takes the low 6 bits of its count, so the false row shows only when
+  the pilot offset in the shadows is not 0. After a clk reset the shadows hold offset 0 until
+  the refresh that also brings run = 1, so the restart after rst_n with ``adc_valid`` held high
+  cannot show it. reset_clk therefore ends with a clear by ``CTRL.run`` at offset 12, long
+  enough for ``pi_code`` to be back at 128 when run = 1 arrives. With the mutant, ``sym_count``
+  changes from 0 to 0xFFF4 two cycles early.
+* Mutant 16 changes the constant in ``correction != 6'b100000`` of ``output_framer`` to
+  ``6'b100001``. The correction is the offset step d (old offset less new, -31 to 31) at a grid
+  switch, and ``-offset`` at the first slot. The mutant reads a correction of 32 as -32 instead
+  of +32, and 33 as +33 instead of -31. Only 33 can occur, for d = -31 (offset 0 to 31) or a
+  start at offset 31, and ``sym_count`` is then 64 too high from that slot on. No run did
+  either, so align_passed ends with a move from offset 0 to 31.
+
+With these, the default draw catches 28 of the 30 mutants (93.3%) and 16 of the 20 in control
+logic (80%).
 
 The six mutants of that draw that still survive cannot change any output, and the mutant check's
 own proof leaves them undecided. The reasons rest on the length of a clear. A clear always lasts at
@@ -230,14 +253,14 @@ whole refresh period (30 edges) after the refresh that carried run = 0.
    * - Mutant
      - Change
      - Why no output can change
-   * - 12, 97
-     - ``lms_reference``, line 61: a clear sets ``table_strobe`` instead of clearing it (12
-       inverts the branch's value, 97 its constant).
+   * - 11, 99
+     - ``lms_reference``, line 77: a clear sets ``table_strobe`` instead of clearing it (11
+       inverts the branch's value, 99 its constant).
      - ``cosine_q`` and ``sine_q`` load once more at the first edge after the clear, and
        ``sum`` and ``difference`` at the second. ``theta`` is 0 from the clear's first edge and
        ``index`` from its second, so from its fourth edge on these registers already hold the
        values of phase 0, and the extra loads write the same values.
-   * - 19
+   * - 20
      - ``clock_gate``, line 9: the clock of ``u_lms_reference.u_sample_gate`` inverted, so
        ``amplitude_q`` loads at the falling edge.
      - ``amplitude_q`` takes the same value of the amplitude setting half a cycle sooner. The
@@ -248,8 +271,8 @@ whole refresh period (30 edges) after the refresh that carried run = 0.
        position 0 and the pipeline runs every cycle. The references then settle to the same
        values within five cycles, and the equalizer loads its error signs from them only at a
        pilot slot's equalizer strobe, no sooner than ten cycles after slot 0 begins.
-   * - 98, 102
-     - ``cordic_vector``, line 110: the gate of step 10 (98) or step 1 (102) always enabled.
+   * - 100, 102
+     - ``cordic_vector``, line 110: the gate of step 10 (100) or step 1 (102) always enabled.
      - The step also loads when no pilot is in it. Between pilots the step before it holds the
        last pilot's value, so the step reloads the value it already has. It can differ only
        from the end of a clear to the next pilot, which overwrites it before the next step
@@ -257,7 +280,7 @@ whole refresh period (30 edges) after the refresh that carried run = 0.
        the next pilot reloads before they are read, that the clear resets (``theta``, the
        unwrapped phases, the smoother's ring) or whose entries it marks invalid
        (``window_valid``). No invalid window reaches a valid symbol.
-   * - 105
+   * - 107
      - ``cordic_vector``, line 55: a clear copies ``valid[8]`` into ``valid[9]`` instead of
        clearing it.
      - ``valid[8]`` is 0 after the clear's first edge, so ``valid[9]`` is 0 from its second

@@ -681,6 +681,8 @@ def run_reset_clk():
     h.run(4200)
     restart_on_valid_samples(h, offset=12, seed=0x2468)
     h.run(3000)
+    clear_on_valid_samples(h, offset=12, seed=0x2468)
+    h.run(1500)
     h.finish()
     return h
 
@@ -971,6 +973,19 @@ def run_align_passed():
     h.run(64 * 140)
     assert h.read_status() & 0x34 == 0x24
     h.run(2000)
+
+    # Offset 13 to 0, then 0 to 31, where sym_count takes its largest backward step (-30),
+    # and back to the transmitter's grid
+    for new_offset in (0, 31, 13):
+        p, offset = receiver_pilot(h)
+        index = p + 6
+        assert align(h, pattern_state(seed, index), new_offset, index) & 0x30 == 0x10
+        fired = len(datapath.align_log)
+        h.run_until(lambda: len(datapath.align_log) > fired)
+        assert datapath.align_log[-1][1:] == (32 * index + new_offset,
+                                              pattern_state(seed, index), new_offset)
+        h.note("offset %d to %d, fired at slot %d" % (offset, new_offset, 32 * index + new_offset))
+    h.run(1200)
     h.finish()
     return h
 
@@ -1141,6 +1156,12 @@ def first_slot_after(h, action):
     return datapath.s0 - 1
 
 
+def place_strobes(channel, first):
+    """Moves the channel's symbols by whole samples so that symbol first // 2 has its strobe
+    in the second line of a slot 0 at line first."""
+    channel.timing += first % 2 - math.floor(channel.timing)
+
+
 def restart_on_valid_samples(h, offset, seed):
     """rst_n low for 40 cycles while adc_valid stays high across the release, so the datapath
     starts again on the first sample after the settings arrive."""
@@ -1152,11 +1173,41 @@ def restart_on_valid_samples(h, offset, seed):
     first = first_slot_after(h, reset)
     h.channel.align(first // 2 + offset, seed)
     reset(h)
-    if first % 2:
-        h.channel.timing += 1.0
+    place_strobes(h.channel, first)
     h.starts.append({"line": first, "slot0_line": first, "offset": offset,
                      "symbol0": first // 2})
     h.note("adc_valid high across the release, slot 0 at line %d, offset %d" % (first, offset))
+
+
+def clear_on_valid_samples(h, offset, seed, lines=150):
+    """CTRL.run low for lines cycles after the clear begins, with adc_valid high throughout,
+    so the datapath starts again on the first sample after run = 1 arrives."""
+    # Unlike a clk reset, a clear keeps the pilot offset in the shadows, so the slot count held
+    # during it is -offset. The clear outlasts the ramp of pi_code back to 128, so that the
+    # start does not wait for the code.
+    def clear(harness, first=None):
+        harness.apb_write(CTRL, 0)
+        harness.apb_drain()
+        harness.run_until(lambda: harness.model.datapath.is_clear)
+        harness.run(lines)
+        if first is not None:
+            place_strobes(harness.channel, first)
+        harness.apb_write(CTRL, 1)
+        harness.apb_drain()
+
+    first = first_slot_after(h, clear)
+    h.channel.align(first // 2 + offset, seed)
+    h.snapshot()
+    clear(h, first)
+    datapath = h.model.datapath
+    if datapath.started:
+        raise RuntimeError("%s: started before the channel moved its symbols" % h.name)
+    h.starts.append({"line": first, "slot0_line": first, "offset": offset,
+                     "symbol0": first // 2})
+    h.note("adc_valid high across a clear, slot 0 at line %d, offset %d" % (first, offset))
+    h.run_until(lambda: not datapath.is_clear)
+    if not datapath.started:
+        raise RuntimeError("%s: the start waited after the clear" % h.name)
 
 
 def carrier_phase_steps(h, count, spacing=8 * 64, turns=0.4285):
