@@ -8,9 +8,10 @@ over APB on the north edge. It steers the ADC clock phase through ``pi_code``. P
 protocols are specified in the interface description, and the function and its limits in the
 specification.
 
-Every figure below that comes from a layout comes from the run 6 layout (RTL d813568), measured on
-its views with ``make views`` and ``make views-check`` (runs/views.rst) or taken from its whole
-sign-off run. The block is flat, so nothing below depends on a hierarchy inside it.
+Every figure below that comes from a layout comes from the layout of run 9 (commit 53d61de),
+measured on its views with ``make views`` and ``make views-check`` (the method is described in
+runs/views.rst) or taken from its whole sign-off run. The block is flat, so nothing below depends
+on a hierarchy inside it.
 
 
 Outline and pins
@@ -72,8 +73,8 @@ M8       1.6 um straps, 21.6 um pitch    horizontal, under the M9 pins
 M9       1.6 um straps, 21.6 um pitch    the supply pins
 ======== =============================== =======================================================
 
-The sign-off command fed every M9 strap along its whole length and found a static drop of 2.07%
-on VSS (14.5 mV) and 1.67% on VDD (11.7 mV) at 38.8 mW on the bench workload. These figures
+The sign-off command fed every M9 strap along its whole length and found a static drop of 2.09%
+on VSS (14.6 mV) and 1.68% on VDD (11.8 mV) at 39.0 mW on the bench workload. These figures
 assume 3 mW for each SRAM and are estimates. The specification allows 3% per rail in all, and the
 drops of the levels add, so the chip's own grid down to the M9 straps may drop 0.9% on VSS and
 1.3% on VDD at most. The block's figures hold only for a feed along every strap, so the chip must
@@ -83,11 +84,9 @@ connect every strap with vias along its length.
 Keep-outs
 =========
 
-The abstract obstructs M1 to M9 over the whole width of the block from y = 1.921 um to the north
-edge, so the chip places no cell inside the outline and routes across the block on no layer. The
-1.92 um strip along the south edge is left open in the abstract because the block has no metal
-there. The abstract sets no halo. The chip must leave room at each edge for the wires that leave
-the pins in their layer's direction.
+The abstract obstructs M1 to M9 over the whole outline, so the chip places no cell inside it and
+routes across the block on no layer. The abstract sets no halo. The chip must leave room at each
+edge for the wires that leave the pins in their layer's direction.
 
 
 Clocks
@@ -104,8 +103,8 @@ shift        100 MHz on both     the tester, with ``scan_en`` high
 ============ =================== ===========================================================
 
 No phase relation between clk and pclk is assumed. Every crossing inside the block is
-synchronized. The clock pins load their nets with 11.3 fF (clk) and 7.5 fF (pclk) at SS, and
-11.8 fF and 8.0 fF at FF.
+synchronized. The clock pins load their nets with 11.3 fF (clk) and 5.0 fF (pclk) at SS, and
+11.7 fF and 5.4 fF at FF.
 
 Each clock has its own tree inside the block, and the SRAM clock pins hang on the clk register
 tree. The insertion delay below is the latency of the registers' clock pins from the block's clock
@@ -115,33 +114,33 @@ assume. The port registers are the flops that capture an input or launch an outp
 ====== ====== ================== ===================================================
 Clock  Corner All registers (ps) Port registers (ps)
 ====== ====== ================== ===================================================
-clk    SS     269.4 to 369.9,    ADC 319.0 to 332.2, ``pi_code`` 323.7 to 353.6,
-              mean 310.3         symbol port 315.1 to 318.7
-clk    TT     193.8 to 267.5,    at most 40.0 from the mean
-              mean 223.6
-clk    FF     151.8 to 213.8,    ADC 184.0 to 195.7, ``pi_code`` 186.8 to 213.8,
-              mean 175.2         symbol port 180.7 to 184.9
-pclk   SS     177.7 to 197.5,    APB inputs 188.9 to 195.3, APB outputs 189.7 to 191.7
-              mean 192.4
-pclk   TT     126.5 to 141.5,    at most 2.5 from the mean
-              mean 137.6
-pclk   FF     97.9 to 110.3,     APB inputs 104.7 to 109.5, APB outputs 107.1 to 109.2
-              mean 107.1
+clk    SS     283.3 to 363.3,    ADC 317.7 to 330.0, ``pi_code`` 318.3 to 318.7,
+              mean 320.6         symbol port 332.5 to 337.2
+clk    TT     203.6 to 261.1,    at most 21.4 from the mean
+              mean 231.3
+clk    FF     158.4 to 210.2,    ADC 183.5 to 192.8, ``pi_code`` 184.1 to 184.5,
+              mean 181.3         symbol port 198.4 to 203.3
+pclk   SS     179.0 to 194.5,    APB inputs 179.0 to 193.5, APB outputs 179.0 to 182.5
+              mean 190.4
+pclk   TT     130.0 to 139.7,    at most 7.0 from the mean
+              mean 137.0
+pclk   FF     103.0 to 109.6,    APB inputs 103.0 to 109.0, APB outputs 103.0 to 106.2
+              mean 107.5
 ====== ====== ================== ===================================================
 
-The port registers of clk lie within 43.3 ps of the mean at SS and 38.6 ps at FF, inside the 50 ps
-that sign-off allows. With an ideal edge at the pin, the means drop to 257.7 ps (clk) and
-153.1 ps (pclk) at SS and 156.4 ps and 91.5 ps at FF, because BUFx2 drives the clock pins with a
+The port registers of clk lie within 30.7 ps of the mean at SS and 22.0 ps at FF, inside the 50 ps
+that sign-off allows. With an ideal edge at the pin, the means drop to 267.6 ps (clk) and
+162.3 ps (pclk) at SS and 162.2 ps and 95.7 ps at FF, because BUFx2 drives the clock pins with a
 slow edge. The timing models count from an ideal edge, and give the insertion as the clock pins'
 tree paths:
 
 ====== ====== ========================== ==========================
 Model  Clock  min_clock_tree_path (ps)   max_clock_tree_path (ps)
 ====== ====== ========================== ==========================
-SS     clk    210.1                      324.9
-SS     pclk   134.6                      164.3
-FF     clk    129.9                      197.0
-FF     pclk   80.5                       97.7
+SS     clk    224.4                      318.8
+SS     pclk   148.6                      171.3
+FF     clk    136.4                      196.7
+FF     pclk   89.9                       100.2
 ====== ====== ========================== ==========================
 
 The chip should balance the deserializer's and the reconciliation engine's flops to the block's
@@ -192,26 +191,26 @@ scan ports' budgets in the func mode are the project's own.
 Ports                     Outside  Block's Setup slack  Hold slack   Hold slack
                           delay    share   SS (ps)      FF (ps)      SS (ps)
 ========================= ======== ======= ============ ============ ===========
-ADC inputs                400 ps   570 ps  312.4        13.2         57.7
-``pi_code``               450 ps   520 ps  226.0        89.0         183.9
-symbol port               550 ps   420 ps  209.1        60.7         128.2
-APB inputs                5 ns     4.97 ns 4109.7       13.3         33.0
-APB outputs               5 ns     4.97 ns 4672.9       61.9         138.3
-``scan_in`` 0 to 6 (clk)  500 ps   470 ps  189.8        1.3          12.4
-``scan_out`` 0 to 6 (clk) 500 ps   470 ps  169.6        56.0         133.6
+ADC inputs                400 ps   570 ps  272.0        19.2         72.9
+``pi_code``               450 ps   520 ps  267.8        87.5         179.5
+symbol port               550 ps   420 ps  159.4        73.0         137.2
+APB inputs                5 ns     4.97 ns 4149.4       16.0         37.5
+APB outputs               5 ns     4.97 ns 4731.1       63.1         141.1
+``scan_in`` 0 to 6 (clk)  500 ps   470 ps  200.7        11.3         26.5
+``scan_out`` 0 to 6 (clk) 500 ps   470 ps  185.5        58.3         130.6
 ========================= ======== ======= ============ ============ ===========
 
-Every budget is met at both corners, so the ADC inputs, for example, use 257.6 ps of their
+Every budget is met at both corners, so the ADC inputs, for example, use 298.0 ps of their
 570 ps at SS. The thinnest margins are hold at the inputs at FF. An input may change no earlier
-than the block's mean clock arrival less its hold slack, which is 13.2 ps for the ADC inputs and
-1.3 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
-shift-mode slack is 476.4 ps (setup, SS) and 1.3 ps (hold, FF, at ``scan_in[2]``). No port path
-runs through an SRAM.
+than the block's mean clock arrival less its hold slack, which is 19.2 ps for the ADC inputs and
+11.3 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
+shift-mode slack is 481.7 ps (setup, SS) and 8.1 ps (hold, FF, from one flop of chain 6 into the
+next). No port path runs through an SRAM.
 
 Timed through the Liberty models instead, as the chip will time them, setup and input hold agree
-with the netlist within 0.3 ps. Hold at the outputs reads better in the models, by up to 11.1 ps
-at FF and 22.0 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
-should keep 12 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
+with the netlist within 0.5 ps. Hold at the outputs reads better in the models, by up to 10.9 ps
+at FF and 20.8 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
+should keep 11 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
 models carry no derates, so the chip applies its own, and they must be read with propagated
 clocks, or their clock-to-output arcs lose the clock tree paths.
 
@@ -354,23 +353,23 @@ low, because the flow stitches the chains.
 ===== ===== ====== ============================
 Chain Clock Flops  scan_out against scan_in
 ===== ===== ====== ============================
-0     clk   996    same
-1     clk   997    inverted
-2     clk   996    same
-3     clk   997    inverted
-4     clk   996    same
-5     clk   997    inverted
-6     clk   997    inverted
-7     pclk  468    same
+0     clk   1018   same
+1     clk   1018   same
+2     clk   1018   same
+3     clk   1018   same
+4     clk   1018   same
+5     clk   1018   same
+6     clk   1018   same
+7     pclk  534    same
 ===== ===== ====== ============================
 
 The kit's scan flop has only an inverting output, so every stage inverts, and a chain of odd
 length returns its input inverted. No chain mixes clocks, and no chain ends on a synchronizer's
-first stage. A full load takes 997 shift cycles (10 us). Off the chains are the four
+first stage. A full load takes 1018 shift cycles (10.2 us). Off the chains are the four
 reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
 latches and the SRAM contents. The chains of a layout are listed in
 build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
-chain of the final netlist (run 6: all eight chains PASS). No test patterns are delivered.
+chain of the final netlist (run 9: all eight chains PASS). No test patterns are delivered.
 
 
 Bit slices
@@ -379,13 +378,22 @@ Bit slices
 The sliced registers (the equalizer's hold, coefficient and accumulator registers and the pipeline
 registers of both derotators) sit in rows of one bit each that run west to east across both
 polarizations. flow/scripts/slices.py places them, and flow/slices.tsv names them: one line per
-group, with a pattern on the register's RTL name and the slice row of its bit 0. Bit rows are six
-cell rows apart, from y = 12.15 um (bit 0) to 42.93 um (bit 19) in run 6, and the placement stage
-writes each register's slot into build/flow/reports/slice_slots.tsv.
+group, with a pattern on the register's RTL name and the slice row of its bit 0. Every script
+that uses the table reads it through flow/scripts/slice_table.py. Bit rows are six cell rows
+apart, from y = 12.15 um (bit 0) to 42.93 um (bit 19), and the placement stage writes each
+register's slot into build/flow/reports/slice_slots.tsv.
 
-``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another)
-and the slot report, and fails when a sliced register is missing, unplaced or more than two rows
-or 2 um from its slot. On run 6 it found 596 sliced registers, every one on its slot.
+The sliced registers are counted in the RTL, not in the netlist. flow/scripts/rtl_registers.tcl
+elaborates the RTL as synthesis reads it and lists every register bit, and
+flow/scripts/slice_registers.py sorts the sliced bits into the table's groups in
+build/flow/reports/slice_registers.tsv. Synthesis keeps each sliced register's RTL name on its
+flop, and the slot stage stops when the flops of a group differ from its RTL register bits. A
+register that synthesis had named after another net would otherwise get no slot.
+
+``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another),
+the slot report and the RTL count. It fails when a group has fewer slots than RTL register bits,
+or when a sliced register is missing, unplaced or more than two rows or 2 um from its slot. On
+run 9 it found 648 sliced registers, as many as the RTL declares, and every one on its slot.
 
 
 Reference model on a capture

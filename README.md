@@ -80,6 +80,7 @@ Open:
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | table and records of the implementation runs |
+| views/ | the hand-off abstract and timing models of the signed-off layout (generated) |
 
 ## Tools
 
@@ -92,9 +93,10 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     bash .ci/run
 
 It installs what it needs and runs `make ci`: the model's unit tests, a check that the committed
-vectors equal the generator's output, the documents' syntax, `signoff run signoff/qrx_dsp.toml
---only lock,design,bench,coverage,mutants,goals`, the flow through global placement with its constraint and supply
-checks, and `signoff run --early` on the placed database.
+vectors equal the generator's output, the documents' syntax, the flow through global placement and
+a legal placement of it with the constraint, supply and floorplan checks, `signoff run
+signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals` on that placement
+(so every goal is judged, the outline included), and `signoff run --early` on the placed database.
 
 ## Build
 
@@ -103,9 +105,11 @@ checks, and `signoff run --early` on the placed database.
 | make synth | build/flow/1_synth.v and per-unit cell counts |
 | make floorplan | outline, pins, macros, taps and power grid |
 | make place | global placement, slices, scan, detailed placement, timing at SS |
-| make final | clock tree, routing, fill, GDS |
-| make views | LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| make final | clock tree, routing, the ECO (setup and hold repair on the routed layout, then routing of the changed nets alone), fill, GDS |
+| make views | LEF, SS and FF Liberty, netlist, SPEF per corner, SDC per mode |
+| make views-check | the views read as the chip reads them: the abstract against the layout, the port budgets through the models and the netlist |
+| make views-commit | copies the LEF and both Liberty models into views/, which the sign-off run compares with the ones it has just built |
 | make checks | the project's own checks |
-| make signoff | everything from a clean checkout, then the sign-off run and the checks |
+| make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout.
