@@ -22,7 +22,29 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The global router follows the repair's edits, which would otherwise crash it.
+# The global router follows the repair's edits, which would otherwise crash it. At its end it
+# removes the wires of every net on an edited cell, a cell swapped in place included, so each
+# wire is detached from its net meanwhile and attached again afterwards.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set wires {}
+set pins {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set wires [$net getName] $wire
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -verbose
@@ -44,6 +66,23 @@ foreach inst $held {
 }
 check_placement -verbose
 global_route -end_incremental
+
+# A net that the repair removed loses its wire, and one whose pins changed is routed again.
+set rewired {}
+foreach {name wire} $wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  if {[net_pins $net] ne [dict get $pins $name]} {
+    dict set rewired $name $net
+  }
+}
 
 # pin access for every pin, the new cells' included, which the route stage reuses
 pin_access
@@ -77,6 +116,9 @@ foreach inst [$block getInsts] {
       dict set changed [$net getName] $net
     }
   }
+}
+foreach {name net} $rewired {
+  dict set changed $name $net
 }
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
