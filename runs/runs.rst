@@ -119,6 +119,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 9 + 1
      - r07_alignment_rtl.rst
+   * - 9
+     - 907953f, clean checkout
+     - routed, ECO, GDS, sign-off
+     - 57,504
+     - 8,991
+     - +13.2
+     - 0
+     - +8.1
+     - 0
+     - 0 (5 open nets)
+     - r08_open_nets.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or

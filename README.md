@@ -9,62 +9,77 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![layout](doc/layout.png)
 
-The design is not yet signed off. Only one `make signoff` from a clean checkout counts, and none has
-passed yet. The layout of run 6 (RTL d813568) gave SIGNOFF PASS, but that run started from stage
-databases copied from earlier runs, and the RTL has changed since (the pilot pattern alignment
-command and the `pi_code` ramp at a clear).
+The design is not yet signed off. Only one `make signoff` from a clean checkout counts, and none
+has passed. Run 9, the clean `make signoff` of commit 53d61de, passed 26 checks and failed routing,
+LVS and parasitics on 5 open nets, which the ECO's global route had cut (runs/r08_open_nets.rst,
+signoff/pending). The fix is in commit e9a12a6, and run 10 repeats the clean run from it.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on run 6 (runs/runs.rst): RTL d813568, the layout built
-by `make final FLOW_BUILD=build/run3`, judged by `signoff run signoff/qrx_dsp.toml -D
-flow=build/run3 --record` with the flow scripts of commit 30901af (runs/signoff.csv holds its figures).
+Figures come from run 9's whole sign-off run (runs/runs.rst): a clean checkout of commit 53d61de
+(RTL of 907953f, with the pilot pattern alignment command and the `pi_code` ramp at a clear), built
+and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. Bench figures come from the same
+run's bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +8.1 ps (SS func), +476 ps (SS shift) | sign-off, run 6 |
-| Hold | met at every corner | +12.4 ps SS, +5.8 ps TT, +1.3 ps FF (both modes) | sign-off, run 6 |
-| Clock-pin slew | 60 ps at TT | 42.6 ps | sign-off, run 6 (76.6 ps in run 5) |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 43.3 ps at the worst corner | sign-off, run 6 |
-| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload |
-| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +13.2 ps (SS func), +482 ps (SS shift) | sign-off, run 9 |
+| Hold | met at every corner | +26.5 ps SS, +18.2 ps TT, +8.1 ps FF | sign-off, run 9 |
+| Clock-pin slew | 60 ps at TT | 40.7 ps | sign-off, run 9 |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.7 ps at the worst corner | sign-off, run 9 |
+| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 9 |
+| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 9 |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 56,756 synthesized, EQ_TAPS = 1 | sign-off size, run 6 |
-| Outline | 2:1, 54% starting utilization | 198.72 x 99.36 um die, 53.8% at the floorplan, 59.4% routed | run 6 |
-| SLVT share | at most 25% of cells | 0% (LVT 7.6%) | make checks, run 6 |
-| Slices | every sliced register within 2 rows and 2 um | 596 registers on their slots, largest offset 0 | make checks, run 6 |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 7 x 996/997 and 468 flops, every chain shifts clean | make checks, run 6 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.07% (14.5 mV) at 38.8 mW | sign-off, run 6 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | sign-off, run 6 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.3% and 99.3%; 86.7% and 80% | sign-off, run 6 |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,504 synthesized, EQ_TAPS = 1 | sign-off size, run 9 |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.5% at the floorplan, 60.4% routed | sign-off placement, run 9 |
+| SLVT share | at most 25% of cells | 0% | make checks, run 8 |
+| Slices | every sliced register within 2 rows and 2 um | 648 registers on their slots, largest offset 0 | make checks, run 8 |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 7 x 1018 and 534 flops, every chain shifts clean | make checks, run 8 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.0 mW | sign-off, run 9 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, 0 router violations; 5 open nets (LVS, routing) | sign-off, run 9 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 86.7% and 80% (93.3% and 80% since d32495b, mutants check alone) | sign-off, run 9 |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
-The design is flat, so the flat-timing script of a hierarchy does not apply.
+The design is flat, so the flat-timing script of a hierarchy does not apply. The project's checks
+were last run on run 8's layout, which has run 9's placement, clock tree and scan chains.
 
 ## RTL freeze
 
 The RTL was frozen at commit d813568. The frozen netlist synthesizes to 56,839 cells and
 7,722 um2 of cells; with the macros' LEF area of 2,107 um2 at 54% starting utilization the 2:1 die
-is 198.72 x 99.36 um, 19,745 um2 (runs/r03_path_fixes.rst). After freeze an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+is 198.72 x 99.36 um, 19,745 um2 (runs/r03_path_fixes.rst). The outline stays fixed since, and the
+flow stops if the netlist would start above 58%. After freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The changes since are the alignment
+command (review row F2), the `pi_code` ramp at a clear (F8) and the RTL of their review rows A1 to
+A12, in commit 907953f.
 
 Open items stand in `signoff/pending`, each with its reason.
 
 ## Closed and open
 
-Closed: the specification, model, RTL and testbench at full size; the flow to GDS; the whole
-sign-off run (SIGNOFF PASS on run 6); RTL freeze at d813568; the review findings R1 to R11 and F1,
-F3 to F7 (doc/design_review.rst).
+Closed: the specification, model, RTL and testbench at full size; the flow to GDS with an ECO stage
+that routes only the nets it changed and checks them round by round (runs/r06_eco.rst); the review
+findings R1 to R11, F1 to F10 and A1 to A12 (doc/design_review.rst); the pilot pattern alignment
+command with its runs align, align_passed and align_reset; the `pi_code` ramp at a clear, asserted
+by the testbench at every edge outside rst_n; every sliced register named and placed from the RTL
+(648); a run that changes live settings in traffic; the surviving mutants (all killed or listed as
+equivalent in doc/verification.rst); the hand-off views with `make views`, `make views-check` and
+the [[rebuilt]] comparison (passed in run 9); the integration notes; CI judging every goal, the
+outline included.
 
 Open:
 
-* F2, alignment of the pilot pattern with a transmitter already inside its pattern, is not built
-  (doc/integration.rst lists it as a limitation).
-* `make signoff` has not been run end to end from a clean checkout. Runs 5 and 6 started from
-  stage databases of earlier runs of the same RTL and scripts, in separate build folders.
-* The post-route repair stage did not converge and is off by default (runs/r04_first_full_pass.rst).
-* The hand-off views are built by `make views` but not yet compared with the layout by the
-  sign-off command, and the hold margin at FF is 1.3 ps.
+* Sign-off: run 9 failed on 5 open nets (signoff/pending). The fix (e9a12a6) is checked by run 10,
+  a clean `make signoff` that had not finished when this was written. Release 1.0 waits for it.
+* The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
+  flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
+  itself (hold +8.1 ps at FF), so the flow's report is only advisory there.
+* Bit slices cover the derotator's data, table and output registers, but not its index registers
+  or its multipliers' carry-save stage (25 bits, wider than the 20 slice rows).
+* Synthesis merges the per-tap LMS sign and step registers that the specification places at each
+  tap column (four step copies become one).
+* The ECO router skips some rules against the nets it holds. The round check catches violations
+  between a rerouted and a held net, and the sign-off routing check and DRC have the last word.
 
 ## What is where
 
