@@ -8,7 +8,7 @@ over APB on the north edge. It steers the ADC clock phase through ``pi_code``. P
 protocols are specified in the interface description, and the function and its limits in the
 specification.
 
-Every figure below that comes from a layout comes from the layout of run 9 (commit 53d61de),
+Every figure below that comes from a layout comes from the layout of run 10 (commit e9a12a6),
 measured on its views with ``make views`` and ``make views-check`` (the method is described in
 runs/views.rst) or taken from its whole sign-off run. The block is flat, so nothing below depends
 on a hierarchy inside it.
@@ -369,7 +369,7 @@ first stage. A full load takes 1018 shift cycles (10.2 us). Off the chains are t
 reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
 latches and the SRAM contents. The chains of a layout are listed in
 build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
-chain of the final netlist (run 9: all eight chains PASS). No test patterns are delivered.
+chain of the final netlist (run 10: all eight chains PASS). No test patterns are delivered.
 
 
 Bit slices
@@ -393,7 +393,7 @@ register that synthesis had named after another net would otherwise get no slot.
 ``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another),
 the slot report and the RTL count. It fails when a group has fewer slots than RTL register bits,
 or when a sliced register is missing, unplaced or more than two rows or 2 um from its slot. On
-run 9 it found 648 sliced registers, as many as the RTL declares, and every one on its slot.
+run 10 it found 648 sliced registers, as many as the RTL declares, and every one on its slot.
 
 
 Reference model on a capture

@@ -130,6 +130,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0 (5 open nets)
      - r08_open_nets.rst
+   * - 10
+     - 907953f, clean checkout
+     - routed, ECO, GDS, sign-off PASS
+     - 57,504
+     - 8,991
+     - +12.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - r09_signoff_pass.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or

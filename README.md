@@ -9,39 +9,38 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![layout](doc/layout.png)
 
-The design is not yet signed off. Only one `make signoff` from a clean checkout counts, and none
-has passed. Run 9, the clean `make signoff` of commit 53d61de, passed 26 checks and failed routing,
-LVS and parasitics on 5 open nets, which the ECO's global route had cut (runs/r08_open_nets.rst,
-signoff/pending). The fix is in commit e9a12a6, and run 10 repeats the clean run from it.
+The design is signed off. Run 10, one `make signoff` from a clean checkout of commit e9a12a6 with
+build/ empty, gave SIGNOFF PASS with 29 checks passed, and the project's own checks passed on its
+layout (runs/r09_signoff_pass.rst). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from run 9's whole sign-off run (runs/runs.rst): a clean checkout of commit 53d61de
-(RTL of 907953f, with the pilot pattern alignment command and the `pi_code` ramp at a clear), built
-and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`. Bench figures come from the same
-run's bench on the RTL.
+Figures come from run 10 (runs/runs.rst): a clean checkout of commit e9a12a6 (RTL of 907953f, with
+the pilot pattern alignment command and the `pi_code` ramp at a clear), built and judged by `make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote runs/signoff.csv. Bench figures come
+from the same run's bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +13.2 ps (SS func), +482 ps (SS shift) | sign-off, run 9 |
-| Hold | met at every corner | +26.5 ps SS, +18.2 ps TT, +8.1 ps FF | sign-off, run 9 |
-| Clock-pin slew | 60 ps at TT | 40.7 ps | sign-off, run 9 |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.7 ps at the worst corner | sign-off, run 9 |
-| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 9 |
-| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 9 |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +12.2 ps (SS func), +482 ps (SS shift) | sign-off, run 10 |
+| Hold | met at every corner | +26.5 ps SS, +18.2 ps TT, +8.1 ps FF | sign-off, run 10 |
+| Clock-pin slew | 60 ps at TT | 40.7 ps | sign-off, run 10 |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.7 ps at the worst corner | sign-off, run 10 |
+| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 10 |
+| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 10 |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,504 synthesized, EQ_TAPS = 1 | sign-off size, run 9 |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.5% at the floorplan, 60.4% routed | sign-off placement, run 9 |
-| SLVT share | at most 25% of cells | 0% | make checks, run 8 |
-| Slices | every sliced register within 2 rows and 2 um | 648 registers on their slots, largest offset 0 | make checks, run 8 |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 7 x 1018 and 534 flops, every chain shifts clean | make checks, run 8 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.0 mW | sign-off, run 9 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, 0 router violations; 5 open nets (LVS, routing) | sign-off, run 9 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 86.7% and 80% (93.3% and 80% since d32495b, mutants check alone) | sign-off, run 9 |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,504 synthesized, EQ_TAPS = 1 | sign-off size, run 10 |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.5% at the floorplan, 60.4% routed | sign-off placement and goals, run 10 |
+| SLVT share | at most 25% of cells | 0% | make checks, run 10 |
+| Slices | every sliced register within 2 rows and 2 um | 648 registers on their slots, largest offset 0 | make checks, run 10 |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 7 x 1018 and 534 flops, every chain shifts clean | make checks, run 10 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.0 mW | sign-off, run 10 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | sign-off, run 10 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | sign-off, run 10 |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance | sign-off rebuilt, run 10 |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
-The design is flat, so the flat-timing script of a hierarchy does not apply. The project's checks
-were last run on run 8's layout, which has run 9's placement, clock tree and scan chains.
+The design is flat, so the flat-timing script of a hierarchy does not apply.
 
 ## RTL freeze
 
@@ -64,13 +63,11 @@ command with its runs align, align_passed and align_reset; the `pi_code` ramp at
 by the testbench at every edge outside rst_n; every sliced register named and placed from the RTL
 (648); a run that changes live settings in traffic; the surviving mutants (all killed or listed as
 equivalent in doc/verification.rst); the hand-off views with `make views`, `make views-check` and
-the [[rebuilt]] comparison (passed in run 9); the integration notes; CI judging every goal, the
-outline included.
+the [[rebuilt]] comparison; the integration notes; CI judging every goal, the outline included;
+the clean `make signoff` (run 10, SIGNOFF PASS).
 
 Open:
 
-* Sign-off: run 9 failed on 5 open nets (signoff/pending). The fix (e9a12a6) is checked by run 10,
-  a clean `make signoff` that had not finished when this was written. Release 1.0 waits for it.
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +8.1 ps at FF), so the flow's report is only advisory there.
