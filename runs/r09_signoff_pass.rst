@@ -54,3 +54,12 @@ copied from its build folder.
 
 The mutant figures differ because run 10's checkout holds the runs that kill two more mutants
 (commit d32495b). The project's checks ran after the sign-off run on the same layout.
+
+Release run
+-----------
+
+On the same checkout and build folder, once run 10 had ended, `signoff run signoff/qrx_dsp.toml
+--release -j 8` ran every check again with the release bars and nothing open. It also compared the
+figures with those that run 10 had just recorded::
+
+    SIGNOFF PASS qrx_dsp: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -42,6 +42,34 @@ from the same run's bench on the RTL.
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
 
+## Release 1.0
+
+Release 1.0 is commit e9a12a6. From a clean checkout of it, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` (run 10) gave SIGNOFF PASS with 29 checks and passed every project check,
+and `signoff run signoff/qrx_dsp.toml --release` on the same build then gave SIGNOFF PASS with 30
+checks, nothing open (runs/r09_signoff_pass.rst). The targets table above is that run's. The later
+commits add the run records, runs/signoff.csv and the views of that run, and change no design or
+flow file.
+
+Not checked, or checked only in part:
+
+* The SRAMs are fakeram abstracts with typical-only timing, so figures that involve them are
+  estimates, and their layout is empty in the GDS.
+* ASAP7 has no LVS deck: the sign-off command traced the GDS's metal and vias to the cells' pins
+  and extracted no device. It has no antenna rules either.
+* The DRC deck ran on 40 of the die's 200 windows, and markers of rules that stock blocks also
+  break are not judged.
+* The timing models read output hold up to 11 ps better at FF than the netlist does, and there is
+  no model of the shift mode (doc/integration.rst).
+* Equivalence was compared with scan_en = 0 only, and the crossings check did not search the
+  shift mode. The scan chains are covered by the project's scan shift simulation.
+* Power comes from a zero-delay simulation of the workload, so glitch power is left out, and the
+  static IR drop assumes ideal supplies at the block's M9 pins. ASAP7 has one set of RC rules for
+  the slow and the fast corner.
+* No chip-level timing with a real clock tree, and no flat timing across blocks, since the block is
+  flat on its own.
+* The open items listed below.
+
 ## RTL freeze
 
 The RTL was frozen at commit d813568. The frozen netlist synthesizes to 56,839 cells and
