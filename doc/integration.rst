@@ -114,7 +114,7 @@ assume. The port registers are the flops that capture an input or launch an outp
 ====== ====== ================== ===================================================
 Clock  Corner All registers (ps) Port registers (ps)
 ====== ====== ================== ===================================================
-clk    SS     283.3 to 363.3,    ADC 317.7 to 330.0, ``pi_code`` 318.3 to 318.7,
+clk    SS     283.4 to 363.3,    ADC 317.8 to 330.0, ``pi_code`` 318.3 to 318.8,
               mean 320.6         symbol port 332.5 to 337.2
 clk    TT     203.6 to 261.1,    at most 21.4 from the mean
               mean 231.3
@@ -191,25 +191,25 @@ scan ports' budgets in the func mode are the project's own.
 Ports                     Outside  Block's Setup slack  Hold slack   Hold slack
                           delay    share   SS (ps)      FF (ps)      SS (ps)
 ========================= ======== ======= ============ ============ ===========
-ADC inputs                400 ps   570 ps  272.0        19.2         72.9
-``pi_code``               450 ps   520 ps  267.8        87.5         179.5
-symbol port               550 ps   420 ps  159.4        73.0         137.2
+ADC inputs                400 ps   570 ps  272.0        19.5         72.9
+``pi_code``               450 ps   520 ps  267.7        87.2         179.5
+symbol port               550 ps   420 ps  159.4        72.8         137.2
 APB inputs                5 ns     4.97 ns 4149.4       16.0         37.5
 APB outputs               5 ns     4.97 ns 4731.1       63.1         141.1
-``scan_in`` 0 to 6 (clk)  500 ps   470 ps  200.7        11.3         26.5
-``scan_out`` 0 to 6 (clk) 500 ps   470 ps  185.5        58.3         130.6
+``scan_in`` 0 to 6 (clk)  500 ps   470 ps  200.7        11.6         26.5
+``scan_out`` 0 to 6 (clk) 500 ps   470 ps  185.5        58.0         130.6
 ========================= ======== ======= ============ ============ ===========
 
 Every budget is met at both corners, so the ADC inputs, for example, use 298.0 ps of their
 570 ps at SS. The thinnest margins are hold at the inputs at FF. An input may change no earlier
-than the block's mean clock arrival less its hold slack, which is 19.2 ps for the ADC inputs and
-11.3 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
+than the block's mean clock arrival less its hold slack, which is 19.5 ps for the ADC inputs and
+11.6 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
 shift-mode slack is 481.7 ps (setup, SS) and 8.1 ps (hold, FF, from one flop of chain 6 into the
 next). No port path runs through an SRAM.
 
 Timed through the Liberty models instead, as the chip will time them, setup and input hold agree
 with the netlist within 0.5 ps. Hold at the outputs reads better in the models, by up to 10.9 ps
-at FF and 20.8 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
+at FF and 20.9 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
 should keep 11 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
 models carry no derates, so the chip applies its own, and they must be read with propagated
 clocks, or their clock-to-output arcs lose the clock tree paths.
