@@ -152,4 +152,6 @@ signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals` 
 | make checks | the project's own checks |
 | make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
-build/ is a scratch folder. It may be a link to a cache folder outside the checkout.
+build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
+NUM_CORES=8` took 96 minutes from an empty build/ in run 10, and detailed routing, the largest
+stage, needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly.
