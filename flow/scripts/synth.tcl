@@ -28,6 +28,12 @@ hierarchy -check -top $top
 memory_collect
 memory_map {t:$mem_v2} r:WR_PORTS>0 %i
 
+# Each LMS tap registers the error signs and the step again before they fan out over its
+# bits. The copies are equal, so synthesis would merge them into one flop that drives all
+# four taps: keep marks them.
+procs
+setattr -set keep 1 lms_tap*/w:sign_re lms_tap*/w:sign_im %u lms_tap*/w:tap_step %u {%ci1:+$dff[Q]} {t:$dff} %i
+
 # The top's children and their children keep their boundaries until mapping is done, so
 # that each unit's cells can be counted. Everything further down is flattened into them.
 proc child_modules {module} {
