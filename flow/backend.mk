@@ -125,10 +125,10 @@ $(FLOW_BUILD)/6_final.gds: $(STAMPS)/6_gds
 	  -rd tech_file=$(KLAYOUT_TECH) -rd in_def=$(FLOW_BUILD)/6_final.def -rd out_gds=$@ \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd design=$(DESIGN)
 
-# layout picture for the README
-$(STAMPS)/picture: $(FLOW_BUILD)/6_final.def FORCE
-	$(call stamp,$(MACROS),$< $(SCRIPTS)/picture.py)
+# layout picture for the README: placement by unit, with the bit-slice registers of the slot table
+$(STAMPS)/picture: $(FLOW_BUILD)/6_final.def $(REPORTS)/slice_slots.tsv FORCE
+	$(call stamp,$(MACROS) $(notdir $(SC_LEFS) $(MACRO_LEFS)),$< $(REPORTS)/slice_slots.tsv $(SCRIPTS)/picture.py)
 doc/layout.png: $(STAMPS)/picture
 	$(call run,picture) klayout -b -zz -r $(SCRIPTS)/picture.py \
-	  -rd tech_file=$(KLAYOUT_TECH) -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd slots=$(REPORTS)/slice_slots.tsv \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd macros="$(MACROS)" -rd out_png=$@

@@ -101,6 +101,8 @@ $(STAMPS)/3_place_slots: $(FLOW_BUILD)/3_place_gp.odb $(REPORTS)/slice_registers
 $(FLOW_BUILD)/3_place_slots.odb: $(STAMPS)/3_place_slots
 	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv SLICE_REGISTERS=$(REPORTS)/slice_registers.tsv \
 	  $(call run,3_2_place_slots) $(ODB_PY) $(SCRIPTS)/slices.py
+$(REPORTS)/slice_slots.tsv: $(FLOW_BUILD)/3_place_slots.odb
+	@test -f $@ || { echo "$@ missing after the slot stage" >&2; exit 1; }
 
 $(STAMPS)/3_place_slices: $(FLOW_BUILD)/3_place_slots.odb FORCE
 	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_rest.tcl)
