@@ -16,8 +16,11 @@ options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.s
 layout = pya.Layout()
 layout.read(in_def, options)
 top = layout.cell(design)
+# klayout ends with status 0 on sys.exit(message), so the message goes to stderr and the
+# status is given as a number.
 if top is None:
-    sys.exit(f"{in_def} has no cell {design}")
+    print(f"{in_def} has no cell {design}", file=sys.stderr)
+    sys.exit(1)
 
 # Cells from the LEF are emptied and filled from the kit's GDS. The vias that the DEF
 # defines stay as they are.
