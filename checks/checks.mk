@@ -14,6 +14,8 @@ SYNTH_ODB   ?= build/flow/2_1_init.odb
 CHAIN_REPORT ?= build/flow/reports/scan_chains.tsv
 SLOT_REPORT ?= build/flow/reports/slice_slots.tsv
 SLICE_REGISTERS ?= build/flow/reports/slice_registers.tsv
+RTL_REGISTERS ?= build/flow/objects/rtl_registers.txt
+SLICE_RULES ?= flow/slice_rules.tsv
 CHECK_CASES := tests/cases/checks
 
 ODB_CHECK   := openroad -no_splash -exit -python -threads $(CHECKS_THREADS)
@@ -67,10 +69,10 @@ check-reset_x:
 	  $(call sim_verdict,RESET X,$(CHECKS_BUILD)/reset_x/$$order.log) || exit 1; \
 	done
 
-# The sliced registers are counted from the RTL of this checkout, which the flow's rule
-# elaborates again when the RTL or the slice table has changed.
+# Every register of the sliced units is taken from the RTL of this checkout, which the
+# flow's rule elaborates again when the RTL or the slice rules have changed.
 check-slices: $(SLICE_REGISTERS)
-	$(ODB_CHECK) checks/slices.py $(CHECKS_ODB) $(SLOT_REPORT) $(SLICE_REGISTERS)
+	$(ODB_CHECK) checks/slices.py $(CHECKS_ODB) $(SLOT_REPORT) $(RTL_REGISTERS) $(SLICE_RULES)
 
 check-vt_share:
 	$(ODB_CHECK) checks/vt_share.py $(CHECKS_ODB)
@@ -120,13 +122,13 @@ selftest-reset_x:
 
 selftest-slices: selftest-slices_short
 	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_moved.def $(CHECK_CASES)/slices_moved.tsv \
-	  $(CHECK_CASES)/slices_moved_registers.tsv,$(CHECKS_BUILD)/selftest/slices.out,'^outside their slot   2$$')
+	  $(CHECK_CASES)/slices_moved_rtl.txt $(CHECK_CASES)/slices_rules.tsv,$(CHECKS_BUILD)/selftest/slices.out,'^outside their slot   2$$')
 
-# Two of four RTL register bits were named after a multiplier's Booth digits and got no slot.
+# The RTL declares two index register bits that the slot table leaves without a slot.
 selftest-slices_short:
 	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_short.def $(CHECK_CASES)/slices_short.tsv \
-	  $(CHECK_CASES)/slices_short_registers.tsv,$(CHECKS_BUILD)/selftest/slices_short.out,\
-	  '^FAIL  phase_table: 2 of its 4 RTL register bits have a slot')
+	  $(CHECK_CASES)/slices_short_rtl.txt $(CHECK_CASES)/slices_rules.tsv,$(CHECKS_BUILD)/selftest/slices_short.out,\
+	  '^FAIL  u_datapath.u_phase_derotator.index_x: 2 bits without a slot')
 
 selftest-vt_share:
 	@$(call expect_failure,$(ODB_CHECK) checks/vt_share.py $(CHECK_CASES)/vt_share_slvt.def,\

@@ -1,6 +1,7 @@
-"""Reports how far each sliced register lies from its slot, and any RTL register without one.
+"""Reports how far each sliced register lies from its slot, and any register of the sliced
+units without one.
 
-Usage: openroad -python slices.py DATABASE SLOT_TABLE REGISTER_TABLE
+Usage: openroad -python slices.py DATABASE SLOT_TABLE RTL_REGISTER_LIST SLICE_RULES
 """
 import collections
 import os
@@ -8,17 +9,18 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
 from layout import fail, open_design  # noqa: E402
+from slice_table import read_rules, register_name, required, rtl_registers  # noqa: E402
 
 MAX_ROWS = 2
 MAX_X_UM = 2.0
 COLUMNS = ["instance", "group", "bit_row", "core_row", "x_um", "y_um"]
-REGISTER_COLUMNS = ["register", "group", "bit_row"]
 
-if len(sys.argv) != 4:
-    fail("usage: slices.py DATABASE SLOT_TABLE REGISTER_TABLE")
-database, slot_table, register_table = sys.argv[1:]
-for path in (slot_table, register_table):
+if len(sys.argv) != 5:
+    fail("usage: slices.py DATABASE SLOT_TABLE RTL_REGISTER_LIST SLICE_RULES")
+database, slot_table, register_list, rules_path = sys.argv[1:]
+for path in (slot_table, register_list, rules_path):
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
@@ -38,30 +40,16 @@ with open(slot_table) as table:
             fail(f"{slot_table} line {number} not understood: {line.rstrip()!r}")
 if not slots:
     fail(f"{slot_table} lists no sliced register")
+slotted = {register_name(name) for name, _, _, _ in slots}
 
-# sliced register bits that the RTL declares, by group
-declared = collections.defaultdict(set)
-with open(register_table) as table:
-    header = table.readline().rstrip("\n").split("\t")
-    if header != REGISTER_COLUMNS:
-        fail(f"{register_table}: header {header} is not {REGISTER_COLUMNS}")
-    for number, line in enumerate(table, 2):
-        fields = line.rstrip("\n").split("\t")
-        if len(fields) != len(REGISTER_COLUMNS):
-            fail(f"{register_table} line {number} not understood: {line.rstrip()!r}")
-        declared[fields[1]].add(fields[0])
-if not declared:
-    fail(f"{register_table} lists no sliced register")
-
-# A slot's instance is the register bit's name with the flop's type appended.
-slotted = collections.defaultdict(set)
-for name, group, _, _ in slots:
-    slotted[group].add(re.sub(r"\$_\w+_$", "", name))
-short = []
-for group in sorted(set(declared) | set(slotted)):
-    have = declared[group] & slotted[group]
-    if len(have) < len(declared[group]):
-        short.append((group, len(have), len(declared[group]), sorted(declared[group] - have)))
+# every register bit of the sliced units, as the elaborated RTL declares it
+try:
+    units, rules = read_rules(rules_path)
+    registers = required(rtl_registers(register_list), units, rules)
+except SystemExit as error:
+    fail(str(error))
+if not registers:
+    fail(f"{register_list} holds no register of the units {' '.join(units)}")
 
 db, block = open_design(database)
 dbu = block.getDbUnitsPerMicron()
@@ -72,6 +60,28 @@ row_height = rows[0].getSite().getHeight() / dbu
 
 # The database escapes the brackets of flattened names and the slot table does not.
 instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
+flops = {register_name(name) for name, inst in instances.items() if inst.getMaster().isSequential()}
+
+# A register bit needs a slot unless a rule exempts it, or lets synthesis remove it and
+# the layout has no flop for it.
+exempt = collections.Counter()
+removed = collections.Counter()
+unslotted = []
+per_unit = collections.defaultdict(collections.Counter)
+for rtl_name, name, kind, text in registers:
+    unit = next(unit for unit in units if rtl_name.startswith(unit + "."))
+    per_unit[unit]["RTL"] += 1
+    if kind == "exempt":
+        exempt[text] += 1
+        per_unit[unit]["exempt"] += 1
+    elif kind == "removed" and name not in flops:
+        removed[text] += 1
+        per_unit[unit]["removed"] += 1
+    elif name in slotted:
+        per_unit[unit]["slotted"] += 1
+    else:
+        unslotted.append((unit, rtl_name, name in flops))
+        per_unit[unit]["no slot"] += 1
 
 outside = []
 missing = []
@@ -91,8 +101,10 @@ for name, group, slot_x, slot_y in slots:
         outside.append((name, group, dx, drows))
 
 print(f"sliced registers     {len(slots)}")
-print(f"RTL register bits    {sum(len(names) for names in declared.values())}")
-print(f"short groups         {len(short)}")
+print(f"RTL register bits    {len(registers)} in {' '.join(units)}")
+print(f"exempt by rule       {sum(exempt.values())}")
+print(f"removed in synthesis {sum(removed.values())}")
+print(f"without a slot       {len(unslotted)}")
 print(f"largest x offset     {largest_x[0]:.3f} um (limit {MAX_X_UM} um) {largest_x[1]}")
 print(f"largest row offset   {largest_rows[0]:.2f} rows of {row_height:.3f} um (limit {MAX_ROWS}) {largest_rows[1]}")
 print(f"outside their slot   {len(outside)}")
@@ -101,10 +113,19 @@ for name, group, dx, drows in outside[:20]:
     print(f"FAIL  {name} ({group}) is {dx:+.3f} um and {drows:+.2f} rows from its slot")
 for name in missing[:20]:
     print(f"FAIL  {name} is not placed in {database}")
-for group, count, total, names in short:
-    print(f"FAIL  {group}: {count} of its {total} RTL register bits have a slot, none for "
-          f"{' '.join(names[:4])}{' ...' if len(names) > 4 else ''}")
-print("group            RTL  slotted")
-for group in sorted(set(declared) | set(slotted)):
-    print(f"{group:<14} {len(declared[group]):>5} {len(declared[group] & slotted[group]):>8}")
-sys.exit(1 if outside or missing or short else 0)
+registers_without = collections.defaultdict(list)
+for unit, rtl_name, has_flop in unslotted:
+    registers_without[re.sub(r"\[\d+\]$", "", rtl_name)].append(has_flop)
+for register, found in sorted(registers_without.items())[:40]:
+    print(f"FAIL  {register}: {len(found)} bits without a slot "
+          f"({sum(found)} of them flops in the layout)")
+print("unit                             RTL  slotted  removed  exempt  no slot")
+for unit in units:
+    counts = per_unit[unit]
+    print(f"{unit:<30} {counts['RTL']:>5} {counts['slotted']:>8} {counts['removed']:>8} "
+          f"{counts['exempt']:>7} {counts['no slot']:>8}")
+for text, count in exempt.items():
+    print(f"exempt   {count:>5}  {text}")
+for text, count in removed.items():
+    print(f"removed  {count:>5}  {text}")
+sys.exit(1 if outside or missing or unslotted else 0)

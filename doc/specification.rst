@@ -731,17 +731,55 @@ the slice rows that they feed.
 Bit slices
 ----------
 
-The sliced registers are the equalizer delay-line, coefficient and accumulator registers and the
-pipeline registers of both derotators. Each bit position has one standard-cell row that runs west to
-east across the whole datapath and holds that bit of both polarizations. In each stage column the X
-and Y lanes sit side by side, so the butterfly's cross terms are short horizontal hops, and only the
-multiplier operand bits travel vertically across the stack. The LMS error sign and step are
-registered at each tap column before they fan out. The widest sliced registers (the LMS
-accumulators) have 20 bits, and the bit rows are 6 standard-cell rows apart, so the stack is 20 x 6
-x 0.27 um = 32.4 um high and fits the south band with the logic around it. A script gives each
-sliced register a slot (row and x) and places it. After routing and repair, it reports every sliced
-register within two rows and 2 um of its slot.
+Every register of the frequency derotator, the equalizer and the phase derotator is sliced: the
+equalizer's pilot holds (its delay line), coefficients, LMS terms and accumulators, its
+multipliers' carry-save and product registers, tap sums and outputs, and every pipeline register
+of both derotators with their Booth, table and index registers and the flags that travel with
+the data. The only exception is the equalizer's ``commit_count``, a control counter. Each bit
+position has one slice row that runs west to east across the whole datapath and holds that bit of
+both polarizations. In each stage column the X and Y lanes sit side by side, so the butterfly's
+cross terms are short horizontal hops, and only the multiplier operand bits travel vertically
+across the stack.
 
+Bit b of a register sits in slice row b, with these exceptions:
+
+* ADC samples carry two zero bits below their ten, so their bit 0 sits in row 2.
+* A coefficient sits beside the accumulator bits that it is rounded from, so its bit 0 is in row 8.
+* A tap sum starts at row -10, so that sum bit 10 + j sits beside output bit j, which it is
+  rounded into. Sum bits 0 to 9 only feed the carry into bit 10, and synthesis keeps no flop
+  for them.
+* One-bit registers have fixed rows. The LMS error signs are in row 6, in the middle of the
+  14-bit terms that they select, the steps in rows 5 to 8 beside them, and the valid, pilot and
+  slot flags in row 12, in the middle of the stack.
+
+The LMS error sign and step are registered at each tap column before they fan out. The copies
+are equal, so synthesis is told to keep them (``keep``), and each has a slot in its tap's column.
+
+The widest sliced registers are the 25-bit products of the 12 x 12 bit complex multipliers in the
+equalizer and the phase derotator, so the stack has 25 slice rows (0 to 24). The 1.0 stack had 20,
+sized from the LMS accumulators, and left the multipliers, the Booth and index registers and the
+tap sums without a slot. Counted from the synthesized netlist, the busiest rows are 6 and 8, with
+129 flops each, since every 12-bit register has a bit there besides the products. A column of
+scan flops is 1.35 + 0.11 = 1.46 um wide, so such a row needs 129 x 1.46 = 188 um, nearly the
+whole core width of 194.4 um, and columns that want the same x would be pushed far from their
+logic. Each slice row is therefore three adjacent standard-cell rows (lanes), which the busiest
+rows fill to 32%, and a register column takes the lane where it lands nearest its centre from
+global placement. Slice rows start six standard-cell rows apart, so the stack spans
+24 x 6 + 3 = 147 rows (39.7 um) of the 189 rows (51.0 um) of the band below the SRAM row, and
+three rows between slice rows are left to the logic. With two lanes, the columns of run 11's
+placement lay a median 5.7 um and at most 21 um from their centres. With three they lie 1.2 um
+and 7.2 um away. The denser stack raises the south band's placed density from 56.2% in run 10 to
+57.1% after detailed placement in run 11, and the north band's stays near 52%.
+
+A script gives each sliced register a slot (slice row, lane and x) and places it. Columns keep the
+west-to-east order of their registers after global placement, and each goes to the free x
+nearest its centre. Synthesis removes register bits that are constant or that nothing reads, and
+names the equalizer's output registers after the ports that they drive (``eq_yx_i`` for
+``y_re[0]``). ``flow/slice_rules.tsv`` lists these cases with their reasons, and the exempt
+counter. After routing and repair, the slice check takes every register bit of the three units
+from the elaborated RTL and reports each within two rows and 2 um of its slot. It fails on a bit
+without a slot, unless the rules exempt it, or let synthesis remove it and the layout has no flop
+for it.
 
 Clocking
 ========

@@ -67,8 +67,10 @@ TAP_DISTANCE  := 25
 # placement
 PLACE_DENSITY := 0.62
 SLICE_ROW_PITCH := 6
-SLICE_BITS    := 20
+SLICE_ROW_SPAN := 3
+SLICE_BITS    := 25
 SLICE_TABLE   ?= flow/slices.tsv
+SLICE_RULES   ?= flow/slice_rules.tsv
 DPL_MAX_DISPLACEMENT := 10 5
 
 # scan

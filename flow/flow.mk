@@ -17,7 +17,7 @@ export DESIGN NUM_CORES PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SS_LIBS FF_LIBS
 export DFF_LIB DONT_USE ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO SYNTH_PARAMS RTL_FILES
 export DIE_SIZE START_UTILIZATION_MAX UTILIZATION_CEILING CORE_MARGIN SITE PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL MACRO_HALO CHANNEL_DENSITY TAP_CELL TAP_DISTANCE
-export PLACE_DENSITY SLICE_TABLE SLICE_BITS SLICE_ROW_PITCH DPL_MAX_DISPLACEMENT SCAN_CHAINS SCAN_PCLK_CHAIN
+export PLACE_DENSITY SLICE_TABLE SLICE_BITS SLICE_ROW_PITCH SLICE_ROW_SPAN DPL_MAX_DISPLACEMENT SCAN_CHAINS SCAN_PCLK_CHAIN
 export SDC_FUNC SDC_SHIFT ASYNC_INPUTS
 export REPORTS_DIR := $(REPORTS)
 export FLOW_SCRIPTS := $(SCRIPTS)
@@ -60,7 +60,7 @@ $(FLOW_BUILD)/2_1_init.odb: $(STAMPS)/2_1_init
 
 # floorplan: pins by edge and bit
 $(STAMPS)/2_2_pins: $(FLOW_BUILD)/2_1_init.odb FORCE
-	$(call stamp,$(SITE) $(MACROS) $(PIN_LAYER_H) $(PIN_LAYER_V) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(MACRO_CHANNEL) $(MACRO_HALO),\
+	$(call stamp,$(SITE) $(MACROS) $(PIN_LAYER_H) $(PIN_LAYER_V) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(SLICE_ROW_SPAN) $(MACRO_CHANNEL) $(MACRO_HALO),\
 	  $< $(SCRIPTS)/pins.py $(SCRIPTS)/plan.py)
 $(FLOW_BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins
 	IN_ODB=$(FLOW_BUILD)/2_1_init.odb OUT_ODB=$@ $(call run,2_2_pins) $(ODB_PY) $(SCRIPTS)/pins.py
@@ -88,16 +88,16 @@ $(FLOW_BUILD)/3_place_gp.odb: $(STAMPS)/3_place_gp
 
 # sliced register bits as the RTL declares them, for the slot stage and the slice check
 $(STAMPS)/slice_registers: FORCE
-	$(call stamp,$(LIB_SETTINGS) $(SYNTH_PARAMS),\
-	  $(RTL_FILES) $(SLICE_TABLE) $(SCRIPTS)/rtl_registers.tcl $(SCRIPTS)/slice_registers.py $(SCRIPTS)/slice_table.py)
+	$(call stamp,$(LIB_SETTINGS) $(SYNTH_PARAMS) $(SLICE_BITS),\
+	  $(RTL_FILES) $(SLICE_TABLE) $(SLICE_RULES) $(SCRIPTS)/rtl_registers.tcl $(SCRIPTS)/slice_registers.py $(SCRIPTS)/slice_table.py)
 $(REPORTS)/slice_registers.tsv: $(STAMPS)/slice_registers
 	@mkdir -p $(FLOW_BUILD)/objects
 	OUT_LIST=$(FLOW_BUILD)/objects/rtl_registers.txt $(call run,rtl_registers) yosys -c $(SCRIPTS)/rtl_registers.tcl
-	python3 $(SCRIPTS)/slice_registers.py $(SLICE_TABLE) $(FLOW_BUILD)/objects/rtl_registers.txt $@
+	python3 $(SCRIPTS)/slice_registers.py $(SLICE_TABLE) $(SLICE_RULES) $(FLOW_BUILD)/objects/rtl_registers.txt $(SLICE_BITS) $@
 
 # bit slices: slots for the sliced registers, then the rest placed around them
 $(STAMPS)/3_place_slots: $(FLOW_BUILD)/3_place_gp.odb $(REPORTS)/slice_registers.tsv FORCE
-	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH),$< $(SCRIPTS)/slices.py $(SCRIPTS)/slice_table.py $(SCRIPTS)/plan.py $(SLICE_TABLE) $(REPORTS)/slice_registers.tsv)
+	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(SLICE_ROW_SPAN),$< $(SCRIPTS)/slices.py $(SCRIPTS)/slice_table.py $(SCRIPTS)/plan.py $(SLICE_TABLE) $(REPORTS)/slice_registers.tsv)
 $(FLOW_BUILD)/3_place_slots.odb: $(STAMPS)/3_place_slots
 	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv SLICE_REGISTERS=$(REPORTS)/slice_registers.tsv \
 	  $(call run,3_2_place_slots) $(ODB_PY) $(SCRIPTS)/slices.py

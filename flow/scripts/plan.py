@@ -62,6 +62,7 @@ class Plan:
         self.band_top = self.macro_y - self.halo
         self.band_rows = (self.band_top - self.band_bottom) // self.row_height
         self.slice_pitch = setting("SLICE_ROW_PITCH", int)
+        self.slice_span = setting("SLICE_ROW_SPAN", int)
 
     def um(self, value):
         return int(round(value * self.dbu))
@@ -107,8 +108,12 @@ class Plan:
         return min(x for _, x, _, _ in self.macro_slots())
 
     def slice_rows(self, bits):
-        """Row index of each bit position, the stack centred in the datapath band."""
-        span = (bits - 1) * self.slice_pitch + 1
+        """First core row of each bit position, the stack centred in the datapath band.
+
+        Each bit position takes SLICE_ROW_SPAN adjacent core rows, and bit positions
+        start SLICE_ROW_PITCH core rows apart.
+        """
+        span = (bits - 1) * self.slice_pitch + self.slice_span
         if span > self.band_rows:
             raise SystemExit(f"{bits} slice rows at a pitch of {self.slice_pitch} need {span} rows, the band has {self.band_rows}")
         first = (self.band_rows - span) // 2

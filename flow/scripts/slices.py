@@ -2,7 +2,7 @@
 import collections
 
 from plan import Plan, open_block, save, setting
-from slice_table import classify, read_table, register_name
+from slice_table import classify, read_table, register_name, vector_key
 
 db, block = open_block(setting("IN_ODB"))
 plan = Plan(db, block)
@@ -21,41 +21,47 @@ for inst in block.getInsts():
     if not hit:
         continue
     group, match, row = hit
-    key = name[:match.start("bit")] + "*" + name[match.end("bit"):]
-    if row >= bits:
-        raise SystemExit(f"{name}: row {row} is beyond the {bits} slice rows")
+    key = vector_key(name, match)
+    if not 0 <= row < bits:
+        raise SystemExit(f"{name}: row {row} is outside the {bits} slice rows")
     vectors[key][row] = inst
     vector_group[key] = group
 
-# Every register bit that the RTL declares in a group must be a flop of that group here.
-# A flop named after another net than its register (a multiplier's Booth digit, say)
-# would be left off the slice stack without this.
+# Every register bit of the sliced units must be a flop of its group here, except a bit
+# that a rule lets synthesis remove. A flop named after another net than its register (a
+# multiplier's Booth digit, say) would be left off the slice stack without this.
 declared = collections.defaultdict(set)
+removable = set()
 with open(setting("SLICE_REGISTERS")) as file:
-    if file.readline().split() != ["register", "group", "bit_row"]:
+    if file.readline().split() != ["register", "group", "bit_row", "rule"]:
         raise SystemExit(f"{file.name}: not a table of sliced RTL registers")
     for line in file:
-        register, group, _ = line.rstrip("\n").split("\t")
+        register, group, _, rule = line.rstrip("\n").split("\t")
         declared[group].add(register)
+        if rule == "removed":
+            removable.add(register)
 flops = collections.defaultdict(set)
 for key, vector in vectors.items():
     for inst in vector.values():
         flops[vector_group[key]].add(register_name(inst.getName()))
 short = False
+removed = 0
 for group, _, _ in entries:
-    missing = sorted(declared[group] - flops[group])
+    missing = sorted(declared[group] - flops[group] - removable)
+    removed += len((declared[group] & removable) - flops[group])
     stray = sorted(flops[group] - declared[group])
     if missing or stray:
         short = True
         print(f"{group}: {len(declared[group] & flops[group])} of its {len(declared[group])} "
-              f"RTL register bits are flops of the group, and {len(stray)} of its flops are "
-              f"not among them")
+              f"RTL register bits are flops of the group, {len(missing)} are missing, and "
+              f"{len(stray)} of its flops are not among them")
         for name in missing[:8]:
             print(f"  no flop for {name}")
         for name in stray[:8]:
             print(f"  not an RTL register of {group}: {name}")
 if short:
     raise SystemExit("the netlist does not hold every sliced register under its RTL name")
+print(f"{removed} register bits that synthesis removed, as the slice rules allow")
 
 # Every column is as wide as the widest scan flop that will replace its flops.
 scan_width = max(master.getWidth() for lib in db.getLibs() for master in lib.getMasters()
@@ -69,48 +75,65 @@ def centre(vector):
     return sum(xs) / len(xs)
 
 
-# Fixed cells (taps) in each slice row, as x extents.
-row_y = {row: plan.row_y(rows[row]) for row in range(bits)}
-y_row = {y: row for row, y in row_y.items()}
+# Each bit position has plan.slice_span adjacent core rows, its lanes. Fixed cells (taps)
+# in each lane, as x extents.
+span = plan.slice_span
+lane_y = {(row, lane): plan.row_y(rows[row] + lane) for row in range(bits) for lane in range(span)}
+y_lane = {y: key for key, y in lane_y.items()}
 fixed = collections.defaultdict(list)
 for inst in block.getInsts():
     if inst.isFixed() and not inst.getMaster().isBlock():
         box = inst.getBBox()
-        if box.yMin() in y_row:
-            fixed[y_row[box.yMin()]].append((box.xMin(), box.xMax()))
+        if box.yMin() in y_lane:
+            fixed[y_lane[box.yMin()]].append((box.xMin(), box.xMax()))
 
 
-def clear_of_fixed(x, slice_rows):
-    """The first x at or after X where a column misses every fixed cell in its rows."""
-    moved = True
-    while moved:
-        moved = False
-        for row in slice_rows:
-            for low, high in fixed[row]:
-                if x < high and x + column > low:
-                    x = high
-                    moved = True
-    return x
-
-
-# Each register vector becomes a column, its bit b in slice row first_row + b. Columns
-# keep the west-to-east order of the vectors' centres after global placement, so the X
-# and Y lanes of a stage end up side by side. A column goes to its centre, or just east
-# of the last column in any of its rows.
+# Each register vector becomes a column, its bit b in slice row first_row + b, all its bits
+# in the same lane. Columns are taken in the west-to-east order of the vectors' centres
+# after global placement, so the X and Y lanes of a stage end up side by side. A column
+# goes to the free x nearest its centre, east or west, in whichever lane has it nearer.
+# Taps count as taken.
 order = sorted(vectors, key=lambda key: (centre(vectors[key]), key))
-row_end = collections.defaultdict(lambda: plan.core.xMin())
+taken = collections.defaultdict(list)
+for lane, extents in fixed.items():
+    taken[lane].extend(extents)
+west_end = plan.core.xMin()
+east_end = plan.core.xMax() - column
+
+
+def free(x, lanes):
+    return all(x + column <= low or x >= high for lane in lanes for low, high in taken[lane])
+
+
 slots = {}
+shifts = []
 for key in order:
     slice_rows = sorted(vectors[key])
-    wanted = int(centre(vectors[key]) - column / 2)
-    x = max([wanted] + [row_end[row] for row in slice_rows])
-    x = plan.snap_x(x + plan.site_width - 1)
-    x = clear_of_fixed(x, slice_rows)
-    for row in slice_rows:
-        row_end[row] = x + column
-    slots[key] = x
+    wanted = plan.snap_x(int(centre(vectors[key]) - column / 2))
+    best = None
+    for lane in range(span):
+        lanes = [(row, lane) for row in slice_rows]
+        candidates = {wanted}
+        for item in lanes:
+            for low, high in taken[item]:
+                candidates.add(plan.snap_x(high + plan.site_width - 1))
+                candidates.add(plan.snap_x(low - column))
+        for x in sorted(candidates, key=lambda x: (abs(x - wanted), x)):
+            if best is not None and abs(x - wanted) >= abs(best[0] - wanted):
+                break
+            if west_end <= x <= east_end and free(x, lanes):
+                best = (x, lane, lanes)
+                break
+    if best is None:
+        raise SystemExit(f"no free x for the slice column {key}")
+    x, lane, lanes = best
+    for item in lanes:
+        taken[item].append((x, x + column))
+    slots[key] = (x, lane)
+    shifts.append(abs(plan.to_um(x - wanted)))
+lane_end = {lane: max(high for _, high in extents) for lane, extents in taken.items() if extents}
 
-overflow = max(row_end.values()) - plan.core.xMax()
+overflow = max(lane_end.values()) - plan.core.xMax()
 if overflow > 0:
     raise SystemExit(f"slice columns run {plan.to_um(overflow):.1f} um past the east core edge")
 
@@ -121,17 +144,20 @@ for row in block.getRows():
 report = open(setting("SLOTS_OUT"), "w")
 report.write("instance\tgroup\tbit_row\tcore_row\tx_um\ty_um\n")
 placed = 0
+fill = collections.Counter()
 for key in order:
+    x, lane = slots[key]
     for row, inst in sorted(vectors[key].items()):
         name = inst.getName().replace("\\", "")
-        x, y = slots[key], row_y[row]
+        y = lane_y[(row, lane)]
         if y not in orient:
             raise SystemExit(f"no row at y {plan.to_um(y):.3f} for {inst.getName()}")
         inst.setOrient(orient[y])
         inst.setLocation(x, y)
         inst.setPlacementStatus("FIRM")
         placed += 1
-        report.write(f"{name}\t{vector_group[key]}\t{row}\t{rows[row]}\t"
+        fill[row] += column
+        report.write(f"{name}\t{vector_group[key]}\t{row}\t{rows[row] + lane}\t"
                      f"{plan.to_um(x):.3f}\t{plan.to_um(y):.3f}\n")
 report.close()
 
@@ -139,6 +165,13 @@ for group in sorted(set(vector_group.values())):
     count = sum(len(vectors[key]) for key in vectors if vector_group[key] == group)
     columns = sum(1 for key in vectors if vector_group[key] == group)
     print(f"{group}\t{columns} columns\t{count} of {len(declared[group])} RTL registers")
+width = plan.core.xMax() - plan.core.xMin()
+for row in range(bits):
+    print(f"bit row {row:2d}  core rows {rows[row]}-{rows[row] + span - 1}  "
+          f"{100 * fill[row] / (span * width):5.1f}% of its lanes")
+shifts.sort()
+print(f"column shift from its centre: median {shifts[len(shifts) // 2]:.1f} um, "
+      f"largest {shifts[-1]:.1f} um")
 print(f"placed {placed} sliced registers in {len(vectors)} columns, east end "
-      f"{plan.to_um(max(row_end.values())):.1f} um of {plan.to_um(plan.core.xMax()):.1f}")
+      f"{plan.to_um(max(lane_end.values())):.1f} um of {plan.to_um(plan.core.xMax()):.1f}")
 save(db, setting("OUT_ODB"))
