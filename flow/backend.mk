@@ -9,6 +9,7 @@ CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 SETUP_MARGIN_PS  := 0
 HOLD_MARGIN_PS   := 15
+HOLD_PAD_BUFFER  := BUFx2_ASAP7_75t_R
 TT_LIBS          := $(call corner_libs,TT)
 CLOCK_SLEW_LIMIT_PS := 60
 
@@ -28,7 +29,7 @@ KLAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ALLOW_EMPTY  := fakeram.*
 RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 
-export MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTED_HOLD_MARGIN_PS
+export MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTED_HOLD_MARGIN_PS HOLD_PAD_BUFFER
 export TT_LIBS CLOCK_SLEW_LIMIT_PS GRT_ADJUSTMENTS FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY RCX_RULES
 
 BACKEND_SETTINGS := $(LIB_SETTINGS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -45,8 +46,8 @@ picture: doc/layout.png
 
 # clock tree and repair at SS and FF
 $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place_dp.odb FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
-	  $< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/cts.tcl)
+	$(call stamp,$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER),\
+	  $< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_hold.tcl)
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	IN_ODB=$(FLOW_BUILD)/3_place_dp.odb OUT_ODB=$@ $(call run,4_cts) $(OPENROAD) $(SCRIPTS)/cts.tcl
 
@@ -82,8 +83,8 @@ $(FLOW_BUILD)/objects/5_2_route.spef: $(STAMPS)/5_2_extract
 # ECO on the routed layout: setup and hold repair on extracted parasitics at SS and FF, then
 # routing of the nets that the repair changed, with every other net held as routed
 $(STAMPS)/5_3_eco: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/objects/5_2_route.spef FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS),\
-	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/eco_repair.tcl)
+	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER),\
+	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/scan_hold.tcl)
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	IN_ODB=$(FLOW_BUILD)/5_2_route.odb IN_SPEF=$(FLOW_BUILD)/objects/5_2_route.spef OUT_ODB=$@ \
 	  OUT_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt $(call run,5_3_eco) $(OPENROAD) $(SCRIPTS)/eco_repair.tcl

@@ -113,6 +113,8 @@ report_corners tree $report
 # setup and hold repair at SS and FF
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+source $::env(FLOW_SCRIPTS)/scan_hold.tcl
+pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(HOLD_PAD_BUFFER) hold_scan_cts
 
 detailed_placement
 optimize_mirroring
