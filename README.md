@@ -9,9 +9,13 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![layout](doc/layout.png)
 
-The design is signed off. Run 10, one `make signoff` from a clean checkout of commit e9a12a6 with
-build/ empty, gave SIGNOFF PASS with 29 checks passed, and the project's own checks passed on its
-layout (runs/r09_signoff_pass.rst). `signoff/pending` is empty.
+Release 1.0 (commit e9a12a6) passed sign-off in run 10, one `make signoff` from a clean checkout
+with build/ empty: SIGNOFF PASS with 29 checks, and the project's own checks passed on its layout
+(runs/r09_signoff_pass.rst). That layout meets the bit-slice rule only in part: the slice check
+of the current main finds 1,540 register bits of the derotators and the equalizer without a
+slot on it, which `signoff/pending` lists. The current main gives every one of them a slot and
+keeps the LMS sign and step copies, but has not yet been through `make signoff`, so it is not
+signed off.
 
 ## Targets and results
 
@@ -99,10 +103,12 @@ Open:
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +8.1 ps at FF), so the flow's report is only advisory there.
-* Bit slices cover the derotator's data, table and output registers, but not its index registers
-  or its multipliers' carry-save stage (25 bits, wider than the 20 slice rows).
-* Synthesis merges the per-tap LMS sign and step registers that the specification places at each
-  tap column (four step copies become one).
+* Release 1.0's bit slices cover the derotator's data, table and output registers, but not its
+  index registers, its multipliers' carry-save and product registers or the equalizer's tap sums
+  (1,540 register bits without a slot, slice check of commit 29f984f on run 10's layout). The
+  current main slices all of them in 25 slice rows, not yet signed off.
+* Release 1.0's synthesis merges the per-tap LMS sign and step registers that the specification
+  places at each tap column. The current main keeps them.
 * The ECO router skips some rules against the nets it holds. The round check catches violations
   between a rerouted and a held net, and the sign-off routing check and DRC have the last word.
 
