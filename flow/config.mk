@@ -64,6 +64,17 @@ CHANNEL_DENSITY := 50
 TAP_CELL      := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
 TAP_DISTANCE  := 25
 
+# spare cells
+# A group is one of each cell below, with a TIELO and a TIEHI for its inputs. Groups sit on a
+# grid of columns by rows over the core, and grid points on the SRAM row are dropped.
+SPARE_PREFIX  := spare_
+SPARE_CELLS   := $(foreach cell,XOR2x2 XOR2x2 XNOR2x2 MAJx2 AO21x1 OA21x2 AO22x1 AOI21x1 NAND2x1 NOR2x1 \
+                   INVx1 INVx1 BUFx2 SDFHx1 SDFHx1,$(cell)_ASAP7_75t_$(PRIMARY_TAG))
+SPARE_TIED_HIGH := NOR2x1_ASAP7_75t_$(PRIMARY_TAG)
+SPARE_GRID    := 10 4
+# kept from the core edges, where the port buffers go
+SPARE_EDGE_CLEARANCE := 5.0
+
 # placement
 PLACE_DENSITY := 0.62
 SLICE_ROW_PITCH := 6

@@ -18,6 +18,7 @@ export DFF_LIB DONT_USE ABC_DELAY_PS ABC_DRIVER ABC_LOAD_FF TIE_HI TIE_LO SYNTH_
 export DIE_SIZE START_UTILIZATION_MAX UTILIZATION_CEILING CORE_MARGIN SITE PIN_LAYER_H PIN_LAYER_V
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL MACRO_HALO CHANNEL_DENSITY TAP_CELL TAP_DISTANCE
 export PLACE_DENSITY SLICE_TABLE SLICE_BITS SLICE_ROW_PITCH SLICE_ROW_SPAN DPL_MAX_DISPLACEMENT SCAN_CHAINS SCAN_PCLK_CHAIN
+export SPARE_PREFIX SPARE_CELLS SPARE_TIED_HIGH SPARE_GRID SPARE_EDGE_CLEARANCE
 export SDC_FUNC SDC_SHIFT ASYNC_INPUTS
 export REPORTS_DIR := $(REPORTS)
 export FLOW_SCRIPTS := $(SCRIPTS)
@@ -35,7 +36,7 @@ COMMON_TCL     := $(SCRIPTS)/load.tcl
 FORCE:
 
 synth: $(FLOW_BUILD)/1_synth.v
-floorplan: $(FLOW_BUILD)/2_floorplan.odb
+floorplan: $(FLOW_BUILD)/2_5_spares.odb
 place: $(FLOW_BUILD)/3_place_dp.odb $(REPORTS)/timing_ss_func.txt
 	$(call run,check_floorplan_dp) $(ODB_PY) $(SCRIPTS)/check_floorplan.py $(FLOW_BUILD)/3_place_dp.odb
 	IN_ODB=$(FLOW_BUILD)/3_place_dp.odb CHECK_GRID=1 $(call run,check_supply_dp) $(OPENROAD) $(SCRIPTS)/check_supply.tcl
@@ -79,12 +80,21 @@ $(STAMPS)/2_floorplan: $(FLOW_BUILD)/2_3_macros.odb FORCE
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	IN_ODB=$(FLOW_BUILD)/2_3_macros.odb OUT_ODB=$@ $(call run,2_4_pdn) $(OPENROAD) $(SCRIPTS)/pdn.tcl
 
+# spare cell groups, fixed before placement
+$(STAMPS)/2_5_spares: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(START_UTILIZATION_MAX) $(TIE_HI) $(TIE_LO) \
+	  $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIED_HIGH) $(SPARE_GRID) $(SPARE_EDGE_CLEARANCE),\
+	  $< $(SCRIPTS)/spares.py $(SCRIPTS)/plan.py)
+$(FLOW_BUILD)/2_5_spares.odb: $(STAMPS)/2_5_spares
+	IN_ODB=$(FLOW_BUILD)/2_floorplan.odb OUT_ODB=$@ SPARES_OUT=$(REPORTS)/spares.tsv \
+	  $(call run,2_5_spares) $(ODB_PY) $(SCRIPTS)/spares.py
+
 # global placement
-$(STAMPS)/3_place_gp: $(FLOW_BUILD)/2_floorplan.odb FORCE
+$(STAMPS)/3_place_gp: $(FLOW_BUILD)/2_5_spares.odb FORCE
 	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),\
 	  $< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_gp.tcl)
 $(FLOW_BUILD)/3_place_gp.odb: $(STAMPS)/3_place_gp
-	IN_ODB=$(FLOW_BUILD)/2_floorplan.odb OUT_ODB=$@ $(call run,3_1_place_gp) $(OPENROAD) $(SCRIPTS)/place_gp.tcl
+	IN_ODB=$(FLOW_BUILD)/2_5_spares.odb OUT_ODB=$@ $(call run,3_1_place_gp) $(OPENROAD) $(SCRIPTS)/place_gp.tcl
 
 # sliced register bits as the RTL declares them, for the slot stage and the slice check
 $(STAMPS)/slice_registers: FORCE
@@ -111,7 +121,7 @@ $(FLOW_BUILD)/3_place_slices.odb: $(STAMPS)/3_place_slices
 
 # scan flops and chains
 $(STAMPS)/3_place_scan: $(FLOW_BUILD)/3_place_slices.odb FORCE
-	$(call stamp,$(SITE) $(MACROS) $(SCAN_CHAINS) $(SCAN_PCLK_CHAIN),$< $(SCRIPTS)/scan.py)
+	$(call stamp,$(SITE) $(MACROS) $(SCAN_CHAINS) $(SCAN_PCLK_CHAIN) $(SPARE_PREFIX),$< $(SCRIPTS)/scan.py)
 $(FLOW_BUILD)/3_place_scan.odb: $(STAMPS)/3_place_scan
 	IN_ODB=$(FLOW_BUILD)/3_place_slices.odb OUT_ODB=$@ CHAINS_OUT=$(REPORTS)/scan_chains.tsv $(call run,3_4_scan) $(ODB_PY) $(SCRIPTS)/scan.py
 

@@ -14,8 +14,31 @@ if {[info exists ::env(CHECK_RELEASE)]} {
 }
 
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set problems [string trim [sta::redirect_string_end]]
+
+# Spare flops have their clocks tied low on purpose, so they alone may be unclocked.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set report [string trim [sta::redirect_string_end]]
+if {$report ne ""} {
+  if {![regexp {There are (\d+) unclocked register/latch pins} $report -> count]} {
+    error "check_setup -no_clock printed a report that this script cannot read:\n$report"
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^\s+(\S+)$} $report] {
+    lappend pins $pin
+  }
+  set others [lsearch -all -inline -not $pins "$::env(SPARE_PREFIX)*"]
+  if {[llength $pins] != $count} {
+    error "check_setup -no_clock counts $count unclocked pins and lists [llength $pins]"
+  }
+  puts "[expr {$count - [llength $others]}] spare flop clock pins are unclocked, as they should be"
+  if {[llength $others]} {
+    append problems "\n[llength $others] unclocked register/latch pins:\n  [join $others "\n  "]"
+  }
+}
+set problems [string trim $problems]
 if {$problems ne ""} {
   puts $problems
   error "$::env(CHECK_SDC) leaves timing unchecked"
