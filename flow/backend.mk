@@ -53,7 +53,7 @@ $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 
 # clock slew, latency and skew at TT
 $(STAMPS)/clock_cts: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(CLOCK_SLEW_LIMIT_PS),$< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/clock_report.tcl)
+	$(call stamp,$(CLOCK_SLEW_LIMIT_PS) $(SPARE_PREFIX),$< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/clock_report.tcl)
 $(REPORTS)/clock_cts.txt: $(STAMPS)/clock_cts
 	IN_ODB=$(FLOW_BUILD)/4_cts.odb OUT_REPORT=$@ CORNERS=tt \
 	  $(call run,clock_cts) $(OPENROAD) $(SCRIPTS)/clock_report.tcl

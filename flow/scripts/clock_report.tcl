@@ -17,7 +17,13 @@ set lines {}
 set worst 0.0
 set worst_pin ""
 set over 0
-set sinks [all_registers -clock_pins]
+# Spare flops have their clocks tied low, so they are left out.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match "$::env(SPARE_PREFIX)*" [get_full_name [$pin instance]]]} {
+    lappend sinks $pin
+  }
+}
 foreach inst [get_cells -filter "ref_name =~ ICG*" *] {
   lappend sinks [get_pins -of $inst -filter "name == CLK"]
 }

@@ -9,6 +9,7 @@ db, block = open_block(setting("IN_ODB"))
 plan = Plan(db, block)
 chain_count = setting("SCAN_CHAINS", int)
 pclk_chain = setting("SCAN_PCLK_CHAIN", int)
+spare_prefix = setting("SPARE_PREFIX")
 plain = re.compile(r"^DFFHQN(x\d+)_ASAP7_75t_(\w+)$")
 
 
@@ -46,9 +47,14 @@ def net_of(term_name):
 scan_enable = net_of("scan_en")
 domains = {"clk": [], "pclk": []}
 kept = []
+spares = 0
 for inst in list(block.getInsts()):
     master = inst.getMaster()
     if not master.isSequential() or master.isBlock():
+        continue
+    # Spare flops stay off the chains, with their inputs tied and no clock.
+    if inst.getName().startswith(spare_prefix):
+        spares += 1
         continue
     match = plain.match(master.getName())
     if not match:
@@ -134,6 +140,7 @@ for index, chain in enumerate(chains):
     print(f"chain {index}: {len(chain)} flops")
 gates = [inst for inst in kept if inst.getMaster().getName().startswith("ICG")]
 print(f"{len(gates)} clock gates, which scan_en opens in shift")
+print(f"{spares} spare flops, not on a chain")
 for inst in kept:
     if inst not in gates:
         print(f"no scan twin, not on a chain: {inst.getName()} ({inst.getMaster().getName()})")
