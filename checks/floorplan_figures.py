@@ -13,6 +13,7 @@ from layout import fail, open_design  # noqa: E402
 DIE_UM = (198.72, 99.36)
 ASPECT = 2.0
 START_UTILIZATION_PCT = (53.5, 58.0)
+SPARE_PREFIX = "spare_"
 HALO_UM = 2.0
 PIN_SIDES = {
     "west": ("adc_", "pi_code"),
@@ -56,7 +57,7 @@ check((die.xMin(), die.yMin()) == (0, 0) and (width, height) == tuple(round(valu
       f"die equals the frozen outline {DIE_UM[0]:g} x {DIE_UM[1]:g} um")
 
 # Starting utilization: the synthesized cells and the macros over the core, with the taps
-# that the floorplan adds.
+# and spare cells that the floorplan adds.
 _, synth_block = open_design(synthesized)
 synth_die = synth_block.getDieArea()
 if (synth_die.xMin(), synth_die.yMin(), synth_die.xMax(), synth_die.yMax()) != \
@@ -68,12 +69,14 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 macro_area = sum(area(inst.getMaster()) for inst in macros)
 tap_area = sum(area(inst.getMaster()) for inst in block.getInsts()
                if inst.getMaster().getType() == "CORE_WELLTAP")
+spare_area = sum(area(inst.getMaster()) for inst in block.getInsts() if inst.getName().startswith(SPARE_PREFIX))
 core_area = core.dx() * core.dy() / dbu / dbu
-start = 100.0 * (synth_cells + macro_area + tap_area) / core_area
+start = 100.0 * (synth_cells + macro_area + tap_area + spare_area) / core_area
 print(f"      synthesized cells {synth_cells:.1f} um2, macros {macro_area:.1f} um2, taps {tap_area:.1f} um2, "
-      f"core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
+      f"spares {spare_area:.1f} um2, core {um(core.dx()):.3f} x {um(core.dy()):.3f} um")
 check(START_UTILIZATION_PCT[0] <= start <= START_UTILIZATION_PCT[1],
-      f"starting utilization {start:.2f}% ({100.0 * (synth_cells + macro_area) / core_area:.2f}% without taps), "
+      f"starting utilization {start:.2f}% ({100.0 * (synth_cells + macro_area) / core_area:.2f}% without taps "
+      f"and spares), "
       f"from {START_UTILIZATION_PCT[0]:g} to {START_UTILIZATION_PCT[1]:g}%")
 final_cells = sum(area(inst.getMaster()) for inst in block.getInsts()
                   if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER")

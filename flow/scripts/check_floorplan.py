@@ -1,4 +1,6 @@
 """Holds a placed database (argument) and the flow's settings to the floorplan targets."""
+import collections
+import re
 import sys
 
 from plan import MACRO_PAIRS, PAIR_ORIENTS, Plan, open_block, setting
@@ -43,7 +45,9 @@ target = setting("START_UTILIZATION_MAX", float)
 outline = f"{um(core.dx()):.3f} x {um(core.dy()):.3f} um"
 # Scan flops, repair buffers and the tree add area after the outline is set, so once scan
 # is in, the placement is held to a ceiling instead of the starting target.
-scanned = any(inst.getMaster().getName().startswith("SDFH") for inst in block.getInsts())
+prefix = setting("SPARE_PREFIX")
+scanned = any(inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith(prefix)
+              for inst in block.getInsts())
 if scanned:
     ceiling = setting("UTILIZATION_CEILING", float)
     check(utilization <= ceiling, f"utilization {utilization:.1f}% of {outline} (ceiling {ceiling:.0f}%)")
@@ -116,6 +120,68 @@ if legal:
     check(inside + in_halo == 0, f"{inside} cells inside a macro and {in_halo} in a halo")
 else:
     print(f"note  {inside} cells inside a macro and {in_halo} in a halo before legalization")
+
+# spare groups: the planned count and mix, fixed on legal sites off the slice rows, every
+# input on the group's own tie cell, outputs open, so no spare flop is a clock sink or on a chain
+columns, grid_rows = (int(value) for value in setting("SPARE_GRID").split())
+sram_west, sram_south = plan.macro_row_west() - plan.halo, plan.macro_y - plan.halo
+planned = sum(1 for j in range(grid_rows) for i in range(columns)
+              if not (core.xMin() + i * (core.dx() // columns) + core.dx() // columns // 2 >= sram_west
+                      and core.yMin() + j * (core.dy() // grid_rows) + core.dy() // grid_rows // 2 >= sram_south))
+tie_low, tie_low_pin = setting("TIE_LO").split()
+tie_high, tie_high_pin = setting("TIE_HI").split()
+mix = sorted(setting("SPARE_CELLS").split() + [tie_low, tie_high])
+tied_high = set(setting("SPARE_TIED_HIGH").split())
+slice_y = {plan.row_y(row) for row in plan.slice_rows(setting("SLICE_BITS", int))}
+spare_name = re.compile(re.escape(prefix) + r"(\d+)_[a-z0-9]+_\d+$")
+groups = collections.defaultdict(list)
+for inst in block.getInsts():
+    match = spare_name.match(inst.getName())
+    if match:
+        groups[match.group(1)].append(inst)
+    elif inst.getName().startswith(prefix):
+        check(False, f"{inst.getName()} has the spare prefix but not the name of a group's cell")
+check(len(groups) == planned, f"{len(groups)} spare groups ({planned} planned on a {columns} x {grid_rows} grid)")
+odd_mix = [group for group, insts in groups.items() if sorted(inst.getMaster().getName() for inst in insts) != mix]
+check(not odd_mix, f"{len(odd_mix)} spare groups without the planned {len(mix)} cells")
+spares = [inst for insts in groups.values() for inst in insts]
+loose = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED")
+         or not inst.isDoNotTouch()
+         or (inst.getBBox().xMin() - core.xMin()) % plan.site_width
+         or (inst.getBBox().yMin() - core.yMin()) % plan.row_height
+         or inst.getBBox().yMin() in slice_y]
+check(not loose, f"{len(spares)} spare cells fixed and dont_touch on sites off the slice rows, {len(loose)} not"
+      + (f" ({loose[0]} first)" if loose else ""))
+untied = []
+for group, insts in groups.items():
+    levels = {}
+    for inst in insts:
+        for name, pin in ((tie_low, tie_low_pin), (tie_high, tie_high_pin)):
+            if inst.getMaster().getName() == name:
+                levels[name] = inst.findITerm(pin).getNet()
+    for inst in insts:
+        master = inst.getMaster().getName()
+        if master in (tie_low, tie_high):
+            net = levels[master]
+            if net is None:
+                untied.append(f"{inst.getName()} drives nothing")
+            elif not net.isDoNotTouch():
+                untied.append(f"{net.getName()} is not dont_touch")
+            elif any(not iterm.getInst().getName().startswith(f"{prefix}{group}_") for iterm in net.getITerms()):
+                untied.append(f"{inst.getName()} drives cells outside its group")
+            continue
+        wanted = levels.get(tie_high if master in tied_high else tie_low)
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if iterm.isInputSignal() and (net is None or net != wanted):
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not on its tie cell")
+            elif iterm.isOutputSignal() and net is not None:
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName()}")
+check(not untied, f"spare inputs on their group's tie cell and outputs open, {len(untied)} faults")
+for line in untied[:10]:
+    print(f"      {line}")
 
 # pin sides
 sides = {"west": ("adc_", "pi_code"), "east": ("sym_",),
