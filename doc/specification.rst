@@ -49,8 +49,9 @@ pclk         100 MHz                              the host's APB clock, asynchro
 ============ ==================================== =================================================
 
 The timing modes are ``func`` and ``shift``. In ``shift`` mode scan_en is 1 and both clocks run at
-100 MHz. Every flop is on a scan chain. Clock gates use the kit's ICG through a wrapper, with the
-SE pin on scan_en, so every gated clock runs during shift.
+100 MHz. Every flop is on a scan chain but the reset synchronizers and the spare flops (see Spare
+cells). Clock gates use the kit's ICG through a wrapper, with the SE pin on scan_en, so every gated
+clock runs during shift.
 
 Settings cross from pclk to clk through a free-running refresh loop (described in the interface
 description). The only other crossings are the reset synchronizers, the clk-domain reset level
@@ -789,6 +790,79 @@ arrival. The SRAM clock pins hang on the register tree. ICGs gate the registers 
 pilots (LMS coefficients and accumulators, pilot path and smoother) and the pclk register file.
 pclk has its own small tree. Cells are RVT and LVT, and SLVT is used only where timing needs it, at
 most 25% of the cells, counted by the project's own script.
+
+
+Spare cells
+===========
+
+The block carries groups of spare cells, so that a late fix can be made in the metal layers alone.
+The mix of a group follows the logic that it may have to repair. Run 10's synthesized netlist has
+57,504 standard cells of these kinds, and the synthesis statistics split them by unit:
+
+================ ====== ========= ================ ==================
+Kind             Cells  Share     Datapath share   Other units' share
+================ ====== ========= ================ ==================
+XOR2, XNOR2      13,862 24.1%     26.9%            19.1%
+AO, OA           10,175 17.7%     19.3%            14.7%
+flops            7,664  13.3%     9.9%             20.1%
+AND, OR          7,089  12.3%     12.6%            11.9%
+NAND, NOR        5,938  10.3%     11.1%            9.0%
+inverters        4,858  8.4%      6.7%             12.1%
+buffers          3,173  5.5%      5.7%             4.6%
+AOI, OAI         2,491  4.3%      4.3%             4.5%
+MAJ              2,177  3.8%      3.5%             4.2%
+================ ====== ========= ================ ==================
+
+The datapath units (everything under ``u_datapath``, 37,017 cells in the south band) are adders,
+multipliers and rounding, so XOR2, XNOR2 and AO/OA cells dominate them. The pilot path, the
+smoother and the control units (20,517 cells) hold twice the share of flops, and the settings
+synchronizer is almost half flops. A group therefore has 15 logic cells in about these shares,
+with two tie cells for their inputs:
+
+============ ===== =================================================================
+Cell         Count Use in a fix
+============ ===== =================================================================
+XOR2x2       2     sums and signs, with the MAJ a full adder bit
+XNOR2x2      1
+MAJx2        1     carry
+AO21x1       1
+OA21x2       1
+AO22x1       1     2:1 multiplexer with one of the inverters (the kit has no MUX cell)
+AOI21x1      1
+NAND2x1      1
+NOR2x1       1
+INVx1        2
+BUFx2        1
+SDFHx1       2     the design's flop, as scan insertion leaves it
+TIELOx1      1     ties every input but the NOR2's
+TIEHIx1      1     ties the NOR2's inputs, so that its p-channel stack is off
+============ ===== =================================================================
+
+Every cell is RVT. A group stands in one row, 8.154 um long, and covers 2.20 um2. The flop's clock,
+data, scan enable and scan input are tied low, so a spare flop is no clock sink and is on no scan
+chain, and every output is left open. The spares and their tie nets are dont_touch, so that no
+resizer step splits, sizes or removes them.
+
+The groups stand on a grid of 10 columns by 4 rows over the core, one group at each grid point, so
+they are 19.44 um apart from west to east and 23.76 um from south to north. The eight points on
+the SRAM row (its macros, halos and channels) are dropped, which leaves 32 groups with 544 cells,
+0.95% of the netlist's cells. Each group takes the free run of sites nearest its grid point, within
+half a pitch, but never in a bit row of the slice stack, over a tap or a blockage, or within 5 um of
+the core edge, where the port buffers go. Two grid rows fall inside the slice stack, so 20 groups
+sit between its bit rows, next to the datapath registers that a fix would most likely touch. The
+farthest cells from a group are the registers at the north end of the symbol buffers' channel,
+about 60 um away.
+
+The spares add 70.5 um2 to the placement, 0.38% of the 18,476 um2 core. With the taps as placed,
+the starting utilization rises from 54.27% to 54.65% (the floorplan stage, which estimates the
+taps, reports 54.5% before the spares). The spare stage stops the flow above 58%, as the floorplan
+stage does.
+
+The spares are placed after the power grid and before global placement (2_5_spares.odb) and
+fixed. Each cell is named ``spare_<group>_<kind>_<index>`` (``spare_07_xor2_1`` is the second XOR2
+of group 7), and the tie nets are ``spare_<group>_low`` and ``spare_<group>_high``. The floorplan
+check holds every placed database to the count, the mix, fixed sites off the bit rows, the ties
+and the open outputs.
 
 
 Power
