@@ -367,9 +367,51 @@ The kit's scan flop has only an inverting output, so every stage inverts, and a 
 length returns its input inverted. No chain mixes clocks, and no chain ends on a synchronizer's
 first stage. A full load takes 1018 shift cycles (10.2 us). Off the chains are the four
 reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
-latches and the SRAM contents. The chains of a layout are listed in
+latches, the SRAM contents and the 64 spare flops. The chains of a layout are listed in
 build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
 chain of the final netlist (run 10: all eight chains PASS). No test patterns are delivered.
+
+
+Spare cells
+===========
+
+The block carries 32 groups of spare cells, 544 cells in all, so that a late fix can be made in
+the metal layers alone. Each group stands in one row, 8.154 um long, and holds two XOR2x2, an
+XNOR2x2, a MAJx2, an AO21x1, an OA21x2, an AO22x1, an AOI21x1, a NAND2x1, a NOR2x1, two INVx1, a
+BUFx2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1, all RVT. The specification derives the mix
+and the spacing. Run 10's layout has no spares yet. On its floorplan, flow/scripts/spares.py puts
+the groups at these places (build/flow/reports/spares.tsv lists every cell):
+
+========== ========= ===============================================================
+Groups     y (um)    x of each group's west end (um)
+========== ========= ===============================================================
+0 to 9     14.04     7.78, 27.22, 46.66, 66.10, 85.54, 104.98, 124.42, 143.86, 163.30,
+                     182.74
+10 to 19   37.53     as groups 0 to 9
+20 to 25   61.29     7.78, 27.22, 46.66, 66.10, 85.54, 103.95
+26 to 31   85.05     as groups 20 to 25
+========== ========= ===============================================================
+
+Where a tap is in the way, a group stands one row (0.27 um) farther north. That is the case for
+groups 6, 12, 17, 22 and 28. There are no spares on the SRAM row, so the registers in the macro
+channels are the cells farthest from a group.
+
+Every cell is named ``spare_<group>_<kind>_<index>`` (``spare_07_nor2_0``), and the tie nets are
+``spare_<group>_low`` and ``spare_<group>_high``. Every input is on the group's TIELO, but the
+NOR2's, which is on its TIEHI. That includes the flops' clock, data, scan enable and scan input, so
+the spare flops are no clock sinks and are on no chain. Outputs are left open. The spares are
+fixed, and they and their tie nets are dont_touch.
+
+A fix on the final database uses the spares nearest the logic that it changes. For each spare, the
+ECO script clears dont_touch on the cell and its tie net (OpenDB refuses to reconnect them
+otherwise), moves the inputs from the tie net to the nets of the fix and connects the output to
+its loads, which are taken off their old driver. Inputs that the fix does not need stay tied, and
+the group's TIELO and TIEHI give any constant that it needs. A spare flop takes its clock from the
+nearest ungated clk leaf, as the SRAMs do, and stays off the chains unless the fix also threads its
+SI and QN. Only the changed nets are routed again. Every cell, the spares included, keeps its
+place and master, so the layers below the first metal do not change. The ECO's own sign-off
+configuration compares the result with its start in a ``[frozen]`` table and names the rewired
+spares in its ``except`` list (``spare_*``).
 
 
 Bit slices

@@ -115,6 +115,10 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are 32 bits wide at word addresses, so the byte-address bits are not decoded, and no register has a field above bit 27"
 
+# The spare cells (spare_*) need no entry. Their inputs are on tie cells and their outputs are
+# open, and structure reports no constant output, unread input or undriven net for them. An
+# entry for them would match no finding, which fails.
+
 # hand-off views: the committed abstract and timing models against the ones make views just built
 [[rebuilt]]
 committed = "views/qrx_dsp.lef"
