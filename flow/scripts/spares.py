@@ -184,5 +184,5 @@ print(f"{len(targets)} spare groups of {len(cells)} cells ({len(logic)} and 2 ti
 print(f"starting utilization {before:.2f}% before the spares, {after:.2f}% with them")
 limit = setting("START_UTILIZATION_MAX", float)
 if after > limit:
-    raise SystemExit(f"starting utilization {after:.2f}% with the spares is above {limit:.0f}%")
+    raise SystemExit(f"starting utilization {after:.2f}% with the spares is above {limit:g}%")
 save(db, setting("OUT_ODB"))
