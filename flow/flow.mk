@@ -82,7 +82,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 
 # spare cell groups, fixed before placement
 $(STAMPS)/2_5_spares: $(FLOW_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(START_UTILIZATION_MAX) $(TIE_HI) $(TIE_LO) \
+	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(SLICE_ROW_SPAN) $(START_UTILIZATION_MAX) $(TIE_HI) $(TIE_LO) \
 	  $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIED_HIGH) $(SPARE_GRID) $(SPARE_EDGE_CLEARANCE),\
 	  $< $(SCRIPTS)/spares.py $(SCRIPTS)/plan.py)
 $(FLOW_BUILD)/2_5_spares.odb: $(STAMPS)/2_5_spares

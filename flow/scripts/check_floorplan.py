@@ -132,7 +132,7 @@ tie_low, tie_low_pin = setting("TIE_LO").split()
 tie_high, tie_high_pin = setting("TIE_HI").split()
 mix = sorted(setting("SPARE_CELLS").split() + [tie_low, tie_high])
 tied_high = set(setting("SPARE_TIED_HIGH").split())
-slice_y = {plan.row_y(row) for row in plan.slice_rows(setting("SLICE_BITS", int))}
+slice_y = {plan.row_y(row) for row in plan.slice_lane_rows(setting("SLICE_BITS", int))}
 spare_name = re.compile(re.escape(prefix) + r"(\d+)_[a-z0-9]+_\d+$")
 groups = collections.defaultdict(list)
 for inst in block.getInsts():

@@ -119,5 +119,9 @@ class Plan:
         first = (self.band_rows - span) // 2
         return [first + bit * self.slice_pitch for bit in range(bits)]
 
+    def slice_lane_rows(self, bits):
+        """Every core row that holds a lane of a slice row."""
+        return [first + lane for first in self.slice_rows(bits) for lane in range(self.slice_span)]
+
     def row_y(self, row):
         return self.band_bottom + row * self.row_height

@@ -51,9 +51,9 @@ for inst in block.getInsts():
     elif inst.isFixed():
         fixed[box.yMin()].append((box.xMin(), box.xMax()))
 
-# Rows that may take a group: none of the slice rows, which the slot stage fills with
+# Rows that may take a group: none of the slice rows' lanes, which the slot stage fills with
 # columns of sliced registers.
-slice_y = {plan.row_y(row) for row in plan.slice_rows(setting("SLICE_BITS", int))}
+slice_y = {plan.row_y(row) for row in plan.slice_lane_rows(setting("SLICE_BITS", int))}
 core = plan.core
 rows = [row for row in block.getRows()
         if row.getBBox().yMin() not in slice_y
