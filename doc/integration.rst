@@ -379,21 +379,21 @@ The block carries 32 groups of spare cells, 544 cells in all, so that a late fix
 the metal layers alone. Each group stands in one row, 8.154 um long, and holds two XOR2x2, an
 XNOR2x2, a MAJx2, an AO21x1, an OA21x2, an AO22x1, an AOI21x1, a NAND2x1, a NOR2x1, two INVx1, a
 BUFx2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1, all RVT. The specification derives the mix
-and the spacing. Run 10's layout has no spares yet. On its floorplan, flow/scripts/spares.py puts
-the groups at these places (build/flow/reports/spares.tsv lists every cell):
+and the spacing. flow/scripts/spares.py puts the groups at these places in run 12
+(build/flow/reports/spares.tsv lists every cell):
 
 ========== ========= ===============================================================
 Groups     y (um)    x of each group's west end (um)
 ========== ========= ===============================================================
-0 to 9     14.04     7.78, 27.22, 46.66, 66.10, 85.54, 104.98, 124.42, 143.86, 163.30,
+0 to 9     13.77     7.78, 27.22, 46.66, 66.10, 85.54, 104.98, 124.42, 143.86, 163.30,
                      182.74
-10 to 19   37.53     as groups 0 to 9
+10 to 19   37.80     as groups 0 to 9
 20 to 25   61.29     7.78, 27.22, 46.66, 66.10, 85.54, 103.95
 26 to 31   85.05     as groups 20 to 25
 ========== ========= ===============================================================
 
 Where a tap is in the way, a group stands one row (0.27 um) farther north. That is the case for
-groups 6, 12, 17, 22 and 28. There are no spares on the SRAM row, so the registers in the macro
+groups 2, 7, 16, 22 and 28. Groups 0 to 19 stand between the slice rows' lanes. There are no spares on the SRAM row, so the registers in the macro
 channels are the cells farthest from a group.
 
 Every cell is named ``spare_<group>_<kind>_<index>`` (``spare_07_nor2_0``), and the tie nets are
@@ -417,25 +417,30 @@ spares in its ``except`` list (``spare_*``).
 Bit slices
 ==========
 
-The sliced registers (the equalizer's hold, coefficient and accumulator registers and the pipeline
-registers of both derotators) sit in rows of one bit each that run west to east across both
-polarizations. flow/scripts/slices.py places them, and flow/slices.tsv names them: one line per
-group, with a pattern on the register's RTL name and the slice row of its bit 0. Every script
-that uses the table reads it through flow/scripts/slice_table.py. Bit rows are six cell rows
-apart, from y = 12.15 um (bit 0) to 42.93 um (bit 19), and the placement stage writes each
-register's slot into build/flow/reports/slice_slots.tsv.
+Every register of the frequency derotator, the equalizer and the phase derotator is sliced, but
+the equalizer's commit counter. The registers sit in slice rows of one bit each that run west to
+east across both polarizations, and each slice row is three cell rows (lanes). flow/slices.tsv
+names the registers: one line per group, with a pattern on the flop's name and the slice row of
+its bit 0. flow/slice_rules.tsv lists the sliced units and the registers without a slot of their
+own, each with its reason. Every script that reads the two files goes through
+flow/scripts/slice_table.py. Slice rows start six cell rows apart, from y = 7.83 um (bit 0) to
+46.71 um (bit 24), and flow/scripts/slices.py writes each register's slot (bit row, cell row and
+x) into build/flow/reports/slice_slots.tsv.
 
 The sliced registers are counted in the RTL, not in the netlist. flow/scripts/rtl_registers.tcl
 elaborates the RTL as synthesis reads it and lists every register bit, and
-flow/scripts/slice_registers.py sorts the sliced bits into the table's groups in
-build/flow/reports/slice_registers.tsv. Synthesis keeps each sliced register's RTL name on its
-flop, and the slot stage stops when the flops of a group differ from its RTL register bits. A
-register that synthesis had named after another net would otherwise get no slot.
+flow/scripts/slice_registers.py sorts the bits of the sliced units into the table's groups in
+build/flow/reports/slice_registers.tsv. Synthesis keeps each register's RTL name on its flop, but
+for the equalizer's outputs, which it names after their ports (an alias rule gives the name). The
+slot stage stops when the flops of a group differ from its RTL register bits, other than bits that
+a rule lets synthesis remove.
 
 ``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another),
-the slot report and the RTL count. It fails when a group has fewer slots than RTL register bits,
-or when a sliced register is missing, unplaced or more than two rows or 2 um from its slot. On
-run 10 it found 648 sliced registers, as many as the RTL declares, and every one on its slot.
+the slot report, the RTL register list and the rules. It takes every register bit of the three
+units from the RTL, and fails when one has no slot (unless a rule exempts it, or lets synthesis
+remove it and the layout has no flop for it), or when a sliced register is missing, unplaced or
+more than two rows or 2 um from its slot. On release 1.0's layout (run 10) it finds 1,540
+register bits without a slot.
 
 
 Reference model on a capture

@@ -847,14 +847,14 @@ The groups stand on a grid of 10 columns by 4 rows over the core, one group at e
 they are 19.44 um apart from west to east and 23.76 um from south to north. The eight points on
 the SRAM row (its macros, halos and channels) are dropped, which leaves 32 groups with 544 cells,
 0.95% of the netlist's cells. Each group takes the free run of sites nearest its grid point, within
-half a pitch, but never in a bit row of the slice stack, over a tap or a blockage, or within 5 um of
+half a pitch, but never in a lane of the slice stack, over a tap or a blockage, or within 5 um of
 the core edge, where the port buffers go. Two grid rows fall inside the slice stack, so 20 groups
-sit between its bit rows, next to the datapath registers that a fix would most likely touch. The
+sit between its slice rows, next to the datapath registers that a fix would most likely touch. The
 farthest cells from a group are the registers at the north end of the symbol buffers' channel,
 about 60 um away.
 
 The spares add 70.5 um2 to the placement, 0.38% of the 18,476 um2 core. With the taps as placed,
-the starting utilization rises from 54.27% to 54.65% (the floorplan stage, which estimates the
+the starting utilization rises from 54.28% to 54.66% in run 12 (the floorplan stage, which estimates the
 taps, reports 54.5% before the spares). The spare stage stops the flow above 58%, as the floorplan
 stage does.
 
