@@ -38,10 +38,13 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(CORNERS_TCL) 
 	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< IN_SDC=$(MODEL_SDC) OUT_LIB=$@ CORNERS=$* \
 	  $(call run,6_model_$*) $(OPENROAD) $(SCRIPTS)/views.tcl
 
-# constraints by mode, netlist and GDS
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+# Constraints by mode, read without the sign-off command's helper. The port budgets count from
+# the reference registers that the helper picks on the final layout with SS and FF loaded.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_ss.spef $(CORNERS_TCL) $(SCRIPTS)/resolve_sdc.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$(VIEWS)/$(DESIGN)_ss.spef MODE_SDC=$< OUT_SDC=$@ \
+	  $(call run,6_sdc_$*) $(OPENROAD) $(SCRIPTS)/resolve_sdc.tcl
+
+# netlist and GDS
 $(VIEWS)/$(DESIGN).v: $(FLOW_BUILD)/6_final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -60,7 +63,7 @@ $(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef $(SCRIPTS)/clock_report.tcl
 # The views as the chip reads them: the abstract against the layout, and the port budgets
 # timed through both Liberty models and through the netlist with its parasitics.
 VIEW_BUDGETS := $(REPORTS)/views_budgets.txt
-views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) \
+views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC) \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
              $(VIEWS)/$(DESIGN)_func.sdc
 	status=0; \

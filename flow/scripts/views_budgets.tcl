@@ -74,8 +74,8 @@ proc earlier {report corner} {
 }
 
 # VIEW is model (the corner's timing model as the one instance of a chip), netlist (the netlist
-# and its parasitics under the func SDC, as signed off) or bare (the same without derates and
-# driving cells, as the models are written).
+# and its parasitics under the project's func constraints, as signed off) or bare (the same
+# without derates and driving cells, as the models are written).
 set lines {}
 if {$view eq "model"} {
   read_liberty $views/$::env(DESIGN)_$corner.lib
@@ -149,7 +149,7 @@ if {$view eq "model"} {
   read_spef $spef
   set ::clock_tree_built 1
   if {$view eq "netlist"} {
-    source $views/$::env(DESIGN)_func.sdc
+    source $::env(SDC_FUNC)
   } else {
     source $::env(MODEL_SDC)
     unset_timing_derate
