@@ -60,12 +60,14 @@ $(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef $(SCRIPTS)/clock_report.tcl
 	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< OUT_REPORT=$@ CORNERS=$* \
 	  $(call run,clock_6_$*) $(OPENROAD) $(SCRIPTS)/clock_report.tcl
 
-# The views as the chip reads them: the abstract against the layout, and the port budgets
-# timed through both Liberty models and through the netlist with its parasitics.
+# The views as the chip reads them: the abstract against the layout, the port budgets timed
+# through both Liberty models and through the netlist with its parasitics, and each mode's SDC
+# against the project's constraints on the netlist at SS and FF.
 VIEW_BUDGETS := $(REPORTS)/views_budgets.txt
-views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC) \
+VIEW_SDC     := $(REPORTS)/views_sdc.txt
+views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC) $(SDC_SHIFT) \
              $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-             $(VIEWS)/$(DESIGN)_func.sdc
+             $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 	status=0; \
 	$(call run,views_lef) $(ODB_PY) $(SCRIPTS)/views_lef.py $(FLOW_BUILD)/6_final.odb $(VIEWS)/$(DESIGN).lef || status=1; \
 	rm -f $(VIEW_BUDGETS); \
@@ -74,6 +76,14 @@ views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC
 	    tool="$(OPENROAD)"; test $$view = model && tool="sta -no_splash -exit"; \
 	    CORNER=$$corner VIEW=$$view VIEWS_DIR=$(VIEWS) MODEL_SDC=$(MODEL_SDC) OUT_REPORT=$(VIEW_BUDGETS) \
 	      $(call run,views_$${view}_$${corner}) $$tool $(SCRIPTS)/views_budgets.tcl || status=1; \
+	  done; \
+	done; \
+	rm -f $(VIEW_SDC); \
+	for mode in $(VIEW_MODES); do \
+	  for from in constraints views; do \
+	    sdc=constraints/$$mode.sdc; test $$from = views && sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
+	    CORNERS="$(VIEW_CORNERS)" MODE=$$mode SDC_FROM=$$from MODE_SDC=$$sdc VIEWS_DIR=$(VIEWS) OUT_REPORT=$(VIEW_SDC) \
+	      $(call run,views_sdc_$${mode}_$${from}) $(OPENROAD) $(SCRIPTS)/views_sdc.tcl || status=1; \
 	  done; \
 	done; \
 	exit $$status
