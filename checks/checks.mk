@@ -89,10 +89,13 @@ check-port_clock:
 expect_failure = if { $(1); } > $(2) 2>&1; then echo "the check passed on its bad input"; exit 1; fi; \
 	grep -q -e $(3) $(2) || { echo "the check failed for another reason"; tail -n 5 $(2); exit 1; }
 
+# The hand-off SDC check of flow/views.mk has its bad inputs here too.
+SELFTEST_NAMES := $(CHECK_NAMES) views_sdc
+
 checks-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest
 	@failed=0; \
-	for name in $(CHECK_NAMES); do \
+	for name in $(SELFTEST_NAMES); do \
 	  log=$(CHECKS_BUILD)/selftest/$$name.log; \
 	  if $(MAKE) --no-print-directory selftest-$$name > $$log 2>&1; then \
 	    echo "PASS $$name fails on its bad input"; \

@@ -8,7 +8,7 @@ VIEW_FILES   := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
 MODEL_SDC    := $(FLOW_BUILD)/objects/$(DESIGN)_model.sdc
 
-.PHONY: views views-check views-commit
+.PHONY: views views-check views-commit selftest-views_sdc
 views: $(VIEW_FILES) $(REPORTS)/timing_6_func.txt $(REPORTS)/timing_6_shift.txt \
        $(REPORTS)/clock_6_tt.txt $(REPORTS)/clock_6_ss.txt $(REPORTS)/clock_6_ff.txt
 
@@ -87,6 +87,28 @@ views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC
 	  done; \
 	done; \
 	exit $$status
+
+# The hand-off SDC check must fail on the func SDC with the ADC inputs' setup delay 1 ps longer,
+# at the ADC ports only, and on the project's own func SDC, which sources the helper. It reads
+# the views that make views has built.
+SELFTEST_SDC = $(CHECKS_BUILD)/selftest/views_sdc
+selftest-views_sdc:
+	@for file in $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef); do \
+	  test -f $$file || { echo "$$file is missing: make views builds it"; exit 1; }; \
+	done
+	rm -rf $(SELFTEST_SDC)
+	mkdir -p $(SELFTEST_SDC)
+	sed -f $(CHECK_CASES)/views_sdc_adc_delay.sed $(VIEWS)/$(DESIGN)_func.sdc > $(SELFTEST_SDC)/$(DESIGN)_func.sdc
+	@! cmp -s $(VIEWS)/$(DESIGN)_func.sdc $(SELFTEST_SDC)/$(DESIGN)_func.sdc || { echo "the bad input equals the hand-off SDC"; exit 1; }
+	CORNERS="$(VIEW_CORNERS)" MODE=func SDC_FROM=constraints MODE_SDC=$(SDC_FUNC) VIEWS_DIR=$(VIEWS) \
+	  OUT_REPORT=$(SELFTEST_SDC)/report.txt $(OPENROAD) $(SCRIPTS)/views_sdc.tcl > $(SELFTEST_SDC)/constraints.out 2>&1
+	@$(call expect_failure,CORNERS="$(VIEW_CORNERS)" MODE=func SDC_FROM=views MODE_SDC=$(SELFTEST_SDC)/$(DESIGN)_func.sdc \
+	  VIEWS_DIR=$(VIEWS) OUT_REPORT=$(SELFTEST_SDC)/report.txt $(OPENROAD) $(SCRIPTS)/views_sdc.tcl,\
+	  $(SELFTEST_SDC)/delay.out,'^func views FAIL .*adc_.* setup: ')
+	@! grep ' FAIL ' $(SELFTEST_SDC)/delay.out | grep -v 'adc_.* setup: ' || { echo "other figures failed too"; exit 1; }
+	@$(call expect_failure,CORNERS="$(VIEW_CORNERS)" MODE=func SDC_FROM=views MODE_SDC=$(SDC_FUNC) \
+	  VIEWS_DIR=$(VIEWS) OUT_REPORT=$(SELFTEST_SDC)/report.txt $(OPENROAD) $(SCRIPTS)/views_sdc.tcl,\
+	  $(SELFTEST_SDC)/helper.out,'^func views FAIL .* has a source command')
 
 # Copies of the abstract and the timing models for the repository, from the layout that
 # FLOW_BUILD holds. views/README.rst names that layout.
