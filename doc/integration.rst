@@ -524,9 +524,14 @@ its driving cell, so that the chip's own clock drivers are timed once. The model
 hold arcs against clk and pclk for every input that a register reads, except the resets, whose
 release has a setup arc only, and a clock-to-output arc for every output. The six APB inputs that
 no register reads (``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no arc. The models are of the
-func mode, with ``scan_en`` at 0, and there is none of the shift mode. The SDC files source the
-sign-off command's helper (/opt/signoff/sdc.tcl), which places the port budgets at the layout's
-mean clock arrival, so they are read with the netlist and its SPEF in OpenSTA or OpenROAD.
+func mode, with ``scan_en`` at 0, and there is none of the shift mode. The SDC files read alone, in
+plain SDC, because flow/scripts/resolve_sdc.tcl resolves the project's constraints on the run 10
+layout with SS and FF loaded, with the clocks propagated and every port delay counted from the
+clock pin of the register nearest the mean clock arrival. On the netlist and its SPEF they give
+exactly the slack of the project's constraints at both corners in both modes (``make
+views-check``). With one corner loaded, as sign-off times each corner, the project's constraints
+take the register nearest that corner's own mean instead, and port slack then differs from the
+hand-off SDC's by up to 0.7 ps.
 
 The abstract and both models are also kept in views/, and every whole sign-off run compares them
 with the ones just built. The slice placement script is flow/scripts/slices.py with its table
