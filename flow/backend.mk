@@ -9,7 +9,14 @@ CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER  := BUFx12_ASAP7_75t_L
 SETUP_MARGIN_PS  := 0
 HOLD_MARGIN_PS   := 15
+# Hold padding where repair_timing stops short (flow/scripts/hold_pad.tcl): only pins with
+# this much setup slack at SS are padded.
 HOLD_PAD_BUFFER  := BUFx2_ASAP7_75t_R
+HOLD_PAD_SETUP_FLOOR_PS := 100
+# Gated branches more than the tolerance early against the register tree get one root buffer
+# (about 25 ps at SS) for each step that they are early.
+GATE_DELAY_STEP_PS := 25
+GATE_SKEW_TOLERANCE_PS := 10
 TT_LIBS          := $(call corner_libs,TT)
 CLOCK_SLEW_LIMIT_PS := 60
 
@@ -30,6 +37,7 @@ GDS_ALLOW_EMPTY  := fakeram.*
 RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 
 export MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTED_HOLD_MARGIN_PS HOLD_PAD_BUFFER
+export HOLD_PAD_SETUP_FLOOR_PS GATE_DELAY_STEP_PS GATE_SKEW_TOLERANCE_PS
 export TT_LIBS CLOCK_SLEW_LIMIT_PS GRT_ADJUSTMENTS FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY RCX_RULES
 
 BACKEND_SETTINGS := $(LIB_SETTINGS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -46,8 +54,8 @@ picture: doc/layout.png
 
 # clock tree and repair at SS and FF
 $(STAMPS)/4_cts: $(FLOW_BUILD)/3_place_dp.odb FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER),\
-	  $< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/scan_hold.tcl)
+	$(call stamp,$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER) $(HOLD_PAD_SETUP_FLOOR_PS) $(GATE_DELAY_STEP_PS) $(GATE_SKEW_TOLERANCE_PS),\
+	  $< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/cts.tcl $(SCRIPTS)/hold_pad.tcl $(SCRIPTS)/balance_gates.tcl)
 $(FLOW_BUILD)/4_cts.odb: $(STAMPS)/4_cts
 	IN_ODB=$(FLOW_BUILD)/3_place_dp.odb OUT_ODB=$@ $(call run,4_cts) $(OPENROAD) $(SCRIPTS)/cts.tcl
 
@@ -83,8 +91,8 @@ $(FLOW_BUILD)/objects/5_2_route.spef: $(STAMPS)/5_2_extract
 # ECO on the routed layout: setup and hold repair on extracted parasitics at SS and FF, then
 # routing of the nets that the repair changed, with every other net held as routed
 $(STAMPS)/5_3_eco: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/objects/5_2_route.spef FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER),\
-	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/scan_hold.tcl)
+	$(call stamp,$(BACKEND_SETTINGS) $(SETUP_MARGIN_PS) $(ROUTED_HOLD_MARGIN_PS) $(HOLD_PAD_BUFFER) $(HOLD_PAD_SETUP_FLOOR_PS),\
+	  $< $(FLOW_BUILD)/objects/5_2_route.spef $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/eco_repair.tcl $(SCRIPTS)/hold_pad.tcl)
 $(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco
 	IN_ODB=$(FLOW_BUILD)/5_2_route.odb IN_SPEF=$(FLOW_BUILD)/objects/5_2_route.spef OUT_ODB=$@ \
 	  OUT_NETS=$(FLOW_BUILD)/objects/5_3_eco_nets.txt $(call run,5_3_eco) $(OPENROAD) $(SCRIPTS)/eco_repair.tcl

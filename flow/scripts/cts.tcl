@@ -96,6 +96,12 @@ foreach iterm $sram_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# gated branches delayed to the register tree
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/balance_gates.tcl
+balance_gates $block $::env(CTS_ROOT_BUFFER) $::env(GATE_DELAY_STEP_PS) $::env(GATE_SKEW_TOLERANCE_PS)
+
 # port budgets against the built tree
 # The SDC is read again once the tree exists, so that its port delays count from the mean
 # clock arrival at the registers.
@@ -113,8 +119,8 @@ report_corners tree $report
 # setup and hold repair at SS and FF
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
-source $::env(FLOW_SCRIPTS)/scan_hold.tcl
-pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(HOLD_PAD_BUFFER) hold_scan_cts
+source $::env(FLOW_SCRIPTS)/hold_pad.tcl
+pad_hold_endpoints $::env(HOLD_MARGIN_PS) $::env(HOLD_PAD_BUFFER) hold_pad_cts $::env(HOLD_PAD_SETUP_FLOOR_PS) 1
 
 detailed_placement
 optimize_mirroring

@@ -48,8 +48,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -verbose
-source $::env(FLOW_SCRIPTS)/scan_hold.tcl
-pad_scan_inputs $::env(ROUTED_HOLD_MARGIN_PS) $::env(HOLD_PAD_BUFFER) hold_scan_eco
+source $::env(FLOW_SCRIPTS)/hold_pad.tcl
+pad_hold_endpoints $::env(ROUTED_HOLD_MARGIN_PS) $::env(HOLD_PAD_BUFFER) hold_pad_eco $::env(HOLD_PAD_SETUP_FLOOR_PS) 0
 report_corners repaired $report
 
 # Only new and resized cells are legalized: every other cell is locked meanwhile.
