@@ -732,11 +732,15 @@ the slice rows that they feed.
 Bit slices
 ----------
 
-Every register of the frequency derotator, the equalizer and the phase derotator is sliced: the
-equalizer's pilot holds (its delay line), coefficients, LMS terms and accumulators, its
-multipliers' carry-save and product registers, tap sums and outputs, and every pipeline register
-of both derotators with their Booth, table and index registers and the flags that travel with
-the data. The only exception is the equalizer's ``commit_count``, a control counter. Each bit
+Every register of the frequency derotator (its NCO included), the equalizer and the phase
+derotator is sliced, that is of the instances ``u_datapath.u_nco``, ``u_datapath.u_freq_derotator``,
+``u_datapath.u_pol_equalizer`` and ``u_datapath.u_phase_derotator``: the equalizer's pilot holds (its
+delay line), coefficients, LMS terms and accumulators, its multipliers' carry-save and product
+registers, tap sums and outputs, and every pipeline register of both derotators with their Booth,
+table and index registers and the flags that travel with the data. The exceptions are no datapath
+pipeline registers: the equalizer's ``commit_count``, a control counter, and the NCO's phase
+accumulator with its frequency word and the copies of its 32-bit value that travel with each slot.
+The shot-noise scaler and the framer are units of their own and are not sliced. Each bit
 position has one slice row that runs west to east across the whole datapath and holds that bit of
 both polarizations. In each stage column the X and Y lanes sit side by side, so the butterfly's
 cross terms are short horizontal hops, and only the multiplier operand bits travel vertically
@@ -747,8 +751,8 @@ Bit b of a register sits in slice row b, with these exceptions:
 * ADC samples carry two zero bits below their ten, so their bit 0 sits in row 2.
 * A coefficient sits beside the accumulator bits that it is rounded from, so its bit 0 is in row 8.
 * A tap sum starts at row -10, so that sum bit 10 + j sits beside output bit j, which it is
-  rounded into. Sum bits 0 to 9 only feed the carry into bit 10, and synthesis keeps no flop
-  for them.
+  rounded into. The sum register takes the rounding half (512) with the products, so the output
+  reads bits 10 and up, and synthesis keeps no flop for bits 0 to 9, which nothing reads.
 * One-bit registers have fixed rows. The LMS error signs are in row 6, in the middle of the
   14-bit terms that they select, the steps in rows 5 to 8 beside them, and the valid, pilot and
   slot flags in row 12, in the middle of the stack.
