@@ -8,7 +8,9 @@ the design's own hazards. Only faults that could be shown with a failing case we
 plan was fixed as each row says. Faults found by later work on the architecture are kept in the same
 table as rows F1 to F11. The pilot pattern alignment command (F2) changed the architecture, so its
 specification was reviewed again in the same way, from the requirements and the changed
-specification alone. Its findings are rows A1 to A12.
+specification alone. Its findings are rows A1 to A12. Release 1.1 changed the floorplan's bit-slice
+stack, added the spare cells and changed how gated clock branches are balanced. Those parts of the
+specification were reviewed the same way, and their findings are rows B1 to B11.
 
 Runs named in the last column are testbench runs (``+test=NAME``) unless the column says otherwise.
 
@@ -315,3 +317,92 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
      - fixed
      - Restated (383 + g blanked slots, a step of 1 + d, the offset of slot k, ``c_{P+128} + 64``).
      - align, datapath_tb
+   * - B1
+     - The tap sum is rounded at bit 10, and its carry into bit 10 depends on bit 9. If the sum
+       register held the plain sum, bit 9 would keep a flop in row -1, which has no slot, and the
+       slice check would fail on all four sums.
+     - minor
+     - fixed
+     - The sum register takes the rounding half (512) with the products, so bits 0 to 9 are read
+       by nothing. The specification now says so.
+     - slice check (sum bits 10 to 26 have flops and slots, 0 to 9 none)
+   * - B2
+     - The requirements put the NCO in the frequency derotator, but the sliced set named only
+       the derotator module. The NCO's table index, a pipeline register into the table, had no
+       slot, and its 32-bit accumulator would need rows beyond 24.
+     - moderate
+     - fixed
+     - The sliced units are named by instance, ``u_datapath.u_nco`` among them. Its table index
+       takes rows 0 to 9, and the rules exempt the accumulator, the frequency word and the slot
+       copies of the phase, with reasons. The scaler and framer are units of their own.
+     - slice check
+   * - B3
+     - Synthesis merges equal registers. A merged bit is neither constant nor unread, so no rule
+       would let it go without a slot.
+     - moderate
+     - no change
+     - That is the intended outcome: the slot stage and the check fail on a merge until a rule
+       names it with its reason (``v_re[0]`` and ``v_im[0]``), or ``keep`` holds the copies (the
+       LMS sign and step).
+     - slot stage, slice check
+   * - B4
+     - The plan said that the gated registers change only at pilots. Read that way, a clear or a
+       restart would not load the coefficients or the pilot counts.
+     - moderate
+     - fixed
+     - Wording. Each gate's enable also holds the clear and the restart, as the RTL's do; the
+       Clocking section now says so.
+     - polswap, reset_clk, align
+   * - B5
+     - No skew rule between gated and ungated branches, though paths run every cycle between
+       them. The kit's ICG adds 34 to 132 ps at SS.
+     - moderate
+     - fixed
+     - After the tree, each gated branch more than 10 ps early on average at SS is delayed with
+       root buffers in front of its gate (Clocking).
+     - runs 12 and 13, clock tree stage; sign-off timing
+   * - B6
+     - A metal-only fix cannot add a sliced register on its slot, since spare flops stand off the
+       slice lanes.
+     - moderate
+     - no change
+     - Stated as the spares' limit: such a fix needs the base layers, or its flop lies off the slot
+       and the slice check lists it.
+     - none
+   * - B7
+     - A word-wide datapath fix needs more spare gates than the south band holds, and the spares
+       are RVT only.
+     - minor
+     - no change
+     - The spares' scope is stated (a few gates up to a few dozen). Their timing in a fix is
+       judged by the fix's own sign-off.
+     - none
+   * - B8
+     - The groups hold no AND or OR cells, and the table's per-unit counts do not add up to the
+       flat count.
+     - minor
+     - fixed
+     - AND and OR are built from a NAND2 or NOR2 and an inverter. The specification says that the
+       per-unit counts come from the hierarchical statistics and differ by about 30 cells.
+     - none
+   * - B9
+     - The plan gave two heights for the band below the SRAM row (43 and 51.04 um).
+     - minor
+     - fixed
+     - 51.04 um (189 rows) in both places.
+     - none
+   * - B10
+     - More than the operand bits cross the stack: the derotators' rounding, the tap sums and the
+       LMS shift move bits by 9 to 15 rows.
+     - minor
+     - fixed
+     - The specification now names them. Their wires are judged at routing.
+     - runs 12 and 13, global route
+   * - B11
+     - An ECO that uses spares would fail the floorplan check on their ties and open outputs, and a
+       used spare flop stays off the chains.
+     - minor
+     - open
+     - An ECO lists the spares it uses and its checks take that list. No ECO exists yet, so the
+       floorplan check does not read such a list.
+     - none

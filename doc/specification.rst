@@ -719,8 +719,8 @@ the left macro of each pair is mirrored (MY). The row takes 2 x 16.72 + 2 x 8.36
 78.2 um of the core width and 42 um of its height. Macro placement, halos and the channel
 blockages are made by script, finding the macros by master name.
 
-The datapath runs west to east in the south band beneath the SRAM row. With the example core and a 2
-um macro halo, that band is 87 - 42 - 2 = 43 um high. The pilot path sits in the north band beside
+The datapath runs west to east in the south band beneath the SRAM row. With the 95.04 um core and
+a 2 um macro halo, that band is 95.04 - 42 - 2 = 51.04 um (189 rows) high. The pilot path sits in the north band beside
 the pilot histories that it writes. With it in the south band, that band would hold about 80% of the
 cells at about 69% starting density and push sliced registers out of their slots. Before the outline
 is fixed, each region's density is checked from the per-unit areas of the first synthesis.
@@ -743,8 +743,10 @@ accumulator with its frequency word and the copies of its 32-bit value that trav
 The shot-noise scaler and the framer are units of their own and are not sliced. Each bit
 position has one slice row that runs west to east across the whole datapath and holds that bit of
 both polarizations. In each stage column the X and Y lanes sit side by side, so the butterfly's
-cross terms are short horizontal hops, and only the multiplier operand bits travel vertically
-across the stack.
+cross terms are short horizontal hops. The multiplier operand bits travel vertically across the
+stack, and so do the bits that a rounding or a shift moves: the derotators' products round into
+their outputs 9 or 11 rows lower, the tap sums sit 10 rows below the product bits that they add,
+and the LMS step shifts its terms by up to 15 rows.
 
 Bit b of a register sits in slice row b, with these exceptions:
 
@@ -792,6 +794,14 @@ Clocking
 The clk tree starts at the north pin and is balanced so that the port registers sit near the mean
 arrival. The SRAM clock pins hang on the register tree. ICGs gate the registers that change only at
 pilots (LMS coefficients and accumulators, pilot path and smoother) and the pclk register file.
+Each gate's enable also holds the clear and the restart, which load these registers too.
+
+The tree builder delays the whole ungated register tree with root buffers to match its slowest
+gated branch, and leaves the faster gated branches early. Paths run every cycle between the two,
+for example from the frequency derotator's Booth registers on the register tree to the
+equalizer's first multiplier stage on its clk_odd gate, so after the tree each gated branch whose
+registers arrive more than 10 ps early on average at SS gets one root buffer (about 25 ps) in
+front of its gate for each 25 ps. Gated branches that arrive late are left as they are.
 pclk has its own small tree. Cells are RVT and LVT, and SLVT is used only where timing needs it, at
 most 25% of the cells, counted by the project's own script.
 
@@ -820,8 +830,10 @@ MAJ              2,177  3.8%      3.5%             4.2%
 The datapath units (everything under ``u_datapath``, 37,017 cells in the south band) are adders,
 multipliers and rounding, so XOR2, XNOR2 and AO/OA cells dominate them. The pilot path, the
 smoother and the control units (20,517 cells) hold twice the share of flops, and the settings
-synchronizer is almost half flops. A group therefore has 15 logic cells in about these shares,
-with two tie cells for their inputs:
+synchronizer is almost half flops. The per-unit counts come from the synthesis statistics before
+the netlist is flattened and differ from the flat count by about 30 cells. A group therefore has
+15 logic cells in about these shares, with two tie cells for their inputs. AND and OR functions
+are built from a NAND2 or NOR2 and an inverter:
 
 ============ ===== =================================================================
 Cell         Count Use in a fix
@@ -865,8 +877,15 @@ stage does.
 The spares are placed after the power grid and before global placement (2_5_spares.odb) and
 fixed. Each cell is named ``spare_<group>_<kind>_<index>`` (``spare_07_xor2_1`` is the second XOR2
 of group 7), and the tie nets are ``spare_<group>_low`` and ``spare_<group>_high``. The floorplan
-check holds every placed database to the count, the mix, fixed sites off the bit rows, the ties
-and the open outputs.
+check holds every placed database to the count, the mix, fixed sites off the slice lanes, the
+ties and the open outputs.
+
+The spares serve a fix of a few gates up to a few dozen, such as a changed condition, an extra
+gate in a control path or a register more. A fix across a whole datapath word, or one that adds a
+sliced register, needs the base layers: a spare flop stands off the slice lanes, so a sliced
+register built from one would lie off its slot, and the slice check would list it. An ECO that
+uses spares lists them, and its own checks take that list, since a used spare is no longer tied
+and a used spare flop is on no scan chain unless the fix threads it into one.
 
 
 Power
