@@ -14,7 +14,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 13.872 0.192 13.896 ;
+        RECT  0 9.552 0.192 9.576 ;
     END
   END adc_valid
   PIN adc_xi[0]
@@ -22,7 +22,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 15.312 0.192 15.336 ;
+        RECT  0 10.992 0.192 11.016 ;
     END
   END adc_xi[0]
   PIN adc_xi[1]
@@ -30,7 +30,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.944 0.192 16.968 ;
+        RECT  0 12.624 0.192 12.648 ;
     END
   END adc_xi[1]
   PIN adc_xi[2]
@@ -38,7 +38,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.576 0.192 18.6 ;
+        RECT  0 14.256 0.192 14.28 ;
     END
   END adc_xi[2]
   PIN adc_xi[3]
@@ -46,7 +46,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 20.16 0.192 20.184 ;
+        RECT  0 15.84 0.192 15.864 ;
     END
   END adc_xi[3]
   PIN adc_xi[4]
@@ -54,7 +54,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 21.792 0.192 21.816 ;
+        RECT  0 17.472 0.192 17.496 ;
     END
   END adc_xi[4]
   PIN adc_xi[5]
@@ -62,7 +62,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.424 0.192 23.448 ;
+        RECT  0 19.104 0.192 19.128 ;
     END
   END adc_xi[5]
   PIN adc_xi[6]
@@ -70,7 +70,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 25.056 0.192 25.08 ;
+        RECT  0 20.736 0.192 20.76 ;
     END
   END adc_xi[6]
   PIN adc_xi[7]
@@ -78,7 +78,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.64 0.192 26.664 ;
+        RECT  0 22.32 0.192 22.344 ;
     END
   END adc_xi[7]
   PIN adc_xi[8]
@@ -86,7 +86,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.272 0.192 28.296 ;
+        RECT  0 23.952 0.192 23.976 ;
     END
   END adc_xi[8]
   PIN adc_xi[9]
@@ -94,7 +94,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 29.904 0.192 29.928 ;
+        RECT  0 25.584 0.192 25.608 ;
     END
   END adc_xi[9]
   PIN adc_xq[0]
@@ -102,7 +102,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 15.408 0.192 15.432 ;
+        RECT  0 11.088 0.192 11.112 ;
     END
   END adc_xq[0]
   PIN adc_xq[1]
@@ -110,7 +110,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.04 0.192 17.064 ;
+        RECT  0 12.72 0.192 12.744 ;
     END
   END adc_xq[1]
   PIN adc_xq[2]
@@ -118,7 +118,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.672 0.192 18.696 ;
+        RECT  0 14.352 0.192 14.376 ;
     END
   END adc_xq[2]
   PIN adc_xq[3]
@@ -126,7 +126,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 20.256 0.192 20.28 ;
+        RECT  0 15.936 0.192 15.96 ;
     END
   END adc_xq[3]
   PIN adc_xq[4]
@@ -134,7 +134,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 21.888 0.192 21.912 ;
+        RECT  0 17.568 0.192 17.592 ;
     END
   END adc_xq[4]
   PIN adc_xq[5]
@@ -142,7 +142,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.52 0.192 23.544 ;
+        RECT  0 19.2 0.192 19.224 ;
     END
   END adc_xq[5]
   PIN adc_xq[6]
@@ -150,7 +150,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 25.152 0.192 25.176 ;
+        RECT  0 20.832 0.192 20.856 ;
     END
   END adc_xq[6]
   PIN adc_xq[7]
@@ -158,7 +158,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.736 0.192 26.76 ;
+        RECT  0 22.416 0.192 22.44 ;
     END
   END adc_xq[7]
   PIN adc_xq[8]
@@ -166,7 +166,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.368 0.192 28.392 ;
+        RECT  0 24.048 0.192 24.072 ;
     END
   END adc_xq[8]
   PIN adc_xq[9]
@@ -174,7 +174,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 30 0.192 30.024 ;
+        RECT  0 25.68 0.192 25.704 ;
     END
   END adc_xq[9]
   PIN adc_yi[0]
@@ -182,7 +182,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 15.504 0.192 15.528 ;
+        RECT  0 11.184 0.192 11.208 ;
     END
   END adc_yi[0]
   PIN adc_yi[1]
@@ -190,7 +190,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.136 0.192 17.16 ;
+        RECT  0 12.816 0.192 12.84 ;
     END
   END adc_yi[1]
   PIN adc_yi[2]
@@ -198,7 +198,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.768 0.192 18.792 ;
+        RECT  0 14.448 0.192 14.472 ;
     END
   END adc_yi[2]
   PIN adc_yi[3]
@@ -206,7 +206,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 20.352 0.192 20.376 ;
+        RECT  0 16.032 0.192 16.056 ;
     END
   END adc_yi[3]
   PIN adc_yi[4]
@@ -214,7 +214,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 21.984 0.192 22.008 ;
+        RECT  0 17.664 0.192 17.688 ;
     END
   END adc_yi[4]
   PIN adc_yi[5]
@@ -222,7 +222,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.616 0.192 23.64 ;
+        RECT  0 19.296 0.192 19.32 ;
     END
   END adc_yi[5]
   PIN adc_yi[6]
@@ -230,7 +230,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 25.248 0.192 25.272 ;
+        RECT  0 20.928 0.192 20.952 ;
     END
   END adc_yi[6]
   PIN adc_yi[7]
@@ -238,7 +238,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.832 0.192 26.856 ;
+        RECT  0 22.512 0.192 22.536 ;
     END
   END adc_yi[7]
   PIN adc_yi[8]
@@ -246,7 +246,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.464 0.192 28.488 ;
+        RECT  0 24.144 0.192 24.168 ;
     END
   END adc_yi[8]
   PIN adc_yi[9]
@@ -254,7 +254,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 30.096 0.192 30.12 ;
+        RECT  0 25.776 0.192 25.8 ;
     END
   END adc_yi[9]
   PIN adc_yq[0]
@@ -262,7 +262,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 15.6 0.192 15.624 ;
+        RECT  0 11.28 0.192 11.304 ;
     END
   END adc_yq[0]
   PIN adc_yq[1]
@@ -270,7 +270,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.232 0.192 17.256 ;
+        RECT  0 12.912 0.192 12.936 ;
     END
   END adc_yq[1]
   PIN adc_yq[2]
@@ -278,7 +278,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.864 0.192 18.888 ;
+        RECT  0 14.544 0.192 14.568 ;
     END
   END adc_yq[2]
   PIN adc_yq[3]
@@ -286,7 +286,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 20.448 0.192 20.472 ;
+        RECT  0 16.128 0.192 16.152 ;
     END
   END adc_yq[3]
   PIN adc_yq[4]
@@ -294,7 +294,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 22.08 0.192 22.104 ;
+        RECT  0 17.76 0.192 17.784 ;
     END
   END adc_yq[4]
   PIN adc_yq[5]
@@ -302,7 +302,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 23.712 0.192 23.736 ;
+        RECT  0 19.392 0.192 19.416 ;
     END
   END adc_yq[5]
   PIN adc_yq[6]
@@ -310,7 +310,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 25.344 0.192 25.368 ;
+        RECT  0 21.024 0.192 21.048 ;
     END
   END adc_yq[6]
   PIN adc_yq[7]
@@ -318,7 +318,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.928 0.192 26.952 ;
+        RECT  0 22.608 0.192 22.632 ;
     END
   END adc_yq[7]
   PIN adc_yq[8]
@@ -326,7 +326,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.56 0.192 28.584 ;
+        RECT  0 24.24 0.192 24.264 ;
     END
   END adc_yq[8]
   PIN adc_yq[9]
@@ -334,7 +334,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 30.192 0.192 30.216 ;
+        RECT  0 25.872 0.192 25.896 ;
     END
   END adc_yq[9]
   PIN apb_paddr[0]
@@ -1230,7 +1230,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.152 198.72 37.176 ;
+        RECT  198.528 32.832 198.72 32.856 ;
     END
   END sym_count[0]
   PIN sym_count[10]
@@ -1238,7 +1238,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.112 198.72 38.136 ;
+        RECT  198.528 33.792 198.72 33.816 ;
     END
   END sym_count[10]
   PIN sym_count[11]
@@ -1246,7 +1246,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.208 198.72 38.232 ;
+        RECT  198.528 33.888 198.72 33.912 ;
     END
   END sym_count[11]
   PIN sym_count[12]
@@ -1254,7 +1254,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.304 198.72 38.328 ;
+        RECT  198.528 33.984 198.72 34.008 ;
     END
   END sym_count[12]
   PIN sym_count[13]
@@ -1262,7 +1262,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.4 198.72 38.424 ;
+        RECT  198.528 34.08 198.72 34.104 ;
     END
   END sym_count[13]
   PIN sym_count[14]
@@ -1270,7 +1270,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.496 198.72 38.52 ;
+        RECT  198.528 34.176 198.72 34.2 ;
     END
   END sym_count[14]
   PIN sym_count[15]
@@ -1278,7 +1278,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.592 198.72 38.616 ;
+        RECT  198.528 34.272 198.72 34.296 ;
     END
   END sym_count[15]
   PIN sym_count[1]
@@ -1286,7 +1286,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.248 198.72 37.272 ;
+        RECT  198.528 32.928 198.72 32.952 ;
     END
   END sym_count[1]
   PIN sym_count[2]
@@ -1294,7 +1294,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.344 198.72 37.368 ;
+        RECT  198.528 33.024 198.72 33.048 ;
     END
   END sym_count[2]
   PIN sym_count[3]
@@ -1302,7 +1302,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.44 198.72 37.464 ;
+        RECT  198.528 33.12 198.72 33.144 ;
     END
   END sym_count[3]
   PIN sym_count[4]
@@ -1310,7 +1310,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.536 198.72 37.56 ;
+        RECT  198.528 33.216 198.72 33.24 ;
     END
   END sym_count[4]
   PIN sym_count[5]
@@ -1318,7 +1318,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.632 198.72 37.656 ;
+        RECT  198.528 33.312 198.72 33.336 ;
     END
   END sym_count[5]
   PIN sym_count[6]
@@ -1326,7 +1326,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.728 198.72 37.752 ;
+        RECT  198.528 33.408 198.72 33.432 ;
     END
   END sym_count[6]
   PIN sym_count[7]
@@ -1334,7 +1334,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.824 198.72 37.848 ;
+        RECT  198.528 33.504 198.72 33.528 ;
     END
   END sym_count[7]
   PIN sym_count[8]
@@ -1342,7 +1342,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.92 198.72 37.944 ;
+        RECT  198.528 33.6 198.72 33.624 ;
     END
   END sym_count[8]
   PIN sym_count[9]
@@ -1350,7 +1350,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 38.016 198.72 38.04 ;
+        RECT  198.528 33.696 198.72 33.72 ;
     END
   END sym_count[9]
   PIN sym_pilot
@@ -1358,7 +1358,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 37.056 198.72 37.08 ;
+        RECT  198.528 32.736 198.72 32.76 ;
     END
   END sym_pilot
   PIN sym_valid
@@ -1366,7 +1366,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 36.96 198.72 36.984 ;
+        RECT  198.528 32.64 198.72 32.664 ;
     END
   END sym_valid
   PIN sym_xi[0]
@@ -1374,7 +1374,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 12.096 198.72 12.12 ;
+        RECT  198.528 7.776 198.72 7.8 ;
     END
   END sym_xi[0]
   PIN sym_xi[10]
@@ -1382,7 +1382,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 28.272 198.72 28.296 ;
+        RECT  198.528 23.952 198.72 23.976 ;
     END
   END sym_xi[10]
   PIN sym_xi[11]
@@ -1390,7 +1390,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 29.904 198.72 29.928 ;
+        RECT  198.528 25.584 198.72 25.608 ;
     END
   END sym_xi[11]
   PIN sym_xi[12]
@@ -1398,7 +1398,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 31.536 198.72 31.56 ;
+        RECT  198.528 27.216 198.72 27.24 ;
     END
   END sym_xi[12]
   PIN sym_xi[13]
@@ -1406,7 +1406,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 33.12 198.72 33.144 ;
+        RECT  198.528 28.8 198.72 28.824 ;
     END
   END sym_xi[13]
   PIN sym_xi[14]
@@ -1414,7 +1414,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 34.752 198.72 34.776 ;
+        RECT  198.528 30.432 198.72 30.456 ;
     END
   END sym_xi[14]
   PIN sym_xi[15]
@@ -1422,7 +1422,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 36.384 198.72 36.408 ;
+        RECT  198.528 32.064 198.72 32.088 ;
     END
   END sym_xi[15]
   PIN sym_xi[1]
@@ -1430,7 +1430,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 13.68 198.72 13.704 ;
+        RECT  198.528 9.36 198.72 9.384 ;
     END
   END sym_xi[1]
   PIN sym_xi[2]
@@ -1438,7 +1438,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 15.312 198.72 15.336 ;
+        RECT  198.528 10.992 198.72 11.016 ;
     END
   END sym_xi[2]
   PIN sym_xi[3]
@@ -1446,7 +1446,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 16.944 198.72 16.968 ;
+        RECT  198.528 12.624 198.72 12.648 ;
     END
   END sym_xi[3]
   PIN sym_xi[4]
@@ -1454,7 +1454,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 18.576 198.72 18.6 ;
+        RECT  198.528 14.256 198.72 14.28 ;
     END
   END sym_xi[4]
   PIN sym_xi[5]
@@ -1462,7 +1462,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 20.16 198.72 20.184 ;
+        RECT  198.528 15.84 198.72 15.864 ;
     END
   END sym_xi[5]
   PIN sym_xi[6]
@@ -1470,7 +1470,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 21.792 198.72 21.816 ;
+        RECT  198.528 17.472 198.72 17.496 ;
     END
   END sym_xi[6]
   PIN sym_xi[7]
@@ -1478,7 +1478,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 23.424 198.72 23.448 ;
+        RECT  198.528 19.104 198.72 19.128 ;
     END
   END sym_xi[7]
   PIN sym_xi[8]
@@ -1486,7 +1486,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 25.056 198.72 25.08 ;
+        RECT  198.528 20.736 198.72 20.76 ;
     END
   END sym_xi[8]
   PIN sym_xi[9]
@@ -1494,7 +1494,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 26.64 198.72 26.664 ;
+        RECT  198.528 22.32 198.72 22.344 ;
     END
   END sym_xi[9]
   PIN sym_xq[0]
@@ -1502,7 +1502,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 12.192 198.72 12.216 ;
+        RECT  198.528 7.872 198.72 7.896 ;
     END
   END sym_xq[0]
   PIN sym_xq[10]
@@ -1510,7 +1510,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 28.368 198.72 28.392 ;
+        RECT  198.528 24.048 198.72 24.072 ;
     END
   END sym_xq[10]
   PIN sym_xq[11]
@@ -1518,7 +1518,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 30 198.72 30.024 ;
+        RECT  198.528 25.68 198.72 25.704 ;
     END
   END sym_xq[11]
   PIN sym_xq[12]
@@ -1526,7 +1526,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 31.632 198.72 31.656 ;
+        RECT  198.528 27.312 198.72 27.336 ;
     END
   END sym_xq[12]
   PIN sym_xq[13]
@@ -1534,7 +1534,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 33.216 198.72 33.24 ;
+        RECT  198.528 28.896 198.72 28.92 ;
     END
   END sym_xq[13]
   PIN sym_xq[14]
@@ -1542,7 +1542,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 34.848 198.72 34.872 ;
+        RECT  198.528 30.528 198.72 30.552 ;
     END
   END sym_xq[14]
   PIN sym_xq[15]
@@ -1550,7 +1550,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 36.48 198.72 36.504 ;
+        RECT  198.528 32.16 198.72 32.184 ;
     END
   END sym_xq[15]
   PIN sym_xq[1]
@@ -1558,7 +1558,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 13.776 198.72 13.8 ;
+        RECT  198.528 9.456 198.72 9.48 ;
     END
   END sym_xq[1]
   PIN sym_xq[2]
@@ -1566,7 +1566,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 15.408 198.72 15.432 ;
+        RECT  198.528 11.088 198.72 11.112 ;
     END
   END sym_xq[2]
   PIN sym_xq[3]
@@ -1574,7 +1574,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 17.04 198.72 17.064 ;
+        RECT  198.528 12.72 198.72 12.744 ;
     END
   END sym_xq[3]
   PIN sym_xq[4]
@@ -1582,7 +1582,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 18.672 198.72 18.696 ;
+        RECT  198.528 14.352 198.72 14.376 ;
     END
   END sym_xq[4]
   PIN sym_xq[5]
@@ -1590,7 +1590,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 20.256 198.72 20.28 ;
+        RECT  198.528 15.936 198.72 15.96 ;
     END
   END sym_xq[5]
   PIN sym_xq[6]
@@ -1598,7 +1598,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 21.888 198.72 21.912 ;
+        RECT  198.528 17.568 198.72 17.592 ;
     END
   END sym_xq[6]
   PIN sym_xq[7]
@@ -1606,7 +1606,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 23.52 198.72 23.544 ;
+        RECT  198.528 19.2 198.72 19.224 ;
     END
   END sym_xq[7]
   PIN sym_xq[8]
@@ -1614,7 +1614,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 25.152 198.72 25.176 ;
+        RECT  198.528 20.832 198.72 20.856 ;
     END
   END sym_xq[8]
   PIN sym_xq[9]
@@ -1622,7 +1622,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 26.736 198.72 26.76 ;
+        RECT  198.528 22.416 198.72 22.44 ;
     END
   END sym_xq[9]
   PIN sym_yi[0]
@@ -1630,7 +1630,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 12.288 198.72 12.312 ;
+        RECT  198.528 7.968 198.72 7.992 ;
     END
   END sym_yi[0]
   PIN sym_yi[10]
@@ -1638,7 +1638,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 28.464 198.72 28.488 ;
+        RECT  198.528 24.144 198.72 24.168 ;
     END
   END sym_yi[10]
   PIN sym_yi[11]
@@ -1646,7 +1646,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 30.096 198.72 30.12 ;
+        RECT  198.528 25.776 198.72 25.8 ;
     END
   END sym_yi[11]
   PIN sym_yi[12]
@@ -1654,7 +1654,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 31.728 198.72 31.752 ;
+        RECT  198.528 27.408 198.72 27.432 ;
     END
   END sym_yi[12]
   PIN sym_yi[13]
@@ -1662,7 +1662,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 33.312 198.72 33.336 ;
+        RECT  198.528 28.992 198.72 29.016 ;
     END
   END sym_yi[13]
   PIN sym_yi[14]
@@ -1670,7 +1670,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 34.944 198.72 34.968 ;
+        RECT  198.528 30.624 198.72 30.648 ;
     END
   END sym_yi[14]
   PIN sym_yi[15]
@@ -1678,7 +1678,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 36.576 198.72 36.6 ;
+        RECT  198.528 32.256 198.72 32.28 ;
     END
   END sym_yi[15]
   PIN sym_yi[1]
@@ -1686,7 +1686,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 13.872 198.72 13.896 ;
+        RECT  198.528 9.552 198.72 9.576 ;
     END
   END sym_yi[1]
   PIN sym_yi[2]
@@ -1694,7 +1694,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 15.504 198.72 15.528 ;
+        RECT  198.528 11.184 198.72 11.208 ;
     END
   END sym_yi[2]
   PIN sym_yi[3]
@@ -1702,7 +1702,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 17.136 198.72 17.16 ;
+        RECT  198.528 12.816 198.72 12.84 ;
     END
   END sym_yi[3]
   PIN sym_yi[4]
@@ -1710,7 +1710,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 18.768 198.72 18.792 ;
+        RECT  198.528 14.448 198.72 14.472 ;
     END
   END sym_yi[4]
   PIN sym_yi[5]
@@ -1718,7 +1718,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 20.352 198.72 20.376 ;
+        RECT  198.528 16.032 198.72 16.056 ;
     END
   END sym_yi[5]
   PIN sym_yi[6]
@@ -1726,7 +1726,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 21.984 198.72 22.008 ;
+        RECT  198.528 17.664 198.72 17.688 ;
     END
   END sym_yi[6]
   PIN sym_yi[7]
@@ -1734,7 +1734,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 23.616 198.72 23.64 ;
+        RECT  198.528 19.296 198.72 19.32 ;
     END
   END sym_yi[7]
   PIN sym_yi[8]
@@ -1742,7 +1742,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 25.248 198.72 25.272 ;
+        RECT  198.528 20.928 198.72 20.952 ;
     END
   END sym_yi[8]
   PIN sym_yi[9]
@@ -1750,7 +1750,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 26.832 198.72 26.856 ;
+        RECT  198.528 22.512 198.72 22.536 ;
     END
   END sym_yi[9]
   PIN sym_yq[0]
@@ -1758,7 +1758,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 12.384 198.72 12.408 ;
+        RECT  198.528 8.064 198.72 8.088 ;
     END
   END sym_yq[0]
   PIN sym_yq[10]
@@ -1766,7 +1766,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 28.56 198.72 28.584 ;
+        RECT  198.528 24.24 198.72 24.264 ;
     END
   END sym_yq[10]
   PIN sym_yq[11]
@@ -1774,7 +1774,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 30.192 198.72 30.216 ;
+        RECT  198.528 25.872 198.72 25.896 ;
     END
   END sym_yq[11]
   PIN sym_yq[12]
@@ -1782,7 +1782,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 31.824 198.72 31.848 ;
+        RECT  198.528 27.504 198.72 27.528 ;
     END
   END sym_yq[12]
   PIN sym_yq[13]
@@ -1790,7 +1790,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 33.408 198.72 33.432 ;
+        RECT  198.528 29.088 198.72 29.112 ;
     END
   END sym_yq[13]
   PIN sym_yq[14]
@@ -1798,7 +1798,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 35.04 198.72 35.064 ;
+        RECT  198.528 30.72 198.72 30.744 ;
     END
   END sym_yq[14]
   PIN sym_yq[15]
@@ -1806,7 +1806,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 36.672 198.72 36.696 ;
+        RECT  198.528 32.352 198.72 32.376 ;
     END
   END sym_yq[15]
   PIN sym_yq[1]
@@ -1814,7 +1814,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 13.968 198.72 13.992 ;
+        RECT  198.528 9.648 198.72 9.672 ;
     END
   END sym_yq[1]
   PIN sym_yq[2]
@@ -1822,7 +1822,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 15.6 198.72 15.624 ;
+        RECT  198.528 11.28 198.72 11.304 ;
     END
   END sym_yq[2]
   PIN sym_yq[3]
@@ -1830,7 +1830,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 17.232 198.72 17.256 ;
+        RECT  198.528 12.912 198.72 12.936 ;
     END
   END sym_yq[3]
   PIN sym_yq[4]
@@ -1838,7 +1838,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 18.864 198.72 18.888 ;
+        RECT  198.528 14.544 198.72 14.568 ;
     END
   END sym_yq[4]
   PIN sym_yq[5]
@@ -1846,7 +1846,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 20.448 198.72 20.472 ;
+        RECT  198.528 16.128 198.72 16.152 ;
     END
   END sym_yq[5]
   PIN sym_yq[6]
@@ -1854,7 +1854,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 22.08 198.72 22.104 ;
+        RECT  198.528 17.76 198.72 17.784 ;
     END
   END sym_yq[6]
   PIN sym_yq[7]
@@ -1862,7 +1862,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 23.712 198.72 23.736 ;
+        RECT  198.528 19.392 198.72 19.416 ;
     END
   END sym_yq[7]
   PIN sym_yq[8]
@@ -1870,7 +1870,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 25.344 198.72 25.368 ;
+        RECT  198.528 21.024 198.72 21.048 ;
     END
   END sym_yq[8]
   PIN sym_yq[9]
@@ -1878,7 +1878,7 @@ MACRO qrx_dsp
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  198.528 26.928 198.72 26.952 ;
+        RECT  198.528 22.608 198.72 22.632 ;
     END
   END sym_yq[9]
   PIN VSS
