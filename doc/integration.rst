@@ -8,7 +8,7 @@ over APB on the north edge. It steers the ADC clock phase through ``pi_code``. P
 protocols are specified in the interface description, and the function and its limits in the
 specification.
 
-Every figure below that comes from a layout comes from the layout of run 10 (commit e9a12a6),
+Every figure below that comes from a layout comes from the layout of run 14 (commit fcf7c32),
 measured on its views with ``make views`` and ``make views-check`` (the method is described in
 runs/views.rst) or taken from its whole sign-off run. The block is flat, so nothing below depends
 on a hierarchy inside it.
@@ -29,14 +29,14 @@ in the order of the bit-slice rows that they feed, 96 nm apart at the closest.
 ====== ===== ========================================= ==========================================
 Edge   Layer Ports                                     Position (um)
 ====== ===== ========================================= ==========================================
-west   M4    ``adc_valid``                             y 13.872
-west   M4    ``adc_xi``, ``adc_xq``, ``adc_yi``,       y 15.312 to 30.216, interleaved by bit
+west   M4    ``adc_valid``                             y 9.552
+west   M4    ``adc_xi``, ``adc_xq``, ``adc_yi``,       y 10.992 to 25.896, interleaved by bit
              ``adc_yq``
 west   M4    ``pi_code``                               y 76.176 to 77.544
-east   M4    ``sym_xi``, ``sym_xq``, ``sym_yi``,       y 12.096 to 36.696, interleaved by bit
+east   M4    ``sym_xi``, ``sym_xq``, ``sym_yi``,       y 7.776 to 32.376, interleaved by bit
              ``sym_yq``
-east   M4    ``sym_valid``, ``sym_pilot``              y 36.960, 37.056
-east   M4    ``sym_count``                             y 37.152 to 38.616
+east   M4    ``sym_valid``, ``sym_pilot``              y 32.640, 32.736
+east   M4    ``sym_count``                             y 32.832 to 34.296
 north  M5    ``apb_paddr``, ``apb_pwdata``             x 47.328 to 55.800
 north  M5    ``apb_psel``, ``apb_penable``,            x 55.968 to 56.376
              ``apb_pwrite``
@@ -74,7 +74,7 @@ M9       1.6 um straps, 21.6 um pitch    the supply pins
 ======== =============================== =======================================================
 
 The sign-off command fed every M9 strap along its whole length and found a static drop of 2.09%
-on VSS (14.6 mV) and 1.68% on VDD (11.8 mV) at 39.0 mW on the bench workload. These figures
+on VSS (14.6 mV) and 1.68% on VDD (11.8 mV) at 39.6 mW on the bench workload. These figures
 assume 3 mW for each SRAM and are estimates. The specification allows 3% per rail in all, and the
 drops of the levels add, so the chip's own grid down to the M9 straps may drop 0.9% on VSS and
 1.3% on VDD at most. The block's figures hold only for a feed along every strap, so the chip must
@@ -103,8 +103,8 @@ shift        100 MHz on both     the tester, with ``scan_en`` high
 ============ =================== ===========================================================
 
 No phase relation between clk and pclk is assumed. Every crossing inside the block is
-synchronized. The clock pins load their nets with 11.3 fF (clk) and 5.0 fF (pclk) at SS, and
-11.7 fF and 5.4 fF at FF.
+synchronized. The clock pins load their nets with 11.0 fF (clk) and 6.0 fF (pclk) at SS, and
+11.4 fF and 6.5 fF at FF.
 
 Each clock has its own tree inside the block, and the SRAM clock pins hang on the clk register
 tree. The insertion delay below is the latency of the registers' clock pins from the block's clock
@@ -114,33 +114,33 @@ assume. The port registers are the flops that capture an input or launch an outp
 ====== ====== ================== ===================================================
 Clock  Corner All registers (ps) Port registers (ps)
 ====== ====== ================== ===================================================
-clk    SS     283.4 to 363.3,    ADC 317.8 to 330.0, ``pi_code`` 318.3 to 318.8,
-              mean 320.6         symbol port 332.5 to 337.2
-clk    TT     203.6 to 261.1,    at most 21.4 from the mean
-              mean 231.3
-clk    FF     158.4 to 210.2,    ADC 183.5 to 192.8, ``pi_code`` 184.1 to 184.5,
-              mean 181.3         symbol port 198.4 to 203.3
-pclk   SS     179.0 to 194.5,    APB inputs 179.0 to 193.5, APB outputs 179.0 to 182.5
-              mean 190.4
-pclk   TT     130.0 to 139.7,    at most 7.0 from the mean
-              mean 137.0
-pclk   FF     103.0 to 109.6,    APB inputs 103.0 to 109.0, APB outputs 103.0 to 106.2
-              mean 107.5
+clk    SS     279.6 to 334.0,    ADC 307.1 to 322.7, ``pi_code`` 313.4 to 313.8,
+              mean 308.4         symbol port 326.6 to 330.6
+clk    TT     200.1 to 251.2,    at most 27.4 from the mean
+              mean 222.0
+clk    FF     156.6 to 205.2,    ADC 184.6 to 194.6, ``pi_code`` 186.6 to 187.0,
+              mean 173.8         symbol port 200.2 to 204.6
+pclk   SS     181.1 to 199.8,    APB inputs 181.1 to 199.8, APB outputs 181.2 to 184.7
+              mean 194.5
+pclk   TT     131.0 to 143.3,    at most 8.6 from the mean
+              mean 139.6
+pclk   FF     103.1 to 111.9,    APB inputs 103.2 to 111.9, APB outputs 103.2 to 106.4
+              mean 109.1
 ====== ====== ================== ===================================================
 
-The port registers of clk lie within 30.7 ps of the mean at SS and 22.0 ps at FF, inside the 50 ps
-that sign-off allows. With an ideal edge at the pin, the means drop to 267.6 ps (clk) and
-162.3 ps (pclk) at SS and 162.2 ps and 95.7 ps at FF, because BUFx2 drives the clock pins with a
+The port registers of clk lie within 22.2 ps of the mean at SS and 30.7 ps at FF, inside the 50 ps
+that sign-off allows. With an ideal edge at the pin, the means drop to 256.9 ps (clk) and
+161.7 ps (pclk) at SS and 155.4 ps and 95.7 ps at FF, because BUFx2 drives the clock pins with a
 slow edge. The timing models count from an ideal edge, and give the insertion as the clock pins'
 tree paths:
 
 ====== ====== ========================== ==========================
 Model  Clock  min_clock_tree_path (ps)   max_clock_tree_path (ps)
 ====== ====== ========================== ==========================
-SS     clk    224.4                      318.8
-SS     pclk   148.6                      171.3
-FF     clk    136.4                      196.7
-FF     pclk   89.9                       100.2
+SS     clk    223.3                      287.0
+SS     pclk   145.7                      172.0
+FF     clk    135.2                      189.0
+FF     pclk   87.8                       100.9
 ====== ====== ========================== ==========================
 
 The chip should balance the deserializer's and the reconciliation engine's flops to the block's
@@ -191,26 +191,26 @@ scan ports' budgets in the func mode are the project's own.
 Ports                     Outside  Block's Setup slack  Hold slack   Hold slack
                           delay    share   SS (ps)      FF (ps)      SS (ps)
 ========================= ======== ======= ============ ============ ===========
-ADC inputs                400 ps   570 ps  272.0        19.5         72.9
-``pi_code``               450 ps   520 ps  267.7        87.2         179.5
-symbol port               550 ps   420 ps  159.4        72.8         137.2
-APB inputs                5 ns     4.97 ns 4149.4       16.0         37.5
-APB outputs               5 ns     4.97 ns 4731.1       63.1         141.1
-``scan_in`` 0 to 6 (clk)  500 ps   470 ps  200.7        11.6         26.5
-``scan_out`` 0 to 6 (clk) 500 ps   470 ps  185.5        58.0         130.6
+ADC inputs                400 ps   570 ps  283.7        12.9         78.6
+``pi_code``               450 ps   520 ps  178.5        95.7         184.9
+symbol port               550 ps   420 ps  143.4        80.4         139.2
+APB inputs                5 ns     4.97 ns 4207.6       10.0         27.3
+APB outputs               5 ns     4.97 ns 4774.1       52.9         117.2
+``scan_in`` 0 to 6 (clk)  500 ps   470 ps  184.6        21.4         39.7
+``scan_out`` 0 to 6 (clk) 500 ps   470 ps  146.6        74.4         169.8
 ========================= ======== ======= ============ ============ ===========
 
-Every budget is met at both corners, so the ADC inputs, for example, use 298.0 ps of their
+Every budget is met at both corners, so the ADC inputs, for example, use 286.3 ps of their
 570 ps at SS. The thinnest margins are hold at the inputs at FF. An input may change no earlier
-than the block's mean clock arrival less its hold slack, which is 19.5 ps for the ADC inputs and
-11.6 ps for ``scan_in``. In shift mode the scan ports have 4 ns each way, and the block's worst
-shift-mode slack is 481.7 ps (setup, SS) and 8.1 ps (hold, FF, from one flop of chain 6 into the
-next). No port path runs through an SRAM.
+than the block's mean clock arrival less its hold slack, which is 12.9 ps for the ADC inputs,
+10.0 ps for the APB inputs and 21.4 ps for ``scan_in``. In shift mode the scan ports have 4 ns
+each way, and the block's worst shift-mode slack is 485.5 ps (setup, SS) and 10.0 ps (hold, FF,
+at the APB input ``apb_pwdata[21]``). No port path runs through an SRAM.
 
 Timed through the Liberty models instead, as the chip will time them, setup and input hold agree
-with the netlist within 0.5 ps. Hold at the outputs reads better in the models, by up to 10.9 ps
-at FF and 20.9 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
-should keep 11 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
+with the netlist within 0.5 ps. Hold at the outputs reads better in the models, by up to 11.8 ps
+at FF and 21.6 ps at SS, because each clock-to-output arc holds the late arrival only. So the chip
+should keep 12 ps of hold margin at the block's outputs at FF, or time them on the netlist. The
 models carry no derates, so the chip applies its own, and they must be read with propagated
 clocks, or their clock-to-output arcs lose the clock tree paths.
 
@@ -353,23 +353,23 @@ low, because the flow stitches the chains.
 ===== ===== ====== ============================
 Chain Clock Flops  scan_out against scan_in
 ===== ===== ====== ============================
-0     clk   1018   same
-1     clk   1018   same
-2     clk   1018   same
-3     clk   1018   same
-4     clk   1018   same
-5     clk   1018   same
-6     clk   1018   same
+0     clk   1020   same
+1     clk   1020   same
+2     clk   1020   same
+3     clk   1021   inverted
+4     clk   1020   same
+5     clk   1020   same
+6     clk   1021   inverted
 7     pclk  534    same
 ===== ===== ====== ============================
 
 The kit's scan flop has only an inverting output, so every stage inverts, and a chain of odd
 length returns its input inverted. No chain mixes clocks, and no chain ends on a synchronizer's
-first stage. A full load takes 1018 shift cycles (10.2 us). Off the chains are the four
+first stage. A full load takes 1021 shift cycles (10.2 us). Off the chains are the four
 reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
 latches, the SRAM contents and the 64 spare flops. The chains of a layout are listed in
 build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
-chain of the final netlist (run 10: all eight chains PASS). No test patterns are delivered.
+chain of the final netlist (run 14: all eight chains PASS). No test patterns are delivered.
 
 
 Spare cells
@@ -379,7 +379,7 @@ The block carries 32 groups of spare cells, 544 cells in all, so that a late fix
 the metal layers alone. Each group stands in one row, 8.154 um long, and holds two XOR2x2, an
 XNOR2x2, a MAJx2, an AO21x1, an OA21x2, an AO22x1, an AOI21x1, a NAND2x1, a NOR2x1, two INVx1, a
 BUFx2, two SDFHx1 scan flops, a TIELOx1 and a TIEHIx1, all RVT. The specification derives the mix
-and the spacing. flow/scripts/spares.py puts the groups at these places in run 12
+and the spacing. flow/scripts/spares.py puts the groups at these places in run 14
 (build/flow/reports/spares.tsv lists every cell):
 
 ========== ========= ===============================================================
@@ -417,8 +417,9 @@ spares in its ``except`` list (``spare_*``).
 Bit slices
 ==========
 
-Every register of the frequency derotator, the equalizer and the phase derotator is sliced, but
-the equalizer's commit counter. The registers sit in slice rows of one bit each that run west to
+Every register of the frequency derotator with its NCO, the equalizer and the phase derotator is
+sliced, but the equalizer's commit counter and the NCO's phase accumulator with its frequency word
+and the copies of its phase that travel with each slot. The registers sit in slice rows of one bit each that run west to
 east across both polarizations, and each slice row is three cell rows (lanes). flow/slices.tsv
 names the registers: one line per group, with a pattern on the flop's name and the slice row of
 its bit 0. flow/slice_rules.tsv lists the sliced units and the registers without a slot of their
@@ -436,11 +437,12 @@ slot stage stops when the flops of a group differ from its RTL register bits, ot
 a rule lets synthesis remove.
 
 ``make check-slices`` reads the newest database in build/flow (``CHECKS_ODB=...`` picks another),
-the slot report, the RTL register list and the rules. It takes every register bit of the three
-units from the RTL, and fails when one has no slot (unless a rule exempts it, or lets synthesis
+the slot report, the RTL register list and the rules. It takes every register bit of the sliced
+units (the NCO, both derotators and the equalizer) from the RTL, and fails when one has no slot (unless a rule exempts it, or lets synthesis
 remove it and the layout has no flop for it), or when a sliced register is missing, unplaced or
-more than two rows or 2 um from its slot. On release 1.0's layout (run 10) it finds 1,540
-register bits without a slot.
+more than two rows or 2 um from its slot. On the layout of run 14 it finds no register bit
+without a slot, and the 2,198 sliced registers all sit on their slots, with no offset in x or in
+rows. On release 1.0's layout (run 10) it finds 1,550 register bits without a slot.
 
 
 Reference model on a capture
@@ -525,13 +527,13 @@ hold arcs against clk and pclk for every input that a register reads, except the
 release has a setup arc only, and a clock-to-output arc for every output. The six APB inputs that
 no register reads (``apb_paddr[1:0]``, ``apb_pwdata[31:28]``) have no arc. The models are of the
 func mode, with ``scan_en`` at 0, and there is none of the shift mode. The SDC files read alone, in
-plain SDC, because flow/scripts/resolve_sdc.tcl resolves the project's constraints on the run 10
+plain SDC, because flow/scripts/resolve_sdc.tcl resolves the project's constraints on the run 14
 layout with SS and FF loaded, with the clocks propagated and every port delay counted from the
 clock pin of the register nearest the mean clock arrival. On the netlist and its SPEF they give
 exactly the slack of the project's constraints at both corners in both modes (``make
 views-check``). With one corner loaded, as sign-off times each corner, the project's constraints
 take the register nearest that corner's own mean instead, and port slack then differs from the
-hand-off SDC's by up to 0.7 ps.
+hand-off SDC's by up to 1.1 ps.
 
 The abstract and both models are also kept in views/, and every whole sign-off run compares them
 with the ones just built. The slice placement script is flow/scripts/slices.py with its table

@@ -141,9 +141,55 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r09_signoff_pass.rst
+   * - 11
+     - 907953f, 25-row stack (29f984f)
+     - global route
+     - 57,450
+     - 7,853
+     - +0.1
+     - 0
+     - +14.8
+     - 0
+     - \-
+     - r10_bit_slices.rst
+   * - 12
+     - 907953f, spares, gated branches (7fe2c67)
+     - routed (clock slew check failed)
+     - 57,450
+     - 7,853
+     - +6.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router violations
+     - r10_bit_slices.rst
+   * - 13
+     - 907953f, NCO index sliced (67c51c9)
+     - routed, ECO, GDS, sign-off (views of 1.0)
+     - 57,446
+     - 9,126
+     - +4.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - r10_bit_slices.rst
+   * - 14
+     - 907953f, clean checkout (fcf7c32)
+     - routed, ECO, GDS, sign-off PASS
+     - 57,446
+     - 9,126
+     - +4.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - r10_bit_slices.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
 tap). Routed slack is the sign-off command's, at its worst corner. Run 7's slack and hold are the
-flow's at global routing (SS setup, FF hold), where it stopped. Run 8's DRC column gives the
+flow's at global routing (SS setup, FF hold), where it stopped. Runs 11 and 12 did not reach
+sign-off: their slack and hold are the flow's (SS setup, FF hold), at global route for run 11 and
+on the routed layout for run 12, and their cell area is the synthesized one. Run 8's DRC column gives the
 sign-off routing check's violations and the DRC deck's.

@@ -9,53 +9,82 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![layout](doc/layout.png)
 
-Release 1.0 (commit e9a12a6) passed sign-off in run 10, one `make signoff` from a clean checkout
-with build/ empty: SIGNOFF PASS with 29 checks, and the project's own checks passed on its layout
-(runs/r09_signoff_pass.rst). That layout meets the bit-slice rule only in part: the slice check
-of the current main finds 1,540 register bits of the derotators and the equalizer without a
-slot on it, which `signoff/pending` lists. The current main gives every one of them a slot and
-keeps the LMS sign and step copies, but has not yet been through `make signoff`, so it is not
-signed off.
+The design is signed off as release 1.1. Run 14, one `make signoff` from a clean checkout of
+commit fcf7c32 with build/ empty, gave SIGNOFF PASS with 29 checks, and the project's own checks
+passed on its layout (runs/r10_bit_slices.rst). Every register of the derotators and the
+equalizer stands on its slot, and `signoff/pending` is empty. Release 1.0 (commit e9a12a6, run 10)
+met the bit-slice rule only in part: the slice check finds 1,550 register bits without a slot on
+its layout.
 
 ## Targets and results
 
-Figures come from run 10 (runs/runs.rst): a clean checkout of commit e9a12a6 (RTL of 907953f, with
-the pilot pattern alignment command and the `pi_code` ramp at a clear), built and judged by `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote runs/signoff.csv. Bench figures come
-from the same run's bench on the RTL.
+Figures come from run 14 (runs/runs.rst): a clean checkout of commit fcf7c32 (RTL of 907953f,
+synthesis keeping the LMS sign and step copies), built and judged by `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record`, which also wrote runs/signoff.csv. Bench figures come from the same run's
+bench on the RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +12.2 ps (SS func), +482 ps (SS shift) | sign-off, run 10 |
-| Hold | met at every corner | +26.5 ps SS, +18.2 ps TT, +8.1 ps FF | sign-off, run 10 |
-| Clock-pin slew | 60 ps at TT | 40.7 ps | sign-off, run 10 |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.7 ps at the worst corner | sign-off, run 10 |
-| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 10 |
-| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 10 |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +4.9 ps (SS func), +485.5 ps (SS shift) | sign-off, run 14 |
+| Hold | met at every corner | +27.3 ps SS, +14.6 ps TT, +10.0 ps FF | sign-off, run 14 |
+| Clock-pin slew | 60 ps at TT | 52.9 ps | sign-off, run 14 |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.7 ps at the worst corner | sign-off, run 14 |
+| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 14 |
+| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 14 |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,504 synthesized, EQ_TAPS = 1 | sign-off size, run 10 |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.5% at the floorplan, 60.4% routed | sign-off placement and goals, run 10 |
-| SLVT share | at most 25% of cells | 0% | make checks, run 10 |
-| Slices | every sliced register within 2 rows and 2 um | 648 registers on their slots, largest offset 0 | make checks, run 10 |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 7 x 1018 and 534 flops, every chain shifts clean | make checks, run 10 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.0 mW | sign-off, run 10 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | sign-off, run 10 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | sign-off, run 10 |
-| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance | sign-off rebuilt, run 10 |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,446 synthesized, EQ_TAPS = 1, and 544 spare cells | sign-off size, run 14 |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.66% at the start (spares and taps included), 61.2% routed | sign-off placement and goals, make checks, run 14 |
+| SLVT share | at most 25% of cells | 0% | make checks, run 14 |
+| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0, no register of the sliced units without a slot | make checks, run 14 |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 5 x 1020, 2 x 1021 and 534 flops, every chain shifts clean | make checks, run 14 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.6 mW | sign-off, run 14 |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | sign-off, run 14 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | sign-off, run 14 |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance; hand-off SDC equal slack to the constraints | sign-off rebuilt, make views-check, run 14 |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
+
+## Release 1.1
+
+Release 1.1 is commit fcf7c32. From a clean checkout of it, `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` (run 14) gave SIGNOFF PASS with 29 checks and passed every project
+check (runs/r10_bit_slices.rst). The `signoff run signoff/qrx_dsp.toml --release` run on the same
+build has not been run yet. The targets table above is run 14's. The later commits add the run
+records, runs/signoff.csv and the layout picture, and change no design or flow file.
+
+Changes since release 1.0:
+
+* Every register of the NCO, the frequency derotator, the equalizer and the phase derotator has a
+  slot, bar the commit counter and the NCO's phase accumulator with its word and slot copies:
+  2,198 flops in 25 slice rows of three cell rows each (648 in 20 rows in 1.0). The slice
+  check takes its registers from the elaborated RTL and the rules of flow/slice_rules.tsv, and
+  finds 1,550 register bits without a slot on release 1.0's layout.
+* Synthesis keeps the LMS sign and step copies of each tap, and each has a slot in its tap's
+  column.
+* 32 groups of spare cells (544 cells), fixed before placement, tied and off the scan chains.
+* Gated clock branches that arrive early against the register tree get root buffers in front
+  of their gate, and any hold endpoint that repair leaves short is padded.
+* The hand-off SDC files are resolved on the final layout and read without the sign-off
+  command's helper, and `make views-check` times them against the project's constraints.
+* The layout picture shows the placement by unit, the SRAM row and the slice rows.
+
+Not checked, or checked only in part, beyond release 1.0's list below: no metal-only ECO has
+used the spares yet, so the checks of such an ECO (review row B11) are not written; the hand-off
+SDC names one reference register per clock, which sign-off's per-corner sessions may pick
+differently (up to 0.7 ps at FF on run 10's layout); and the clock report, not the tree builder,
+guards against a register hung on a high-level tree net (run 12).
 
 ## Release 1.0
 
 Release 1.0 is commit e9a12a6. From a clean checkout of it, `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` (run 10) gave SIGNOFF PASS with 29 checks and passed every project check,
 and `signoff run signoff/qrx_dsp.toml --release` on the same build then gave SIGNOFF PASS with 30
-checks, nothing open (runs/r09_signoff_pass.rst). The targets table above is that run's. The later
-commits add the run records, runs/signoff.csv and the views of that run, and change no design or
-flow file.
+checks, nothing open (runs/r09_signoff_pass.rst). Its figures are in that record and in
+runs/signoff.csv of commit 19c0e25. The commits after it up to 19c0e25 add the run records,
+runs/signoff.csv and the views of that run, and change no design or flow file.
 
-Not checked, or checked only in part:
+Not checked, or checked only in part, in both releases:
 
 * The SRAMs are fakeram abstracts with typical-only timing, so figures that involve them are
   estimates, and their layout is empty in the GDS.
@@ -63,8 +92,8 @@ Not checked, or checked only in part:
   and extracted no device. It has no antenna rules either.
 * The DRC deck ran on 40 of the die's 200 windows, and markers of rules that stock blocks also
   break are not judged.
-* The timing models read output hold up to 11 ps better at FF than the netlist does, and there is
-  no model of the shift mode (doc/integration.rst).
+* The timing models read output hold up to 11 ps (release 1.0) and 12 ps (release 1.1) better at FF
+  than the netlist does, and there is no model of the shift mode (doc/integration.rst).
 * Equivalence was compared with scan_en = 0 only, and the crossings check did not search the
   shift mode. The scan chains are covered by the project's scan shift simulation.
 * Power comes from a zero-delay simulation of the workload, so glitch power is left out, and the
@@ -82,7 +111,8 @@ is 198.72 x 99.36 um, 19,745 um2 (runs/r03_path_fixes.rst). The outline stays fi
 flow stops if the netlist would start above 58%. After freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit. The changes since are the alignment
 command (review row F2), the `pi_code` ramp at a clear (F8) and the RTL of their review rows A1 to
-A12, in commit 907953f.
+A12, in commit 907953f. Release 1.1 changes no RTL: synthesis keeps the LMS copies, and the
+spare cells are added by the flow.
 
 Open items stand in `signoff/pending`, each with its reason.
 
@@ -90,25 +120,26 @@ Open items stand in `signoff/pending`, each with its reason.
 
 Closed: the specification, model, RTL and testbench at full size; the flow to GDS with an ECO stage
 that routes only the nets it changed and checks them round by round (runs/r06_eco.rst); the review
-findings R1 to R11, F1 to F10 and A1 to A12 (doc/design_review.rst); the pilot pattern alignment
+findings R1 to R11, F1 to F10, A1 to A12 and B1 to B10 (doc/design_review.rst); the pilot pattern alignment
 command with its runs align, align_passed and align_reset; the `pi_code` ramp at a clear, asserted
-by the testbench at every edge outside rst_n; every sliced register named and placed from the RTL
-(648); a run that changes live settings in traffic; the surviving mutants (all killed or listed as
+by the testbench at every edge outside rst_n; every register of the derotators and the equalizer
+on its slot (2,198), with the slice check taking them from the RTL; the LMS sign and step copies
+kept through synthesis; the spare cells; the gated clock branches delayed to the register tree;
+a run that changes live settings in traffic; the surviving mutants (all killed or listed as
 equivalent in doc/verification.rst); the hand-off views with `make views`, `make views-check` and
-the [[rebuilt]] comparison; the integration notes; CI judging every goal, the outline included;
-the clean `make signoff` (run 10, SIGNOFF PASS).
+the [[rebuilt]] comparison; hand-off SDC files that read alone; the integration notes; CI judging
+every goal, the outline included; the clean `make signoff` (run 10, SIGNOFF PASS, release 1.0, and
+run 14, release 1.1).
 
 Open:
 
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
-  itself (hold +8.1 ps at FF), so the flow's report is only advisory there.
-* Release 1.0's bit slices cover the derotator's data, table and output registers, but not its
-  index registers, its multipliers' carry-save and product registers or the equalizer's tap sums
-  (1,540 register bits without a slot, slice check of commit 29f984f on run 10's layout). The
-  current main slices all of them in 25 slice rows, not yet signed off.
-* Release 1.0's synthesis merges the per-tap LMS sign and step registers that the specification
-  places at each tap column. The current main keeps them.
+  itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
+* No checks yet for a metal-only ECO that uses the spares (review row B11).
+* The tree builder can hang a register straight on a high-level tree net (run 12, 157 ps of
+  clock slew at one pin). The flow's clock report stops such a run, but nothing in the tree stage
+  prevents it.
 * The ECO router skips some rules against the nets it holds. The round check catches violations
   between a rerouted and a held net, and the sign-off routing check and DRC have the last word.
 
@@ -149,15 +180,16 @@ signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals` 
 | Target | Result |
 |---|---|
 | make synth | build/flow/1_synth.v and per-unit cell counts |
-| make floorplan | outline, pins, macros, taps and power grid |
+| make floorplan | outline, pins, macros, taps, power grid and spare cells |
 | make place | global placement, slices, scan, detailed placement, timing at SS |
 | make final | clock tree, routing, the ECO (setup and hold repair on the routed layout, then routing of the changed nets alone), fill, GDS |
 | make views | LEF, SS and FF Liberty, netlist, SPEF per corner, SDC per mode |
-| make views-check | the views read as the chip reads them: the abstract against the layout, the port budgets through the models and the netlist |
+| make views-check | the views read as the chip reads them: the abstract against the layout, the port budgets through the models and the netlist, each hand-off SDC against the project's constraints |
+| make picture | doc/layout.png from the final layout: cells by unit, the SRAM row and the slice rows |
 | make views-commit | copies the LEF and both Liberty models into views/, which the sign-off run compares with the ones it has just built |
 | make checks | the project's own checks |
 | make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
-NUM_CORES=8` took 96 minutes from an empty build/ in run 10, and detailed routing, the largest
+NUM_CORES=8` took 97 minutes from an empty build/ in run 14, and detailed routing, the largest
 stage, needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly.
