@@ -204,3 +204,16 @@ with every register of both ends on its slot. Hold at FF kept more than the 5 ps
 Not checked in this record: the gated-branch balancing was judged at the clock tree and global
 route stages and by sign-off, but no run compared the same layout with and without it after
 routing.
+
+Release run
+-----------
+
+On the same build folder, once run 14 had ended, the checkout was brought to commit 121c160, which
+changes only the records, the README, the integration notes, the picture, runs/signoff.csv and
+signoff/pending, and ``signoff run signoff/qrx_dsp.toml --release -j 8`` ran every check again
+with the release bars and nothing open. It also compared the figures with those that run 14 had
+just recorded::
+
+    SIGNOFF PASS qrx_dsp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``bash .ci/run`` with an empty HOME) passed on the same commit: 6 passed, 0 failed.

@@ -7,7 +7,7 @@ the polarizations with a 2x2 equalizer trained on pilots, removes the laser phas
 pilot-aided phase smoother, and sends one dual-polarization symbol every two cycles in shot-noise
 units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macros.
 
-![layout](doc/layout.png)
+![Placement of run 14: cells coloured by unit, bit-slice registers in black, the four SRAMs in the north-east row](doc/layout.png)
 
 The design is signed off as release 1.1. Run 14, one `make signoff` from a clean checkout of
 commit fcf7c32 with build/ empty, gave SIGNOFF PASS with 29 checks, and the project's own checks
@@ -49,8 +49,8 @@ The design is flat, so the flat-timing script of a hierarchy does not apply.
 
 Release 1.1 is commit fcf7c32. From a clean checkout of it, `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` (run 14) gave SIGNOFF PASS with 29 checks and passed every project
-check (runs/r10_bit_slices.rst). The `signoff run signoff/qrx_dsp.toml --release` run on the same
-build has not been run yet. The targets table above is run 14's. The later commits add the run
+check, and `signoff run signoff/qrx_dsp.toml --release` on the same build then gave SIGNOFF PASS
+with 30 checks, nothing open (runs/r10_bit_slices.rst). The targets table above is run 14's. The later commits add the run
 records, runs/signoff.csv and the layout picture, and change no design or flow file.
 
 Changes since release 1.0:
@@ -120,8 +120,8 @@ Open items stand in `signoff/pending`, each with its reason.
 
 Closed: the specification, model, RTL and testbench at full size; the flow to GDS with an ECO stage
 that routes only the nets it changed and checks them round by round (runs/r06_eco.rst); the review
-findings R1 to R11, F1 to F10, A1 to A12 and B1 to B10 (doc/design_review.rst); the pilot pattern alignment
-command with its runs align, align_passed and align_reset; the `pi_code` ramp at a clear, asserted
+findings R1 to R11, F1 to F10, A1 to A12 and B1 to B10 (doc/design_review.rst); the pilot pattern
+alignment command with its runs align, align_passed and align_reset; the `pi_code` ramp at a clear, asserted
 by the testbench at every edge outside rst_n; every register of the derotators and the equalizer
 on its slot (2,198), with the slice check taking them from the RTL; the LMS sign and step copies
 kept through synthesis; the spare cells; the gated clock branches delayed to the register tree;
