@@ -72,7 +72,7 @@ Changes since release 1.0:
 Not checked, or checked only in part, beyond release 1.0's list below: no metal-only ECO has
 used the spares yet, so the checks of such an ECO (review row B11) are not written; the hand-off
 SDC names one reference register per clock, which sign-off's per-corner sessions may pick
-differently (up to 0.7 ps at FF on run 10's layout); and the clock report, not the tree builder,
+differently (port slack up to 0.7 ps apart on run 10's layout and 1.1 ps on run 14's); and the clock report, not the tree builder,
 guards against a register hung on a high-level tree net (run 12).
 
 ## Release 1.0
