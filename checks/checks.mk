@@ -2,7 +2,7 @@
 
 CHECKS_BUILD   := build/checks
 CHECKS_THREADS := 4
-CHECK_NAMES    := scan_shift reset_x slices vt_share floorplan_figures port_clock
+CHECK_NAMES    := scan_shift reset_x reset_x_netlist slices vt_share floorplan_figures port_clock
 
 # The newest database of the flow, the routed one once it exists. CHECKS_ODB on the command
 # line picks another.
@@ -12,6 +12,7 @@ CHECKS_ODB  ?= $(firstword $(wildcard build/flow/6_final.odb build/flow/5_2_rout
 CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_ODB)),$(dir $(CHECKS_ODB))views/$(DESIGN)_ss.spef)
 SYNTH_ODB   ?= build/flow/2_1_init.odb
 CHAIN_REPORT ?= build/flow/reports/scan_chains.tsv
+USED_SPARES ?=
 SLOT_REPORT ?= build/flow/reports/slice_slots.tsv
 SLICE_REGISTERS ?= build/flow/reports/slice_registers.tsv
 RTL_REGISTERS ?= build/flow/objects/rtl_registers.txt
@@ -49,7 +50,7 @@ checks:
 # scan shift through every chain of the netlist
 check-scan_shift:
 	rm -rf $(CHECKS_BUILD)/scan_shift
-	$(ODB_CHECK) checks/scan_shift.py $(CHECKS_ODB) $(CHAIN_REPORT) $(CHECKS_BUILD)/scan_shift
+	USED_SPARES=$(USED_SPARES) $(ODB_CHECK) checks/scan_shift.py $(CHECKS_ODB) $(CHAIN_REPORT) $(CHECKS_BUILD)/scan_shift
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	$(IVERILOG) -o $(CHECKS_BUILD)/scan_shift/sim.vvp -s scan_shift_tb checks/scan_shift_tb.sv \
 	  $(CHECKS_BUILD)/scan_shift/netlist.v $(KIT_MODELS)
@@ -68,6 +69,32 @@ check-reset_x:
 	  vvp -n $(CHECKS_BUILD)/reset_x/sim.vvp +$$order | tee $(CHECKS_BUILD)/reset_x/$$order.log; \
 	  $(call sim_verdict,RESET X,$(CHECKS_BUILD)/reset_x/$$order.log) || exit 1; \
 	done
+
+# four-state reset of the netlist, in each release order
+RESET_X_NETLIST := $(CHECKS_BUILD)/reset_x_netlist
+
+# A port width warning fails the check, because the SRAM stand-ins must match the macros pin
+# for pin and Icarus pads a mismatch. The orders run side by side, each taking minutes.
+check-reset_x_netlist:
+	rm -rf $(RESET_X_NETLIST)
+	mkdir -p $(RESET_X_NETLIST)
+	$(ODB_CHECK) checks/sim_netlist.py $(CHECKS_ODB) $(RESET_X_NETLIST)/netlist.v
+	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	$(IVERILOG) -o $(RESET_X_NETLIST)/sim.vvp -s reset_x_tb checks/reset_x_tb.sv checks/reset_x_sram.sv \
+	  $(RESET_X_NETLIST)/netlist.v $(KIT_MODELS) > $(RESET_X_NETLIST)/compile.log 2>&1 \
+	  || { cat $(RESET_X_NETLIST)/compile.log; exit 1; }
+	@! grep 'warning: Port' $(RESET_X_NETLIST)/compile.log
+	for order in together clk_first pclk_first; do \
+	  vvp -n $(RESET_X_NETLIST)/sim.vvp +$$order > $(RESET_X_NETLIST)/$$order.log 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for order in together clk_first pclk_first; do \
+	  echo "$$order:"; \
+	  cat $(RESET_X_NETLIST)/$$order.log; \
+	  $(call sim_verdict,RESET X,$(RESET_X_NETLIST)/$$order.log) || status=1; \
+	done; \
+	exit $$status
 
 # Every register of the sliced units is taken from the RTL of this checkout, which the
 # flow's rule elaborates again when the RTL or the slice rules have changed.
@@ -90,7 +117,7 @@ expect_failure = if { $(1); } > $(2) 2>&1; then echo "the check passed on its ba
 	grep -q -e $(3) $(2) || { echo "the check failed for another reason"; tail -n 5 $(2); exit 1; }
 
 # The hand-off SDC check of flow/views.mk has its bad inputs here too.
-SELFTEST_NAMES := $(CHECK_NAMES) views_sdc
+SELFTEST_NAMES := $(CHECK_NAMES) scan_shift_spares views_sdc
 
 checks-selftest:
 	@mkdir -p $(CHECKS_BUILD)/selftest
@@ -115,6 +142,14 @@ selftest-scan_shift:
 	  $(CHECKS_BUILD)/selftest/scan_shift.out,'^chain 3 .* FAIL$$')
 	@test "$$(grep -c 'PASS$$' $(CHECKS_BUILD)/selftest/scan_shift.out)" = 7 || { echo "other chains failed too"; exit 1; }
 
+# A used spare listed on a chain: the first flop of chain 0.
+selftest-scan_shift_spares:
+	mkdir -p $(CHECKS_BUILD)/selftest
+	sed -n 2p $(CHAIN_REPORT) | cut -f 3 > $(CHECKS_BUILD)/selftest/used_spares.tsv
+	@$(call expect_failure,USED_SPARES=$(CHECKS_BUILD)/selftest/used_spares.tsv $(ODB_CHECK) checks/scan_shift.py \
+	  $(CHECKS_ODB) $(CHAIN_REPORT) $(CHECKS_BUILD)/selftest/scan_shift_spares,\
+	  $(CHECKS_BUILD)/selftest/scan_shift_spares.out,'^FAIL  used spare .* is on chain 0$$')
+
 # A reset that is never applied leaves the outputs unknown.
 selftest-reset_x:
 	$(IVERILOG) -o $(CHECKS_BUILD)/selftest/reset_x.vvp -s reset_x_tb checks/reset_x_tb.sv checks/reset_x_sram.sv \
@@ -122,6 +157,19 @@ selftest-reset_x:
 	@$(call expect_failure,vvp -n $(CHECKS_BUILD)/selftest/reset_x.vvp +rst_cycles=0 > $(CHECKS_BUILD)/selftest/reset_x.run; \
 	  cat $(CHECKS_BUILD)/selftest/reset_x.run; $(call sim_verdict,RESET X,$(CHECKS_BUILD)/selftest/reset_x.run),\
 	  $(CHECKS_BUILD)/selftest/reset_x.out,'sym_count is')
+
+# The same bad input on the netlist, which writes its own copy of the netlist. The kit's flop
+# model takes the power-up low of rst_n as an asynchronous reset of the synchronizer, so here
+# the internal reset lasts one cycle. That is far below the minimum, and pi_code is left unknown.
+selftest-reset_x_netlist:
+	mkdir -p $(CHECKS_BUILD)/selftest
+	$(ODB_CHECK) checks/sim_netlist.py $(CHECKS_ODB) $(CHECKS_BUILD)/selftest/reset_x_netlist.v
+	$(IVERILOG) -o $(CHECKS_BUILD)/selftest/reset_x_netlist.vvp -s reset_x_tb checks/reset_x_tb.sv checks/reset_x_sram.sv \
+	  $(CHECKS_BUILD)/selftest/reset_x_netlist.v $(KIT_MODELS)
+	@$(call expect_failure,vvp -n $(CHECKS_BUILD)/selftest/reset_x_netlist.vvp +rst_cycles=0 \
+	  > $(CHECKS_BUILD)/selftest/reset_x_netlist.run; cat $(CHECKS_BUILD)/selftest/reset_x_netlist.run; \
+	  $(call sim_verdict,RESET X,$(CHECKS_BUILD)/selftest/reset_x_netlist.run),\
+	  $(CHECKS_BUILD)/selftest/reset_x_netlist.out,'pi_code is [01]*x')
 
 selftest-slices: selftest-slices_short
 	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_moved.def $(CHECK_CASES)/slices_moved.tsv \

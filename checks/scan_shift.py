@@ -114,6 +114,7 @@ def clock_port(net, depth=0):
 instance_count = len(block.getInsts())
 plusargs = []
 failures = 0
+on_chains = {}
 print("chain  clock  length  inversions  listed")
 for chain in range(CHAINS):
     scan_in = block.findBTerm(f"scan_in[{chain}]")
@@ -142,6 +143,7 @@ for chain in range(CHAINS):
         inversions += output.getMTerm().getName() == "QN"
         net = output.getNet()
 
+    on_chains.update((inst.getName(), chain) for inst in members)
     clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in members}
     expected = "pclk" if chain == PCLK_CHAIN else "clk"
     names = [inst.getName() for inst in members]
@@ -158,6 +160,20 @@ for chain in range(CHAINS):
               f"first different at position {position}")
         failures += 1
     plusargs += [f"+length{chain}={len(members)}", f"+invert{chain}={inversions % 2}"]
+
+# Spares that a fix wires up (USED_SPARES, a name in the first column of each line) stay off
+# the chains.
+if os.environ.get("USED_SPARES"):
+    with open(os.environ["USED_SPARES"]) as file:
+        used = [line.split()[0] for line in file if line.strip()]
+    for name in used:
+        if block.findInst(name) is None:
+            print(f"FAIL  used spare {name} is not in the database")
+            failures += 1
+        elif name in on_chains:
+            print(f"FAIL  used spare {name} is on chain {on_chains[name]}")
+            failures += 1
+    print(f"{len(used)} used spares, none of them may be on a chain")
 
 if failures:
     sys.exit(1)

@@ -404,11 +404,13 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
      - An ECO that uses spares would fail the floorplan check on their ties and open outputs, and a
        used spare flop stays off the chains.
      - minor
-     - open
-     - An ECO lists the spares it uses and its checks take that list. No ECO exists yet, so the
-       floorplan check does not read such a list. Revision 1.2's ECO is the first to use spares and
-       addresses this row (see C2 and C4).
-     - none
+     - fixed
+     - An ECO lists the spares it uses (``spares_used.tsv``) and its checks take that list. The
+       floorplan check holds every unused spare to its ties and open outputs and each used one to
+       its wiring, and the scan shift check fails a used spare that a chain passes through.
+       Revision 1.2's ECO is the first to use spares (see C2 and C4).
+     - the floorplan and scan shift checks of the ECO layout, and the scan shift check's bad input
+       (a chain flop listed as a used spare)
    * - C1
      - With ``CTRL.lms_hold`` set, rst_n alone in mid-traffic returns the coefficients to their
        initial values, and the datapath restarts by itself because ``run`` is still 1. If the pclk
@@ -436,7 +438,7 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        tie cells out when it decides whether a mode only shifts, so it skips the shift mode, as it
        did for the release, and in func mode the spare's scan enable is 0 either way.
      - serious
-     - fixed in part
+     - fixed
      - The three flops take their scan enable from ``scan_en`` although they stay off the chains,
        with the scan input on TIELO, so each loads 0 in shift mode (Spare cells, Revision 1.2).
        The ECO's sign-off configuration lists the new transfer copy and shadow in a qualified
@@ -444,7 +446,7 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        gives them, so that the entry holds whichever spare the query picks. Because the shift mode
        is not searched, the ECO's floorplan check also holds each used spare flop's scan enable to
        ``scan_en`` and its scan input to TIELO. The configuration (signoff/qrx_dsp_lms_hold.toml)
-       exists, and that rule of the floorplan check is not written yet.
+       has the entry, and the floorplan check reads the ECO's list of used spares.
      - the ECO configuration's crossings check (in func mode one new crossing beside the release's
        363, the shift mode skipped as for the release), and the ECO's floorplan check of the used
        spare flops' scan pins

@@ -49,7 +49,7 @@ eco: $(ECO_FLOW)/6_final.gds
 
 $(ECO_STAMPS)/6_1_wire: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/patch.json $(ECO_BUILD)/changed_registers.tsv FORCE
 	@mkdir -p $(ECO_STAMPS) $(ECO_OBJECTS) $(ECO_FLOW)/reports
-	@sh $(SCRIPTS)/stamp.sh $@ '$(SPARE_PREFIX)' $^ eco/lms_hold_wire.py
+	@sh $(SCRIPTS)/stamp.sh $@ '$(SPARE_PREFIX)' $(filter-out FORCE,$^) eco/lms_hold_wire.py
 $(ECO_FLOW)/6_1_wire.odb: $(ECO_STAMPS)/6_1_wire
 	IN_ODB=$(FLOW_BUILD)/6_final.odb PATCH_JSON=$(ECO_BUILD)/patch.json OUT_ODB=$@ \
 	  CHANGED_REGISTERS=$(ECO_BUILD)/changed_registers.tsv \
@@ -65,18 +65,21 @@ $(ECO_FLOW)/6_2_timing.odb: $(ECO_STAMPS)/6_2_timing
 	  ECO_NETS=$(ECO_OBJECTS)/eco_nets.txt ECO_ENDPOINTS=$(ECO_OBJECTS)/endpoints.txt \
 	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(call eco_run,6_2_timing) $(OPENROAD) eco/lms_hold_timing.tcl
 
-# The release's ECO router and round check, at most three rounds.
+# The changed nets are routed around the wires of all other nets, which keep them (eco/route.py),
+# and the release's round check reads each routed net's area afresh. At most three rounds.
+ECO_ROUTE_ITERATIONS := 20
 $(ECO_STAMPS)/6_3_route: $(ECO_FLOW)/6_2_timing.odb FORCE
-	@sh $(SCRIPTS)/stamp.sh $@ '$(GRT_ADJUSTMENTS) $(DRT_THREADS)' $< $(ECO_OBJECTS)/eco_nets.txt \
-	  $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_check.tcl
+	@sh $(SCRIPTS)/stamp.sh $@ '$(GRT_ADJUSTMENTS) $(DRT_THREADS) $(ECO_ROUTE_ITERATIONS)' $< $(ECO_OBJECTS)/eco_nets.txt \
+	  eco/route.py $(SCRIPTS)/eco_check.tcl
 $(ECO_FLOW)/6_3_route.odb: $(ECO_STAMPS)/6_3_route
 	@in=$(ECO_FLOW)/6_2_timing.odb; nets=$(ECO_OBJECTS)/eco_nets.txt; \
 	for round in 1 2 3; do \
 	  echo "ECO routing, round $$round"; \
 	  out=$(ECO_OBJECTS)/6_3_round$$round.odb; \
 	  IN_ODB=$$in ECO_NETS=$$nets OUT_ODB=$$out ROUTED_NETS=$(ECO_OBJECTS)/6_3_round$$round.routed \
-	    REPORTS_DIR=$(ECO_FLOW)/reports NUM_CORES=$(DRT_THREADS) \
-	    $(call eco_run,6_3_route_$$round) $(ODB_PY) $(SCRIPTS)/eco_route.py || exit 1; \
+	    REPORTS_DIR=$(ECO_FLOW)/reports NUM_CORES=$(DRT_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	    $(call eco_run,6_3_route_$$round) $(ODB_PY) eco/route.py || exit 1; \
+	  cp $(ECO_FLOW)/reports/route_eco.txt $(ECO_FLOW)/reports/route_eco_round$$round.txt; \
 	  IN_ODB=$$out ROUTED_NETS=$(ECO_OBJECTS)/6_3_round$$round.routed REPORTS_DIR=$(ECO_FLOW)/reports \
 	    OUT_NETS=$(ECO_OBJECTS)/6_3_round$$round.again \
 	    $(call eco_run,6_3_check_$$round) $(OPENROAD) $(SCRIPTS)/eco_check.tcl || exit 1; \
@@ -107,3 +110,34 @@ eco-views: $(ECO_FLOW)/6_final.gds
 eco-views-commit:
 	@mkdir -p views/lms_hold
 	cp $(ECO_FLOW)/views/$(DESIGN).lef $(ECO_FLOW)/views/$(DESIGN)_ss.lib $(ECO_FLOW)/views/$(DESIGN)_ff.lib views/lms_hold/
+
+# revision 1.2's project checks on the ECO layout: the floorplan and spare rules with the list of
+# used spares, the checks of make checks on the patched RTL and the ECO's netlist, and the mask
+# layers that differ from the release's GDS
+ECO_CHECKS := $(ECO_BUILD)/checks
+.PHONY: eco-checks eco-masks eco-signoff
+eco-checks: $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; \
+	if USED_SPARES=$(ECO_FLOW)/spares_used.tsv $(ODB_PY) $(SCRIPTS)/check_floorplan.py $< > $(ECO_CHECKS)/floorplan.log 2>&1; \
+	then echo "PASS floorplan"; else echo "FAIL floorplan: $$(grep -m 1 '^FAIL' $(ECO_CHECKS)/floorplan.log) (log $(ECO_CHECKS)/floorplan.log)"; status=1; fi; \
+	$(MAKE) --no-print-directory checks CHECKS_ODB=$< CHECKS_BUILD=$(ECO_CHECKS) RTL_FILES="$(ECO_RTL)" \
+	  USED_SPARES=$(ECO_FLOW)/spares_used.tsv || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	exit $$status
+
+eco-masks: $(ECO_REPORTS)/mask_layers.tsv
+$(ECO_REPORTS)/mask_layers.tsv: $(FLOW_BUILD)/6_final.gds $(ECO_FLOW)/6_final.gds eco/mask_layers.py
+	@mkdir -p $(ECO_REPORTS)
+	$(call eco_run,mask_layers) klayout -b -zz -r eco/mask_layers.py -rd release=$(FLOW_BUILD)/6_final.gds \
+	  -rd revision=$(ECO_FLOW)/6_final.gds -rd design=$(DESIGN) -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
+	cat $@
+
+# revision 1.2's sign-off, after the release's in make signoff
+eco-signoff: $(ECO_FLOW)/6_final.gds
+	status=0; \
+	$(MAKE) eco-views || status=1; \
+	signoff run signoff/qrx_dsp_lms_hold.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/qrx_dsp_lms_hold || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status

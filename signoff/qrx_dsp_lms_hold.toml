@@ -11,8 +11,8 @@ eco = "build/eco"
 # database from the same build.
 [files]
 synth = "$eco/1_synth.v"
-odb = "$eco/6_final.odb"
-gds = "$eco/6_final.gds"
+odb = "$eco/flow/6_final.odb"
+gds = "$eco/flow/6_final.gds"
 
 [frozen]
 start = "$flow/6_final.odb"
@@ -148,8 +148,8 @@ reason = "registers are 32 bits wide at word addresses, so the byte-address bits
 # hand-off views of revision 1.2 against the ones make eco-views just built
 [[rebuilt]]
 committed = "views/lms_hold/qrx_dsp.lef"
-built = "$eco/views/qrx_dsp.lef"
+built = "$eco/flow/views/qrx_dsp.lef"
 
 [[rebuilt]]
 committed = "views/lms_hold/qrx_dsp_*.lib"
-built = "$eco/views/qrx_dsp_*.lib"
+built = "$eco/flow/views/qrx_dsp_*.lib"
