@@ -67,9 +67,9 @@ $(ECO_FLOW)/6_2_timing.odb: $(ECO_STAMPS)/6_2_timing
 
 # The changed nets are routed around the wires of all other nets, which keep them (eco/route.py),
 # and the release's round check reads each routed net's area afresh. At most three rounds.
-ECO_ROUTE_ITERATIONS := 20
+ECO_ROUTE_LAST_PASS := 1
 $(ECO_STAMPS)/6_3_route: $(ECO_FLOW)/6_2_timing.odb FORCE
-	@sh $(SCRIPTS)/stamp.sh $@ '$(GRT_ADJUSTMENTS) $(DRT_THREADS) $(ECO_ROUTE_ITERATIONS)' $< $(ECO_OBJECTS)/eco_nets.txt \
+	@sh $(SCRIPTS)/stamp.sh $@ '$(GRT_ADJUSTMENTS) $(DRT_THREADS) $(ECO_ROUTE_LAST_PASS)' $< $(ECO_OBJECTS)/eco_nets.txt \
 	  eco/route.py $(SCRIPTS)/eco_check.tcl
 $(ECO_FLOW)/6_3_route.odb: $(ECO_STAMPS)/6_3_route
 	@in=$(ECO_FLOW)/6_2_timing.odb; nets=$(ECO_OBJECTS)/eco_nets.txt; \
@@ -77,7 +77,7 @@ $(ECO_FLOW)/6_3_route.odb: $(ECO_STAMPS)/6_3_route
 	  echo "ECO routing, round $$round"; \
 	  out=$(ECO_OBJECTS)/6_3_round$$round.odb; \
 	  IN_ODB=$$in ECO_NETS=$$nets OUT_ODB=$$out ROUTED_NETS=$(ECO_OBJECTS)/6_3_round$$round.routed \
-	    REPORTS_DIR=$(ECO_FLOW)/reports NUM_CORES=$(DRT_THREADS) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	    REPORTS_DIR=$(ECO_FLOW)/reports NUM_CORES=$(DRT_THREADS) ECO_ROUTE_LAST_PASS=$(ECO_ROUTE_LAST_PASS) \
 	    $(call eco_run,6_3_route_$$round) $(ODB_PY) eco/route.py || exit 1; \
 	  cp $(ECO_FLOW)/reports/route_eco.txt $(ECO_FLOW)/reports/route_eco_round$$round.txt; \
 	  IN_ODB=$$out ROUTED_NETS=$(ECO_OBJECTS)/6_3_round$$round.routed REPORTS_DIR=$(ECO_FLOW)/reports \

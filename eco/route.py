@@ -104,12 +104,15 @@ for net in block.getNets():
 
 print(f"nets held {len(before)}, nets to route {len(changed)}, {guided} of them with guides")
 
-# Pin access is found again. With the access points that the database holds, the router stopped
-# in its third pass (DRT-1231) on the scan input of an untouched flop, which has one there.
+# The router keeps the pin access of the release's routing and stops after its second pass.
+# Its third pass, the last that goes over the whole die, stopped on a scan input of an untouched
+# flop that has an access point in the database (DRT-1231), with or without new pin access.
+# Markers that the two passes leave on routed nets go to the round check.
 drc = os.path.join(setting("REPORTS_DIR"), "route_eco_drc.rpt")
 if os.path.exists(drc):
     os.remove(drc)
-run(f"detailed_route -output_drc {drc} -droute_end_iter {setting('ECO_ROUTE_ITERATIONS')} -verbose 1")
+run(f"detailed_route -no_pin_access -output_drc {drc} -droute_end_iter {setting('ECO_ROUTE_LAST_PASS')} "
+    "-verbose 1")
 
 # every held net must come back with exactly its own shapes
 rewired = [name for name, value in before.items() if digest(block.findNet(name)) != value]
