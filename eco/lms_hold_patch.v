@@ -38,7 +38,7 @@ module lms_hold_patch (
   assign write = file_enable && !ctrl_select_n;
   assign hold_next = prst_n && clk_running && (write ? pwdata_2 : !hold_n);
 
-  assign read = prst_n && psel && (!penable || !ready_n) && waiting_n && !pwrite && !ctrl_select_n;
+  assign read = prst_n && psel && (!penable || ready_n) && waiting_n && !pwrite && !ctrl_select_n;
   assign read_next = read_next_old || (read && !hold_n);
 
   assign transfer_next = !hold_n;
