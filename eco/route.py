@@ -29,8 +29,13 @@ with open(setting("ECO_NETS")) as file:
         fields = line.split()
         if len(fields) != 2 or fields[0] != "net":
             sys.exit(f"{setting('ECO_NETS')} line {number} not understood: {line.rstrip()!r}")
-        if block.findNet(fields[1]) is None:
+        net = block.findNet(fields[1])
+        if net is None:
             sys.exit(f"{setting('ECO_NETS')} names a net that the database lacks: {fields[1]}")
+        # A violation against the grid sends only the signal net to the next round.
+        if net.getSigType() in ("POWER", "GROUND"):
+            print(f"supply net {fields[1]} is not routed again")
+            continue
         changed.add(fields[1])
 
 
