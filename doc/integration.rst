@@ -338,6 +338,27 @@ as soon as ``STATUS`` reads clk_reset = 0: a write that completes right after th
 kept and would hold the initial coefficients.
 
 
+Revision 1.2 is made from the release's routed database by ``make eco``, which changes only
+metal and vias. It uses 30 spare cells in groups 13, 21 to 23 and 26 to 30: the three SDFHx1
+flops of the hold, 18 gates of its logic (5 NAND2x1, 5 NOR2x1, 3 AOI21x1 and 8 INVx1, with one
+inverter for the read-back) and 6 BUFx2 that delay the new paths from the APB ports for hold at
+FF. build/eco/flow/spares_used.tsv lists them. The ECO routes 56 nets again, removes the wires of
+five groups' tie-high nets whose one load (the NOR2) it used, and keeps the wire of every other
+net. Comparing the release's GDS with revision 1.2's layer by layer
+(``make eco-masks``, build/eco/reports/mask_layers.tsv) gives these changed masks:
+
+========= ================================ ================================
+Masks     Changed                          Unchanged
+========= ================================ ================================
+metal     M1, M2, M3, M4, M5, M6            M7, M8, M9
+vias      V1, V2, V3, V4, V5                V0, V6, V7, V8
+base      none                             every layer below M1
+========= ================================ ================================
+
+So a change from release 1.1 to revision 1.2 remakes eleven masks, M1 to M6 and V1 to V5. The
+hand-off views of revision 1.2 are built by ``make eco-views`` into build/eco/flow/views/, and
+views/lms_hold/ keeps its abstract and timing models beside the release's.
+
 Symbol port and ``sym_count``
 =============================
 

@@ -290,8 +290,13 @@ copy of the RTL with one fault at a time: the hold ignored at ``update_1``, the 
 edge late at ``update_2``, the hold taken from the pclk register without the refresh, the hold
 gating the restart's reload, the clear during a clk reset taken out, a write that wins over that
 clear, no presetn reset of the bit, and bit 2 missing from a ``CTRL`` read. Each one fails at least
-one bench run. The gate-level runs, the scan shift simulation and the four-state reset
-simulation have not been repeated for revision 1.2.
+one bench run. On the ECO layout of run 18 (runs/r12_lms_hold_eco.rst), the ECO configuration's
+gatesim ran every vector set on the synthesized and final netlists, equiv and rtl proved every
+register's next state, the scan shift simulation shifted all eight chains, and the four-state
+reset simulation found no unknown control output on the patched RTL or on the ECO's netlist. The
+first version of the patch logic failed there (read data bit 2 loaded in the completing access
+cycle), which no bench on the RTL could see, because the patch logic exists only in the ECO's
+netlist.
 
 Mutants that every run missed were answered with new segments at the ends of three runs. In
 the first, bit 9 of the smoother's carry-save sum is dropped from the carry out of the low half of

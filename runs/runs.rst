@@ -207,6 +207,28 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r11_repeatable_build.rst
+   * - 17
+     - 907953f and revision 1.2's patch, clean checkout (629f2d5, moved to 48d4a23 while it ran)
+     - release: routed, GDS, sign-off PASS; ECO: see record
+     - 57,446
+     - 9,126
+     - +3.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - r12_lms_hold_eco.rst
+   * - 18
+     - revision 1.2 (f96fd95), ECO on run 15's layout
+     - ECO routed, GDS, sign-off 30 of 31 (record)
+     - 57,375
+     - 9,126
+     - +3.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - r12_lms_hold_eco.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
@@ -214,4 +236,5 @@ tap). Routed slack is the sign-off command's, at its worst corner. Run 7's slack
 flow's at global routing (SS setup, FF hold), where it stopped. Runs 11 and 12 did not reach
 sign-off: their slack and hold are the flow's (SS setup, FF hold), at global route for run 11 and
 on the routed layout for run 12, and their cell area is the synthesized one. Run 8's DRC column gives the
-sign-off routing check's violations and the DRC deck's.
+sign-off routing check's violations and the DRC deck's. Run 18's cells are those synthesized
+from the patched RTL, for equivalence; its layout keeps run 15's cells.

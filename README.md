@@ -14,36 +14,70 @@ commit 7dcf172 with build/ empty, gave SIGNOFF PASS with 29 checks, and the proj
 passed on its layout (runs/r11_repeatable_build.rst). Release 1.1.1 has the design of release
 1.1 and a flow whose placement repeats on any machine, so a rebuild gives the committed views.
 Every register of the derotators and the equalizer stands on its slot, and `signoff/pending` is
-empty. Revision 1.2, the LMS hold as a metal-only ECO, is specified, modelled and tested as a patch
-in eco/, but its ECO is not finished and it is not signed off (see Closed and open).
+empty. Revision 1.2 adds the LMS hold (`CTRL.lms_hold`) as a metal-only ECO on that routed
+database, from 30 spare cells. Its sign-off configuration passed every check but `record` on the
+ECO of run 18, and run 17, the first `make signoff` that builds the release and then the ECO, is
+recorded in Release 1.2 below. Revision 1.2 is not released yet (see Release 1.2).
 
 ## Targets and results
 
-Figures come from run 16 (runs/runs.rst): a clean checkout of commit 7dcf172 (RTL of 907953f),
-built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote
-runs/signoff.csv. Bench figures come from the same run's bench on the RTL.
+Release figures come from run 16 (runs/runs.rst): a clean checkout of commit 7dcf172 (RTL of
+907953f), built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote
+runs/signoff.csv. Revision 1.2's come from run 18, the ECO stage on run 15's layout (which is run
+16's, hash for hash) and its sign-off run (runs/r12_lms_hold_eco.rst). Bench figures come from the
+same runs' benches on the RTL, the patched copy's for revision 1.2.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +3.1 ps (SS func), +485.7 ps (SS shift) | sign-off, run 16 |
-| Hold | met at every corner | +26.3 ps SS, +14.7 ps TT, +9.5 ps FF | sign-off, run 16 |
-| Clock-pin slew | 60 ps at TT | 52.9 ps | sign-off, run 16 |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.5 ps at the worst corner | sign-off, run 16 |
-| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | bench workload, run 16 |
-| West-to-east latency | constant, at most 504 cycles | 502 in every run | bench, run 16 |
-| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,446 synthesized, EQ_TAPS = 1, and 544 spare cells | sign-off size, run 16 |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.66% at the start (spares and taps included), 61.2% routed | sign-off placement and goals, make checks, run 16 |
-| SLVT share | at most 25% of cells | 0% | make checks, run 16 |
-| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0, no register of the sliced units without a slot | make checks, run 16 |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 5 x 1020, 2 x 1021 and 534 flops, every chain shifts clean | make checks, run 16 |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.6 mW | sign-off, run 16 |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | sign-off, run 16 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | sign-off, run 16 |
-| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance; hand-off SDC equal slack to the constraints | sign-off rebuilt, make views-check, run 16 |
+| Target | Limit | Release 1.1.1 (run 16) | Revision 1.2 (run 18) | Source |
+|---|---|---|---|---|
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +3.1 ps (SS func), +485.7 ps (SS shift) | +3.0 ps (SS func), +480.2 ps (SS shift) | sign-off |
+| Hold | met at every corner | +26.3 ps SS, +14.7 ps TT, +9.5 ps FF | +26.2 ps SS, +14.7 ps TT, +9.5 ps FF | sign-off |
+| Clock-pin slew | 60 ps at TT | 52.9 ps | 52.9 ps | sign-off |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.5 ps at the worst corner | 30.5 ps | sign-off |
+| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | bench workload |
+| West-to-east latency | constant, at most 504 cycles | 502 in every run | 502 in every run | bench |
+| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | 8 from a strobe sample | bench workload, model unit test |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,446 synthesized, EQ_TAPS = 1, and 544 spare cells | 57,375 synthesized from the patched RTL; the layout keeps the release's cells, 30 spares used | sign-off size and frozen |
+| ECO | no cell added, removed, resized or moved | | 0, 0, 0, 0; 56 nets routed again | sign-off goals and frozen |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.66% at the start (spares and taps included), 61.2% routed | the same outline, 61.2% | sign-off placement and goals, make checks |
+| SLVT share | at most 25% of cells | 0% | 0% | make checks |
+| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0, no register of the sliced units without a slot | the same | make checks |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 5 x 1020, 2 x 1021 and 534 flops, every chain shifts clean | the same chains, no used spare on a chain | make checks |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.6 mW | 2.09% at 39.6 mW | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | 100% and 99.8%; 93.3% and 80% | sign-off |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance; hand-off SDC equal slack to the constraints | the same, against views/lms_hold/ | sign-off rebuilt, make views-check |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
+
+## Release 1.2
+
+Revision 1.2 adds `CTRL.lms_hold` (bit 2 of `CTRL`), with which the host holds the equalizer's
+coefficients over a key block (specification, LMS hold; integration notes, LMS hold). The frozen
+RTL, model, bench and flow stay as they are, so `make` still builds release 1.1.1's layout. The
+change is a patch in eco/ that `make eco-source` applies to a copy, and `make eco` makes it in the
+metal layers of the release's routed database from 30 spare cells: 3 flops, 18 gates and 6
+buffers that meet hold at FF. It routes 56 nets again, and every other net keeps its shapes. The
+masks that change are M1 to M6 and V1 to V5; the base layers and V0, V6, M7, V7, M8, V8 and M9
+do not (`make eco-masks`). The views of revision 1.2 are in views/lms_hold/ beside the release's.
+
+Run 18 ran the ECO stage on run 15's build and its sign-off configuration
+(signoff/qrx_dsp_lms_hold.toml) on the result: every check passed but `record`, which wants the
+row that a `--record` run writes, and the project's checks passed on the ECO layout with the list
+of used spares. That sign-off run found a fault in the first patch (the read-back of bit 2), which
+was fixed (runs/r12_lms_hold_eco.rst).
+
+Run 17 is the first `make signoff` that builds the release and then the ECO, from an empty
+build/. It started from a clean checkout of commit 629f2d5, and the checkout was moved forward
+while it ran, each time before the stage that reads the changed files: to 7994ad9 (the patch fix)
+before the ECO began and to f96fd95 (supply nets kept out of later routing rounds) during its
+first routing round, which made the stage route again from its first round. Its release part
+repeated run 16 stage for stage and gave SIGNOFF PASS with 29 checks, and every project check
+passed. Its ECO part is recorded in runs/r12_lms_hold_eco.rst.
+
+Not checked for revision 1.2: a `make signoff` of one fixed commit from start to end, and
+`--release` on the ECO configuration, which needs the sign-off row of such a run. Until both pass,
+revision 1.2 is not released.
 
 ## Release 1.1.1
 
@@ -146,7 +180,7 @@ Open items stand in `signoff/pending`, each with its reason.
 
 Closed: the specification, model, RTL and testbench at full size; the flow to GDS with an ECO stage
 that routes only the nets it changed and checks them round by round (runs/r06_eco.rst); the review
-findings R1 to R11, F1 to F10, A1 to A12, B1 to B10 and C1 and C3 to C7 (doc/design_review.rst); the pilot pattern
+findings R1 to R11, F1 to F10, A1 to A12, B1 to B11 and C1 to C7 (doc/design_review.rst); the pilot pattern
 alignment command with its runs align, align_passed and align_reset; the `pi_code` ramp at a clear, asserted
 by the testbench at every edge outside rst_n; every register of the derotators and the equalizer
 on its slot (2,198), with the slice check taking them from the RTL; the LMS sign and step copies
@@ -159,30 +193,32 @@ run 14, release 1.1, and run 16, release 1.1.1); a build that repeats across mac
 hashes in each run record (runs/r11_repeatable_build.rst); revision 1.2's `CTRL.lms_hold` in the
 specification, interface and integration notes, its design review (rows C1 to C7), and its model,
 RTL and bench as patches in eco/ that `make eco-source` applies to a copy, which passes lock,
-design and bench in CI (coverage 100% and 99.8%, mutants 93.3% and 80% on the copy).
+design and bench in CI (coverage 100% and 99.8%, mutants 93.3% and 80% on the copy); revision
+1.2's ECO stage, views, mask-layer report and sign-off configuration, which passed every check
+but `record` on run 18's layout; the project's checks with the list of used spares (review row
+B11); the four-state reset simulation on a netlist (`check-reset_x_netlist`).
 
 Open:
 
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
-* Revision 1.2's ECO stage (`make eco`) is written but not finished, so revision 1.2 is not signed
-  off and its views are not in views/. On a trial on run 14's layout it wired the patch into 23
-  spares, met hold of the new paths with 6 spare buffers, and the release's ECO router routed
-  the 55 changed nets with 0 router violations. But the router does not keep corner spacing
-  against the nets that it holds: the round check found 165 violations between nets after the
-  first round and 129 after the second, and the sign-off routing check failed the trial layout on
-  19 corner-spacing markers on M2 and M3. Giving the changed nets a non-default rule with double
-  spacing made it worse (shorts and minimum-area markers), and holding the other nets' wires 2 nm
-  wider on every side left the router with 98 violations that it did not remove in 20 passes. Not yet written or run: the ECO's own
-  sign-off, its views and mask-layer comparison, the scan check reading the spare list, and the
-  reset and scan simulations on the ECO netlist. The floorplan check already reads the list of
-  used spares (review rows B11 and C2 in part).
+* Revision 1.2 is not released: it lacks a `make signoff` of one fixed commit from start to end
+  and `signoff run signoff/qrx_dsp_lms_hold.toml --release` after it (see Release 1.2). Run 17
+  builds the release and the ECO in one build, but its checkout moved forward while it ran.
+* The ECO router's third pass stops with DRT-1231 on an untouched flop's scan input, so each
+  routing round runs two passes and leaves the rest to the round check; three rounds at most.
+* On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
+  TAPER mark at their pins when the ECO routes. Their shapes do not change (every held net's
+  shapes are compared before and after), but sign-off's `nets_rerouted` counts them: 187 against
+  the 56 nets that the ECO routes.
 * The tree builder can hang a register straight on a high-level tree net (run 12, 157 ps of
   clock slew at one pin). The flow's clock report stops such a run, but nothing in the tree stage
   prevents it.
-* The ECO router skips some rules against the nets it holds. The round check catches violations
-  between a rerouted and a held net, and the sign-off routing check and DRC have the last word.
+* The release's ECO router (flow/scripts/eco_route.py, the repair stage of `make final`) holds the
+  untouched nets as special wiring, against which the detailed router skips some rules. The round
+  check catches violations between a rerouted and a held net, and the sign-off routing check and
+  DRC have the last word. Revision 1.2's ECO uses its own router (eco/route.py) for that reason.
 
 ## What is where
 
@@ -199,7 +235,7 @@ Open:
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | table and records of the implementation runs |
 | views/ | the hand-off abstract and timing models of the signed-off layout (generated) |
-| eco/ | revision 1.2 (the LMS hold): the model, RTL and bench patches, the patch logic, and the ECO stage's scripts |
+| eco/ | revision 1.2 (the LMS hold): the model, RTL and bench patches, the patch logic, the ECO stage's scripts with its router, and the mask-layer comparison |
 
 ## Tools
 
@@ -233,8 +269,11 @@ on the placed database.
 | make views-commit | copies the LEF and both Liberty models into views/, which the sign-off run compares with the ones it has just built |
 | make checks | the project's own checks |
 | make eco-source | build/eco/src: a copy of the RTL, model, bench and tests with revision 1.2's patches applied and its vectors generated |
-| make eco | revision 1.2's ECO on the final database (not finished: see Closed and open) |
-| make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| make eco | revision 1.2's ECO on the final database: spares wired, hold met with spare buffers, the changed nets routed in rounds, final database and GDS in build/eco/flow |
+| make eco-views, eco-views-commit | revision 1.2's views by the release's rules, and the copy of its LEF and Liberty into views/lms_hold/ |
+| make eco-checks, eco-masks | the project's checks on the ECO layout with the list of used spares, and the mask layers that differ from the release's GDS |
+| make eco-signoff | the ECO, its views, its sign-off run and its checks |
+| make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks, for the release and then for revision 1.2 (make eco-signoff); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
 NUM_CORES=8` took 97 minutes from an empty build/ in run 14, and detailed routing, the largest
