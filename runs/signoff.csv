@@ -18,3 +18,22 @@ qrx_dsp,symbols_per_cycle,0.5
 qrx_dsp,synth_cells,57446
 qrx_dsp,timed_endpoints,31572
 qrx_dsp,wire_length_um,266552
+qrx_dsp-lms_hold,bench_latency_cycles,502
+qrx_dsp-lms_hold,bench_timing_loop_cycles,8
+qrx_dsp-lms_hold,bench_window_cycles,11674
+qrx_dsp-lms_hold,bench_window_symbols,5837
+qrx_dsp-lms_hold,cell_area_um2,9125.97
+qrx_dsp-lms_hold,core_area_um2,18475.8
+qrx_dsp-lms_hold,die_area_um2,19744.8
+qrx_dsp-lms_hold,excepted_endpoints,1264
+qrx_dsp-lms_hold,exceptions,14
+qrx_dsp-lms_hold,hold_slack_ns,0.009525
+qrx_dsp-lms_hold,latency_spread_cycles,0
+qrx_dsp-lms_hold,max_delays_ns,1
+qrx_dsp-lms_hold,period_ns,1
+qrx_dsp-lms_hold,power_mw,39.5761
+qrx_dsp-lms_hold,setup_slack_ns,0.002997
+qrx_dsp-lms_hold,symbols_per_cycle,0.5
+qrx_dsp-lms_hold,synth_cells,57375
+qrx_dsp-lms_hold,timed_endpoints,31578
+qrx_dsp-lms_hold,wire_length_um,267481
