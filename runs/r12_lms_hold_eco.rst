@@ -173,6 +173,27 @@ stage for stage (1_synth.v 174975e489f4 to 6_final.def c98309772843, the same ha
 
     SIGNOFF PASS qrx_dsp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and all seven project checks passed, the new ``reset_x_netlist`` among them. The ECO's first
-routing round gave run 18's figures line for line (router_violations 5, violations between nets
-14 with VSS and net6604).
+and all seven project checks passed, the new ``reset_x_netlist`` among them. The ECO then gave
+run 18's figures line for line in both routing rounds, and its final DEF, spare list and views
+equal run 18's (DEF fdd31dad4101 in both builds). Its sign-off run and checks::
+
+    SIGNOFF PASS qrx_dsp-lms_hold: 30 passed; not applicable: antenna, levels, faults, record
+    PASS floorplan
+    PASS scan_shift
+    PASS reset_x
+    PASS reset_x_netlist
+    PASS slices
+    PASS vt_share
+    PASS floorplan_figures
+    PASS port_clock
+
+and the mask comparison found M1 to M6 and V1 to V5 changed, the same shape counts as run 18. The
+ECO's ``--record`` wrote revision 1.2's rows of runs/signoff.csv (the release's rows repeated
+run 16's). The whole run took 4 hours 37 minutes from an empty build, with other runs beside it
+and the ECO routed twice. On the same build, with revision 1.2's rows committed (d1be59f), ``--release`` gave::
+
+    SIGNOFF PASS qrx_dsp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS qrx_dsp-lms_hold: 31 passed; not applicable: antenna, levels, faults
+
+What was not done: a ``make signoff`` of one fixed commit from start to end. Run 17 comes close
+(one build from empty, each step run at the files that it read), but its checkout moved.

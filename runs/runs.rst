@@ -209,7 +209,7 @@ reach that stage. Each run that decided something has a record beside this table
      - r11_repeatable_build.rst
    * - 17
      - 907953f and revision 1.2's patch, clean checkout (629f2d5, moved to 48d4a23 while it ran)
-     - release: routed, GDS, sign-off PASS; ECO: see record
+     - release and ECO: routed, GDS, sign-off PASS for both
      - 57,446
      - 9,126
      - +3.1

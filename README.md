@@ -15,17 +15,19 @@ passed on its layout (runs/r11_repeatable_build.rst). Release 1.1.1 has the desi
 1.1 and a flow whose placement repeats on any machine, so a rebuild gives the committed views.
 Every register of the derotators and the equalizer stands on its slot, and `signoff/pending` is
 empty. Revision 1.2 adds the LMS hold (`CTRL.lms_hold`) as a metal-only ECO on that routed
-database, from 30 spare cells. Its sign-off configuration passed every check but `record` on the
-ECO of run 18, and run 17, the first `make signoff` that builds the release and then the ECO, is
-recorded in Release 1.2 below. Revision 1.2 is not released yet (see Release 1.2).
+database, from 30 spare cells. Run 17, one `make signoff` from an empty build/ that built the
+release and then the ECO, gave SIGNOFF PASS for both configurations with every project check
+passing on both layouts, and `--release` passed on both on the same build. Its checkout moved
+forward while it ran, so a run of one fixed commit is still to come (see Release 1.2).
 
 ## Targets and results
 
 Release figures come from run 16 (runs/runs.rst): a clean checkout of commit 7dcf172 (RTL of
 907953f), built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote
 runs/signoff.csv. Revision 1.2's come from run 18, the ECO stage on run 15's layout (which is run
-16's, hash for hash) and its sign-off run (runs/r12_lms_hold_eco.rst). Bench figures come from the
-same runs' benches on the RTL, the patched copy's for revision 1.2.
+16's, hash for hash) and its sign-off run (runs/r12_lms_hold_eco.rst); run 17's ECO gave the same
+layout and figures. Bench figures come from the same runs' benches on the RTL, the patched copy's
+for revision 1.2.
 
 | Target | Limit | Release 1.1.1 (run 16) | Revision 1.2 (run 18) | Source |
 |---|---|---|---|---|
@@ -61,30 +63,30 @@ buffers that meet hold at FF. It routes 56 nets again, and every other net keeps
 masks that change are M1 to M6 and V1 to V5; the base layers and V0, V6, M7, V7, M8, V8 and M9
 do not (`make eco-masks`). The views of revision 1.2 are in views/lms_hold/ beside the release's.
 
-Run 18 ran the ECO stage on run 15's build and its sign-off configuration
-(signoff/qrx_dsp_lms_hold.toml) on the result: every check passed but `record`, which wants the
-row that a `--record` run writes, and the project's checks passed on the ECO layout with the list
-of used spares. That sign-off run found a fault in the first patch (the read-back of bit 2), which
-was fixed (runs/r12_lms_hold_eco.rst).
+Run 17 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout with build/
+an empty cache folder. Its release part repeated run 16 stage for stage and gave SIGNOFF PASS with
+29 checks. Its ECO part gave `SIGNOFF PASS qrx_dsp-lms_hold: 30 passed`, and every project check
+passed on both layouts: the floorplan check with the list of used spares, scan shift, the
+four-state reset on the RTL and on the netlist, slices, SLVT share, floorplan figures and the port
+clock. On the same build, `signoff run --release` gave SIGNOFF PASS for signoff/qrx_dsp.toml (30
+checks) and for signoff/qrx_dsp_lms_hold.toml (31 checks). The run started from commit 629f2d5,
+and the checkout was moved forward while it ran, each time before the step that reads the changed
+files: to 5edf6d1 and 7994ad9 (the fix of the patch's read-back) before the ECO began, to f96fd95
+(supply nets kept out of later routing rounds) during its first routing round, which made the
+stage route again from its first round, and to 48d4a23 (views/lms_hold) before its views were
+built. Run 18, the same ECO stage on run 15's build, gave the same layout (runs/r12_lms_hold_eco.rst).
+The ECO's sign-off on an earlier trial layout found a fault in the first patch (the read-back of
+bit 2), which was fixed before run 17's ECO began.
 
-Run 17 is the first `make signoff` that builds the release and then the ECO, from an empty
-build/. It started from a clean checkout of commit 629f2d5, and the checkout was moved forward
-while it ran, each time before the stage that reads the changed files: to 7994ad9 (the patch fix)
-before the ECO began and to f96fd95 (supply nets kept out of later routing rounds) during its
-first routing round, which made the stage route again from its first round. Its release part
-repeated run 16 stage for stage and gave SIGNOFF PASS with 29 checks, and every project check
-passed. Its ECO part is recorded in runs/r12_lms_hold_eco.rst.
-
-Not checked for revision 1.2: a `make signoff` of one fixed commit from start to end, and
-`--release` on the ECO configuration, which needs the sign-off row of such a run. Until both pass,
-revision 1.2 is not released.
+Not done for revision 1.2: a `make signoff` of one fixed commit from start to end. Until it
+passes, revision 1.2 stays unreleased, though every check above passed on its layout.
 
 ## Release 1.1.1
 
 Release 1.1.1 is commit 7dcf172. From a clean checkout of it, `make signoff NUM_CORES=8
 SIGNOFF_FLAGS=--record` (run 16) gave SIGNOFF PASS with 29 checks and passed every project
 check, and `signoff run signoff/qrx_dsp.toml --release` on the same build then gave SIGNOFF PASS
-with 30 checks, nothing open (runs/r11_repeatable_build.rst). The targets table above is run 16's.
+with 30 checks, nothing open (runs/r11_repeatable_build.rst). The targets table's release column is run 16's.
 
 A clean build of release 1.1 on another machine failed `rebuilt`: its Liberty models differed from
 the committed ones. The cause was the placer's mirroring step (optimize_mirroring), which visits
@@ -194,8 +196,8 @@ hashes in each run record (runs/r11_repeatable_build.rst); revision 1.2's `CTRL.
 specification, interface and integration notes, its design review (rows C1 to C7), and its model,
 RTL and bench as patches in eco/ that `make eco-source` applies to a copy, which passes lock,
 design and bench in CI (coverage 100% and 99.8%, mutants 93.3% and 80% on the copy); revision
-1.2's ECO stage, views, mask-layer report and sign-off configuration, which passed every check
-but `record` on run 18's layout; the project's checks with the list of used spares (review row
+1.2's ECO stage, views, mask-layer report and sign-off configuration (run 17: SIGNOFF PASS, and
+`--release` passes); the project's checks with the list of used spares (review row
 B11); the four-state reset simulation on a netlist (`check-reset_x_netlist`).
 
 Open:
@@ -204,8 +206,8 @@ Open:
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
 * Revision 1.2 is not released: it lacks a `make signoff` of one fixed commit from start to end
-  and `signoff run signoff/qrx_dsp_lms_hold.toml --release` after it (see Release 1.2). Run 17
-  builds the release and the ECO in one build, but its checkout moved forward while it ran.
+  (see Release 1.2). Run 17 built the release and the ECO in one build and passed, with
+  `--release` on both configurations, but its checkout moved forward while it ran.
 * The ECO router's third pass stops with DRT-1231 on an untouched flop's scan input, so each
   routing round runs two passes and leaves the rest to the round check; three rounds at most.
 * On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
