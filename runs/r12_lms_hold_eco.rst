@@ -71,8 +71,18 @@ access again (3 minutes more) did not change that. So each round stops after two
 routed net's area afresh and sends both nets of each violation to the next round.
 
 The 544 markers between held nets are M1 and M2 metal spacing, the same count in every attempt
-that kept ordinary nets. They are the router's reading of the release's layout: neither the round
-check nor the sign-off routing check finds them.
+that kept ordinary nets. Neither the round check nor the sign-off routing check finds them. Each
+names one of the 163 clock nets with a non-default rule, and 541 of them touch a pin of that net
+(the other three lie within 5 nm of one), where the release's DEF marks the wire TAPER. The
+router reads those wires without the mark and checks the rule's double spacing there, which the
+default-width taper does not keep (``tools/router_marks.py`` on run 18's database and marker
+report)::
+
+    nets_with_ndr 163
+    markers 544
+    markers_naming_an_ndr_net 544
+    markers_on_an_ndr_pin 541
+    largest_distance_to_ndr_pin_um 0.005
 
 A fault in the patch
 --------------------

@@ -237,6 +237,7 @@ Open:
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | table and records of the implementation runs |
 | views/ | the hand-off abstract and timing models of the signed-off layout (generated) |
+| tools/ | the landing checks that `make ci` runs, the sine table's generator, and a sorter of the ECO router's markers by non-default-rule net |
 | eco/ | revision 1.2 (the LMS hold): the model, RTL and bench patches, the patch logic, the ECO stage's scripts with its router, and the mask-layer comparison |
 
 ## Tools
