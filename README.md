@@ -213,7 +213,10 @@ Open:
 * On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
   TAPER mark at their pins when the ECO routes. Their shapes do not change (every held net's
   shapes are compared before and after), but sign-off's `nets_rerouted` counts them: 187 against
-  the 56 nets that the ECO routes.
+  the 56 nets that the ECO routes. The ECO router also reads these wires without the mark, so it
+  reports 544 spacing markers at their pins, where it checks the rule's double spacing on the
+  tapered wire (tools/router_marks.py, runs/r12_lms_hold_eco.rst). Neither the round check nor
+  sign-off finds them, and the DRC deck judged only the windows that it sampled.
 * The tree builder can hang a register straight on a high-level tree net (run 12, 157 ps of
   clock slew at one pin). The flow's clock report stops such a run, but nothing in the tree stage
   prevents it.
