@@ -413,7 +413,7 @@ An access to an unmapped address, including ``COEF_f_t`` for ``t >= EQ_TAPS``, a
 Revisions
 =========
 
-Revision 1.1 is the released silicon. Revision 1.2 adds ``CTRL.lms_hold`` and nothing else at the
-ports and registers. In revision 1.1, bit 2 of ``CTRL`` is unused: it reads 0, a write to it is
-ignored, and every valid pilot updates the coefficients. The text marked revision 1.2 above holds
-only for revision 1.2.
+Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, the design of release 1.2,
+adds ``CTRL.lms_hold`` and nothing else at the ports and registers. In revision 1.1, bit 2 of
+``CTRL`` is unused: it reads 0, a write to it is ignored, and every valid pilot updates the
+coefficients. The text marked revision 1.2 above holds only for revision 1.2.

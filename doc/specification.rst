@@ -966,8 +966,8 @@ M1 to M7. Static IR drop is at most 3% per rail (18.9 mV at 0.63 V), with 3 mW f
 Revisions
 =========
 
-Revision 1.1 is the released silicon. Revision 1.2 adds the LMS hold (``CTRL.lms_hold``, see LMS
-hold), made in the metal layers from the spare cells (see Spare cells). Text marked revision 1.2
-holds only for that revision. In revision 1.1, bit 2 of ``CTRL`` is unused, every valid pilot
+Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, that of release 1.2, adds the
+LMS hold (``CTRL.lms_hold``, see LMS hold), made in the metal layers from the spare cells (see
+Spare cells). Text marked revision 1.2 holds only for that revision. In revision 1.1, bit 2 of ``CTRL`` is unused, every valid pilot
 updates the coefficients, and every flop but the reset synchronizers and the spare flops is on a
 scan chain.

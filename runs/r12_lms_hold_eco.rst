@@ -1,12 +1,13 @@
-Run 17: the release and revision 1.2's ECO in one build
-=======================================================
+Runs 17 to 19: revision 1.2's ECO on the release's routed database
+==================================================================
 
 Revision 1.2 adds ``CTRL.lms_hold`` as a metal-only ECO on release 1.1.1's routed database. The
 ECO stage (``make eco``) finds the patch's boundary nets by query, maps the patch logic onto
 spare gates near the logic that each piece joins, meets hold of the new paths with spare
 buffers, routes the changed nets and writes the final database and GDS. Getting the routing of
 the changed nets clean took several attempts, and the ECO's own sign-off found a fault in the
-patch. Run 17 is the first ``make signoff`` that builds the release and then the ECO.
+patch. Run 17 is the first ``make signoff`` that builds the release and then the ECO, and
+run 19 is the one of a fixed commit, release 1.2.
 
 Routing the changed nets
 ------------------------
@@ -185,7 +186,7 @@ stage for stage (1_synth.v 174975e489f4 to 6_final.def c98309772843, the same ha
 
 and all seven project checks passed, the new ``reset_x_netlist`` among them. The ECO then gave
 run 18's figures line for line in both routing rounds, and its final DEF, spare list and views
-equal run 18's (DEF fdd31dad4101 in both builds). Its sign-off run and checks::
+equal run 18's (the same 6_final.def byte for byte, MD5 2dfb4ed1ee46). Its sign-off run and checks::
 
     SIGNOFF PASS qrx_dsp-lms_hold: 30 passed; not applicable: antenna, levels, faults, record
     PASS floorplan
@@ -205,5 +206,49 @@ and the ECO routed twice. On the same build, with revision 1.2's rows committed 
     SIGNOFF PASS qrx_dsp: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS qrx_dsp-lms_hold: 31 passed; not applicable: antenna, levels, faults
 
-What was not done: a ``make signoff`` of one fixed commit from start to end. Run 17 comes close
-(one build from empty, each step run at the files that it read), but its checkout moved.
+Run 17 was no ``make signoff`` of one fixed commit, because its checkout moved. Run 19 is.
+
+Run 19: release 1.2, one ``make signoff`` of commit e66d743
+-----------------------------------------------------------
+
+Run 19 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+e66d743 with build/ an empty cache folder. The checkout stayed at that commit until the run had
+ended, and the run took 3 hours 14 minutes. The release's stage hashes
+(build/flow/reports/stage_hashes.tsv) equal runs 16 and 17 from 1_synth.v 174975e489f4 to
+6_final.def c98309772843, and its sign-off run and checks gave::
+
+    SIGNOFF PASS qrx_dsp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with all seven project checks passing. The ECO found the same two changed and three new
+registers, used the same 30 spares (spares_used.tsv equal to run 18's) and routed in two rounds
+with the same lines as runs 17 and 18::
+
+    round 1: router_violations 5, marks between held nets 544, nets unrouted 0, held nets rewired 0
+             nets checked 56, violations between nets 14, single-net marks 358, nets to route again 2
+    round 2: router_violations 0, marks between held nets 544, nets unrouted 0, held nets rewired 0
+             nets checked 1, violations between nets 0, single-net marks 16, nets to route again 0
+
+Its final DEF and netlist are byte for byte those of runs 17 and 18 (6_final.def MD5
+2dfb4ed1ee46), and the views that it built equal views/lms_hold/. Its sign-off run and checks::
+
+    SIGNOFF PASS qrx_dsp-lms_hold: 30 passed; not applicable: antenna, levels, faults, record
+    PASS floorplan
+    PASS scan_shift
+    PASS reset_x
+    PASS reset_x_netlist
+    PASS slices
+    PASS vt_share
+    PASS floorplan_figures
+    PASS port_clock
+
+Every sign-off figure in the table above came out the same (setup +3.0 ps at SS func, hold
++9.5 ps at FF, 267,481 um of wire, ``nets_rerouted`` 187, ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0), the mask comparison again found M1 to M6 and V1 to V5
+changed with run 18's shape counts, and ``--record`` left runs/signoff.csv as committed. On the
+same build, ``signoff run --release`` on each configuration gave::
+
+    SIGNOFF PASS qrx_dsp: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS qrx_dsp-lms_hold: 31 passed; not applicable: antenna, levels, faults
+
+The release's ``--release`` run went beside the ECO's stages, once the release's checks had
+passed, and the ECO's after ``make signoff`` had ended.

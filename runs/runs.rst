@@ -229,6 +229,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r12_lms_hold_eco.rst
+   * - 19
+     - 907953f and revision 1.2's patch, clean checkout of e66d743
+     - release and ECO: routed, GDS, sign-off PASS for both, ``--release`` PASS for both
+     - 57,446
+     - 9,126
+     - +3.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - r12_lms_hold_eco.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
@@ -237,4 +248,5 @@ flow's at global routing (SS setup, FF hold), where it stopped. Runs 11 and 12 d
 sign-off: their slack and hold are the flow's (SS setup, FF hold), at global route for run 11 and
 on the routed layout for run 12, and their cell area is the synthesized one. Run 8's DRC column gives the
 sign-off routing check's violations and the DRC deck's. Run 18's cells are those synthesized
-from the patched RTL, for equivalence; its layout keeps run 15's cells.
+from the patched RTL, for equivalence; its layout keeps run 15's cells. The rows of runs 17 and 19
+give the release's figures, and their ECO's figures equal run 18's.

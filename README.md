@@ -9,27 +9,26 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![Placement of run 16: cells coloured by unit, bit-slice registers in black, the four SRAMs in the north-east row](doc/layout.png)
 
-The design is signed off as release 1.1.1. Run 16, one `make signoff` from a clean checkout of
-commit 7dcf172 with build/ empty, gave SIGNOFF PASS with 29 checks, and the project's own checks
-passed on its layout (runs/r11_repeatable_build.rst). Release 1.1.1 has the design of release
-1.1 and a flow whose placement repeats on any machine, so a rebuild gives the committed views.
-Every register of the derotators and the equalizer stands on its slot, and `signoff/pending` is
-empty. Revision 1.2 adds the LMS hold (`CTRL.lms_hold`) as a metal-only ECO on that routed
-database, from 30 spare cells. Run 17, one `make signoff` from an empty build/ that built the
-release and then the ECO, gave SIGNOFF PASS for both configurations with every project check
-passing on both layouts, and `--release` passed on both on the same build. Its checkout moved
-forward while it ran, so a run of one fixed commit is still to come (see Release 1.2).
+The design is signed off as release 1.2, commit e66d743. Revision 1.2 adds the LMS hold
+(`CTRL.lms_hold`) as a metal-only ECO on release 1.1.1's routed database, from 30 spare cells.
+Run 19, one `make signoff` from a clean checkout of e66d743 with build/ empty, built release
+1.1.1 and then the ECO. It gave SIGNOFF PASS for both configurations (29 and 30 checks), every
+project check passed on both layouts, and `signoff run --release` passed on both on the same
+build (runs/r12_lms_hold_eco.rst). Release 1.1.1 has the design of release 1.1 and a flow whose
+placement repeats on any machine, so a rebuild gives the committed views. Every register of the
+derotators and the equalizer stands on its slot, and `signoff/pending` is empty. The commits
+after e66d743 change only documents and tools/router_marks.py, which no build step reads.
 
 ## Targets and results
 
 Release figures come from run 16 (runs/runs.rst): a clean checkout of commit 7dcf172 (RTL of
 907953f), built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote
-runs/signoff.csv. Revision 1.2's come from run 18, the ECO stage on run 15's layout (which is run
-16's, hash for hash) and its sign-off run (runs/r12_lms_hold_eco.rst); run 17's ECO gave the same
-layout and figures. Bench figures come from the same runs' benches on the RTL, the patched copy's
-for revision 1.2.
+runs/signoff.csv. Run 19 repeated them hash for hash. Revision 1.2's come from run 19, the same
+command on a clean checkout of e66d743, which built the release and then the ECO
+(runs/r12_lms_hold_eco.rst). Runs 17 and 18 gave the same ECO layout and figures. Bench figures
+come from the same runs' benches on the RTL, the patched copy's for revision 1.2.
 
-| Target | Limit | Release 1.1.1 (run 16) | Revision 1.2 (run 18) | Source |
+| Target | Limit | Release 1.1.1 (run 16) | Revision 1.2 (run 19) | Source |
 |---|---|---|---|---|
 | Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +3.1 ps (SS func), +485.7 ps (SS shift) | +3.0 ps (SS func), +480.2 ps (SS shift) | sign-off |
 | Hold | met at every corner | +26.3 ps SS, +14.7 ps TT, +9.5 ps FF | +26.2 ps SS, +14.7 ps TT, +9.5 ps FF | sign-off |
@@ -63,23 +62,23 @@ buffers that meet hold at FF. It routes 56 nets again, and every other net keeps
 masks that change are M1 to M6 and V1 to V5; the base layers and V0, V6, M7, V7, M8, V8 and M9
 do not (`make eco-masks`). The views of revision 1.2 are in views/lms_hold/ beside the release's.
 
-Run 17 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout with build/
-an empty cache folder. Its release part repeated run 16 stage for stage and gave SIGNOFF PASS with
-29 checks. Its ECO part gave `SIGNOFF PASS qrx_dsp-lms_hold: 30 passed`, and every project check
-passed on both layouts: the floorplan check with the list of used spares, scan shift, the
-four-state reset on the RTL and on the netlist, slices, SLVT share, floorplan figures and the port
-clock. On the same build, `signoff run --release` gave SIGNOFF PASS for signoff/qrx_dsp.toml (30
-checks) and for signoff/qrx_dsp_lms_hold.toml (31 checks). The run started from commit 629f2d5,
-and the checkout was moved forward while it ran, each time before the step that reads the changed
-files: to 5edf6d1 and 7994ad9 (the fix of the patch's read-back) before the ECO began, to f96fd95
-(supply nets kept out of later routing rounds) during its first routing round, which made the
-stage route again from its first round, and to 48d4a23 (views/lms_hold) before its views were
-built. Run 18, the same ECO stage on run 15's build, gave the same layout (runs/r12_lms_hold_eco.rst).
-The ECO's sign-off on an earlier trial layout found a fault in the first patch (the read-back of
-bit 2), which was fixed before run 17's ECO began.
+Release 1.2 is commit e66d743. Run 19 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from
+a clean checkout of it, with build/ an empty cache folder, and the checkout stayed at that commit
+until the run had ended. Its release part repeated run 16 stage for stage and gave SIGNOFF PASS
+with 29 checks. Its ECO part gave `SIGNOFF PASS qrx_dsp-lms_hold: 30 passed`. Every project check
+passed on both layouts: the floorplan check (on the ECO with the list of used spares), scan
+shift, the four-state reset on the RTL and on the netlist, slices, SLVT share, floorplan figures
+and the port clock. The mask comparison found M1 to M6 and V1 to V5 changed. The ECO's
+final DEF and its list of used spares are byte for byte those of runs 17 and 18, and `--record`
+left runs/signoff.csv as committed. On the same build, `signoff run --release` gave SIGNOFF PASS
+for signoff/qrx_dsp.toml (30 checks) and for signoff/qrx_dsp_lms_hold.toml (31 checks). The run
+took 3 hours 14 minutes, with the release's `--release` run beside the ECO.
 
-Not done for revision 1.2: a `make signoff` of one fixed commit from start to end. Until it
-passes, revision 1.2 stays unreleased, though every check above passed on its layout.
+Run 17 was the first `make signoff` to build both, and it passed the same way, but its checkout
+was moved forward while it ran (629f2d5 to 48d4a23, each time before the step that reads the
+changed files), so it was no run of one commit. Run 18, the same ECO stage on run 15's build,
+gave the same layout. The ECO's sign-off on an earlier trial layout found a fault in the first
+patch (the read-back of bit 2), which was fixed before run 17's ECO began.
 
 ## Release 1.1.1
 
@@ -196,8 +195,9 @@ hashes in each run record (runs/r11_repeatable_build.rst); revision 1.2's `CTRL.
 specification, interface and integration notes, its design review (rows C1 to C7), and its model,
 RTL and bench as patches in eco/ that `make eco-source` applies to a copy, which passes lock,
 design and bench in CI (coverage 100% and 99.8%, mutants 93.3% and 80% on the copy); revision
-1.2's ECO stage, views, mask-layer report and sign-off configuration (run 17: SIGNOFF PASS, and
-`--release` passes); the project's checks with the list of used spares (review row
+1.2's ECO stage, views, mask-layer report and sign-off configuration, and release 1.2 (run 19,
+one `make signoff` of commit e66d743: SIGNOFF PASS for the release and the ECO, and `--release`
+passes on both); the project's checks with the list of used spares (review row
 B11); the four-state reset simulation on a netlist (`check-reset_x_netlist`).
 
 Open:
@@ -205,9 +205,6 @@ Open:
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
-* Revision 1.2 is not released: it lacks a `make signoff` of one fixed commit from start to end
-  (see Release 1.2). Run 17 built the release and the ECO in one build and passed, with
-  `--release` on both configurations, but its checkout moved forward while it ran.
 * The ECO router's third pass stops with DRT-1231 on an untouched flop's scan input, so each
   routing round runs two passes and leaves the rest to the round check; three rounds at most.
 * On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
@@ -282,6 +279,8 @@ on the placed database.
 | make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks, for the release and then for revision 1.2 (make eco-signoff); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
-NUM_CORES=8` took 97 minutes from an empty build/ in run 14, and detailed routing, the largest
-stage, needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly
+NUM_CORES=8` took 3 hours 14 minutes from an empty build/ in run 19: the release's GDS came after
+62 minutes and its sign-off run ended after 93, the ECO's GDS came after 155 (two routing rounds of
+about 20 minutes each), and its sign-off run and checks took the rest. Detailed routing, the
+largest stage, needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly
 (Release 1.1.1 says on which machines that has been seen).
