@@ -17,7 +17,8 @@ project check passed on both layouts, and `signoff run --release` passed on both
 build (runs/r12_lms_hold_eco.rst). Release 1.1.1 has the design of release 1.1 and a flow whose
 placement repeats on any machine, so a rebuild gives the committed views. Every register of the
 derotators and the equalizer stands on its slot, and `signoff/pending` is empty. The commits
-after e66d743 change only documents and tools/router_marks.py, which no build step reads.
+after e66d743 change only documents, tools/router_marks.py (which no build step reads) and the
+CI script's default for FLOW_HOME.
 
 ## Targets and results
 
