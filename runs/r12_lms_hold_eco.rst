@@ -134,9 +134,10 @@ Those figures use placement parasitics. The routing::
              nets checked 1, violations between nets 0, single-net marks 16, nets to route again 0
 
 Of the 61 nets, 56 were routed, and five tie-high nets lost their wire along with their one load
-(the group's NOR2). Sign-off counts 187 nets as rerouted: the 61, and 163 clock nets with a
-non-default rule whose DEF lost the TAPER mark at their pins in the router's write-back, with
-every coordinate and via the same (a comparison of the two DEFs, net by net).
+(the group's NOR2). Sign-off counts 187 nets as rerouted. A comparison of the release's and the
+ECO's DEF net by net (``tools/def_nets.py`` on run 19's build) finds 224 nets that differ: the 61, 30 of them new, and 163
+clock nets with a non-default rule whose DEF lost the TAPER mark at their pins in the router's
+write-back, with every coordinate and via the same. How sign-off arrives at 187 was not found.
 
 ``signoff run signoff/qrx_dsp_lms_hold.toml -j 8`` on the result passed 30 checks and failed
 ``record`` alone, since runs/signoff.csv had no row for ``qrx_dsp-lms_hold`` yet; ``frozen``

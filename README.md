@@ -17,8 +17,8 @@ project check passed on both layouts, and `signoff run --release` passed on both
 build (runs/r12_lms_hold_eco.rst). Release 1.1.1 has the design of release 1.1 and a flow whose
 placement repeats on any machine, so a rebuild gives the committed views. Every register of the
 derotators and the equalizer stands on its slot, and `signoff/pending` is empty. The commits
-after e66d743 change only documents, tools/router_marks.py (which no build step reads) and the
-CI script's default for FLOW_HOME.
+after e66d743 change only documents, two scripts in tools/ that no build step reads, and the CI
+script's default for FLOW_HOME.
 
 ## Targets and results
 
@@ -80,6 +80,19 @@ was moved forward while it ran (629f2d5 to 48d4a23, each time before the step th
 changed files), so it was no run of one commit. Run 18, the same ECO stage on run 15's build,
 gave the same layout. The ECO's sign-off on an earlier trial layout found a fault in the first
 patch (the read-back of bit 2), which was fixed before run 17's ECO began.
+
+Not checked, or checked only in part, for revision 1.2 beyond the list under Release 1.0:
+
+* The three flops of the hold stay off the scan chains, so scan never shifts their bits
+  (specification, Spare cells, Revision 1.2).
+* Sign-off's routing check holds the 163 clock nets with a non-default rule to the LEF's spacing,
+  not to the rule's. The ECO router reports 544 markers of the rule's spacing at those nets'
+  tapered pins. They were sorted by net and pin (tools/router_marks.py), and the DRC deck judged
+  only the ones in its sampled windows.
+* `nets_rerouted` is 187, though the ECO routes 56 nets. A comparison of the release's and the
+  ECO's DEF net by net (tools/def_nets.py, run 19) finds 224 nets that differ: the 61 that the ECO changed (30 of them new)
+  and 163 clock nets whose shapes are equal but whose TAPER mark the router's write-back dropped.
+  How the sign-off command arrives at 187 from them was not found.
 
 ## Release 1.1.1
 
@@ -146,7 +159,7 @@ checks, nothing open (runs/r09_signoff_pass.rst). Its figures are in that record
 runs/signoff.csv of commit 19c0e25. The commits after it up to 19c0e25 add the run records,
 runs/signoff.csv and the views of that run, and change no design or flow file.
 
-Not checked, or checked only in part, in both releases:
+Not checked, or checked only in part, in every release:
 
 * The SRAMs are fakeram abstracts with typical-only timing, so figures that involve them are
   estimates, and their layout is empty in the GDS.
@@ -210,11 +223,11 @@ Open:
   routing round runs two passes and leaves the rest to the round check; three rounds at most.
 * On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
   TAPER mark at their pins when the ECO routes. Their shapes do not change (every held net's
-  shapes are compared before and after), but sign-off's `nets_rerouted` counts them: 187 against
-  the 56 nets that the ECO routes. The ECO router also reads these wires without the mark, so it
-  reports 544 spacing markers at their pins, where it checks the rule's double spacing on the
-  tapered wire (tools/router_marks.py, runs/r12_lms_hold_eco.rst). Neither the round check nor
-  sign-off finds them, and the DRC deck judged only the windows that it sampled.
+  shapes are compared before and after), and sign-off's `nets_rerouted` reads 187 against the 56
+  nets that the ECO routes. The ECO router also reads these wires without the mark, so it reports
+  544 spacing markers at their pins, where it checks the rule's double spacing on the tapered wire
+  (tools/router_marks.py, runs/r12_lms_hold_eco.rst). Neither the round check nor sign-off finds
+  them, and the DRC deck judged only the windows that it sampled.
 * The tree builder can hang a register straight on a high-level tree net (run 12, 157 ps of
   clock slew at one pin). The flow's clock report stops such a run, but nothing in the tree stage
   prevents it.
@@ -238,7 +251,7 @@ Open:
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | table and records of the implementation runs |
 | views/ | the hand-off abstract and timing models of the signed-off layout (generated) |
-| tools/ | the landing checks that `make ci` runs, the sine table's generator, and a sorter of the ECO router's markers by non-default-rule net |
+| tools/ | the landing checks that `make ci` runs, the sine table's generator, a sorter of the ECO router's markers by non-default-rule net, and a net-by-net DEF comparison |
 | eco/ | revision 1.2 (the LMS hold): the model, RTL and bench patches, the patch logic, the ECO stage's scripts with its router, and the mask-layer comparison |
 
 ## Tools
