@@ -90,9 +90,9 @@ Not checked, or checked only in part, for revision 1.2 beyond the list under Rel
   tapered pins. They were sorted by net and pin (tools/router_marks.py), and the DRC deck judged
   only the ones in its sampled windows.
 * `nets_rerouted` is 187, though the ECO routes 56 nets. A comparison of the release's and the
-  ECO's DEF net by net (tools/def_nets.py, run 19) finds 224 nets that differ: the 61 that the ECO changed (30 of them new)
-  and 163 clock nets whose shapes are equal but whose TAPER mark the router's write-back dropped.
-  How the sign-off command arrives at 187 from them was not found.
+  ECO's DEF net by net (tools/def_nets.py, run 19) finds 224 nets that differ: the 61 that the
+  ECO changed (30 of them new) and 163 clock nets whose shapes are equal but whose TAPER mark the
+  router's write-back dropped. How the sign-off command arrives at 187 from them was not found.
 
 ## Release 1.1.1
 
