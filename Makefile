@@ -14,6 +14,16 @@ include eco/eco.mk
 ci:
 	sh tools/ci.sh
 
+# power of the last sign-off run by kind and unit (runs/r13_power.rst)
+POWER_RUN ?= build/signoff/qrx_dsp
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p build/power
+	cd $(POWER_RUN)/power && OUT=$(CURDIR)/build/power/clock_pins.tsv \
+	  openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/tools/power_clock_pins.tcl > $(CURDIR)/build/power/clock_pins.log 2>&1
+	openroad -no_splash -exit -python tools/power_breakdown.py $(POWER_RUN) build/power/clock_pins.tsv > build/power/breakdown.md
+	cat build/power/breakdown.md
+
 # whole sign-off: every stage to GDS and the views, then the sign-off command and the project's
 # checks, for the release and then for revision 1.2's ECO on its routed database
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.

@@ -831,9 +831,10 @@ Clocking
 ========
 
 The clk tree starts at the north pin and is balanced so that the port registers sit near the mean
-arrival. The SRAM clock pins hang on the register tree. ICGs gate the registers that change only at
-pilots (LMS coefficients and accumulators, pilot path and smoother) and the pclk register file.
-Each gate's enable also holds the clear and the restart, which load these registers too.
+arrival. The symbol buffer's SRAM clock pins hang on the register tree, and each pilot history
+SRAM has a gate of its own (see Power). ICGs gate the registers that change only at pilots (LMS
+coefficients and accumulators, pilot path and smoother) and the pclk register file. Each gate's
+enable also holds the clear and the restart, which load these registers too.
 
 The tree builder delays the whole ungated register tree with root buffers to match its slowest
 gated branch, and leaves the faster gated branches early. Paths run every cycle between the two,
@@ -961,6 +962,48 @@ Power
 Rails are on M1, and straps on M5 and M6 carry the grid up to M8 and M9, which carry only power. The
 block's supply pins are on M9. M5 straps cross the SRAMs to reach their M4 supply pins. Signals use
 M1 to M7. Static IR drop is at most 3% per rail (18.9 mV at 0.63 V), with 3 mW for each SRAM.
+
+Power is judged at the typical corner on the bench's workload (13 us), with each SRAM's own
+3 mW added to what its model draws. Revision 2.0 must draw at most 35.6 mW, 10% below release
+1.2's 39.58 mW. Release 1.2's layout draws the following (run 19, tools/power_breakdown.py):
+
+========================================= ======= ==========================================
+Share                                     mW      Note
+========================================= ======= ==========================================
+SRAMs, the 3 mW each that is added        12.00   fixed
+SRAM models, clock pin                    11.31   2.7 mW each, every SRAM clocked at every edge
+Logic                                      8.27   3.66 of it in the equalizer's multipliers
+Clock tree buffers                         3.75
+Register clock pins                        2.55   7,744 registers, most under symbol-rate gates
+Registers, besides the clock pin           1.64
+Clock gates                                0.05
+========================================= ======= ==========================================
+
+The SRAM model draws 1.345 pJ at each clock edge, enabled or not. The symbol buffer's macros are
+enabled at 97% of the edges (a write and a read every two cycles), but each pilot history macro
+only at its two request edges in each 64-cycle pilot period and at host reads, 3.0% of the edges
+on the workload. Revision 2.0 therefore gates each pilot history macro's clock pin:
+
+=============================== ======================= ============================ ============
+Gate                            Holds                   Enable                       Saves
+=============================== ======================= ============================ ============
+``u_pilothist_x.u_macro_gate``  clock pin of the macro  ``enable_q || !rst_n``       about 2.6 mW
+``u_pilothist_y.u_macro_gate``  clock pin of the macro  ``enable_q || !rst_n``       about 2.6 mW
+=============================== ======================= ============================ ============
+
+``enable_q`` is the macro's ``ce_in``, so the macro is clocked at every edge at which it reads
+or writes, and at every edge of a clk-domain reset (``rst_n`` is the synchronized reset). At the
+other edges the ungated macro only drives its read data unknown, and the read register loads at
+the edge after a read only, so the ports see the same values at every cycle. Each gate goes
+through the clock-gate wrapper with SE on ``scan_en``, and no register moves under it, so no
+path between registers changes its clock point. The paths that do are those into the macro's
+pins, from the registers on the register tree, and from its read data into the read register.
+Both have several hundred picoseconds of slack, against about 40 ps for the gate. The estimate
+for revision 2.0 is 34.4 mW.
+
+Two larger shares were left alone. The symbol buffer's macros are busy at nearly every edge, and
+the equalizer's multipliers could be held between symbols only with operand registers under
+gates, which costs 35 to 55 ps on paths that have about 3 ps of slack.
 
 
 Revisions

@@ -1,8 +1,10 @@
 # qrx_dsp sign-off: what follows the implementation
-include = "signoff/qrx_dsp.limits.toml"
+include = ["signoff/qrx_dsp.limits.toml", "signoff/goals_$goals.toml"]
 design = "design.json"
 
 [vars]
+# goals of the layout stage that CI reaches: "routed" adds power_mw, "placed" adds nothing
+goals = "routed"
 flow = "build/flow"
 odb = "build/flow/6_final.odb"
 

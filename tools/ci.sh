@@ -31,9 +31,10 @@ step documents sh -c 'for f in doc/*.rst; do python3 -m docutils --halt=warning 
 step flow_global_place make flow-ci
 
 # function: lock, design, bench on the RTL, coverage and mutants, and every goal: throughput,
-# latency and the timing loop from the bench, the outline from the legal placement
+# latency and the timing loop from the bench, the outline from the legal placement (power_mw
+# needs the routed layout and is judged by make signoff only)
 step signoff_function signoff run signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals \
-  -D odb=build/flow/3_place_legal.odb --out "$OUT/signoff_function"
+  -D odb=build/flow/3_place_legal.odb -D goals=placed --out "$OUT/signoff_function"
 
 # revision 1.2 (LMS hold): the patched copy's lock, design and bench
 step eco_source make eco-source

@@ -1,0 +1,73 @@
+Revision 2.0: power of release 1.2 and the plan to cut it
+=========================================================
+
+Revision 2.0 folds the LMS hold into the RTL and must draw at most 35.6 mW on the sign-off
+workload, 10% below release 1.2. Before any change we split release 1.2's power by kind and by
+unit, on run 19's release layout (the ECO changes only the LMS hold's few cells, and sign-off
+gives both layouts 39.6 mW).
+
+Breakdown of release 1.2
+------------------------
+
+Sign-off's power figures of run 19 (build/signoff/qrx_dsp/report.json), at the typical corner on
+the workload (13.0 us):
+
+======================== =======
+Figure                   mW
+======================== =======
+power_mw                 39.57
+internal_power_mw        20.86
+switching_power_mw        6.18
+leakage_power_mw          0.53
+clock_power_mw            3.81
+sequential_power_mw       4.19
+combinational_power_mw    8.27
+macro_power_mw           23.31
+======================== =======
+
+The macro figure has two parts: the 3 mW per macro that the configuration adds
+(12.00 mW) and the 11.31 mW that the macros' own Liberty models draw on the clock pin. So the
+standard cells draw 16.26 mW, and a 3.97 mW cut is 24% of them unless the SRAMs give some up.
+
+``make power-breakdown`` splits power/instances.tsv by kind and unit (tools/power_breakdown.py).
+Registers' clock pins come from tools/power_clock_pins.tcl, which repeats sign-off's power session
+with every register pin but the clock held still. A cell without a unit in its name (the
+flattened logic and buffers) goes to the first unit that its fan-out reaches, and the clock
+tree, from the clock ports through buffers and gates, is a row of its own.
+
+================== =======
+Kind               mW
+================== =======
+SRAM models        11.31
+Logic               8.27
+Clock tree          3.75
+Register clocks     2.55
+Registers           1.64
+Clock gates         0.05
+SRAMs, added       12.00
+================== =======
+
+========================== ====== ========= ========= ====== ======= ======
+Unit                       SRAM   Registers Reg. clk  Gates  Logic   Total
+========================== ====== ========= ========= ====== ======= ======
+u_symbol_buffer            5.669  0.076     0.111     0.003  0.107   5.966
+u_pilot_history            5.641  0.005     0.039     0.002  0.008   5.695
+u_pol_equalizer                   0.404     0.447     0.005  3.660   4.517
+clock tree                                                           3.754
+u_freq_derotator                  0.378     0.515            1.619   2.512
+u_phase_derotator                 0.200     0.274     0.003  0.905   1.382
+u_timing_recovery                 0.210     0.235     0.003  0.680   1.128
+u_snu_scaler                      0.125     0.171     0.003  0.562   0.861
+u_output_framer                   0.088     0.147     0.002  0.193   0.430
+u_pilot_extract                   0.057     0.090     0.010  0.253   0.410
+u_adc_capture                     0.048     0.116     0.003  0.099   0.266
+u_phase_smoother                  0.027     0.095     0.006  0.067   0.194
+u_nco                             0.009     0.130     0.004  0.022   0.164
+other units and ports                                                0.361
+========================== ====== ========= ========= ====== ======= ======
+
+Each SRAM model draws 1.345 pJ at each clock edge, whether ``ce_in`` is high or not, so 2.7 mW
+at 1 GHz. The symbol buffer's macros are enabled at 96.9% of the edges of the workload, the pilot
+history's at 3.0% (the duty of ``enable_q`` in the activity file). The largest share that can
+go is therefore the pilot history macros' clock, about 5.2 mW, and the specification's Power
+section gates it.
