@@ -2,7 +2,8 @@
 
 CHECKS_BUILD   := build/checks
 CHECKS_THREADS := 4
-CHECK_NAMES    := scan_shift reset_x reset_x_netlist slices vt_share floorplan_figures port_clock
+CHECK_NAMES    := scan_shift reset_x reset_x_netlist slices vt_share floorplan_figures port_clock \
+                  lockstep lockstep_reference
 
 # The newest database of the flow, the routed one once it exists. CHECKS_ODB on the command
 # line picks another.
@@ -193,3 +194,6 @@ selftest-floorplan_figures:
 selftest-port_clock:
 	@$(call expect_failure,env IN_ODB=build/flow/3_place_dp.odb OUT_REPORT=$(CHECKS_BUILD)/selftest/port_clock.txt \
 	  $(STA_CHECK) checks/port_clock.tcl,$(CHECKS_BUILD)/selftest/port_clock.out,'has no clock tree')
+
+# lock-step comparison with release 1.2's RTL, and its bad inputs
+include tests/lockstep/lockstep.mk

@@ -27,6 +27,9 @@ step model_tests python3 -m pytest -q tests/test_model.py
 step cases_current python3 tests/gen_cases.py --check
 step documents sh -c 'for f in doc/*.rst; do python3 -m docutils --halt=warning "$f" /dev/null || exit 1; done'
 
+# lock-step comparison with release 1.2's RTL, then the same on a planted missed load
+step lockstep make lockstep lockstep-fault
+
 # flow through global placement and its legal placement, with the constraint and supply checks
 step flow_global_place make flow-ci
 
