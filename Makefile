@@ -15,7 +15,7 @@ ci:
 	sh tools/ci.sh
 
 # whole sign-off: every stage to GDS and the views, then the sign-off command and the project's
-# checks, for the release and then for revision 1.2's ECO on its routed database
+# checks
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -25,5 +25,4 @@ signoff: final views
 	$(MAKE) views-check || status=1; \
 	signoff run signoff/qrx_dsp.toml -D flow=$(FLOW_BUILD) -D odb=$(FLOW_BUILD)/6_final.odb -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/qrx_dsp || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status

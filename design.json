@@ -60,12 +60,12 @@
       "+test=saturate,polswap",
       "+test=rails",
       "+test=apb_map,history_sweep",
-      "+test=reset_clk,reset_pclk,reset_both",
+      "+test=reset_clk,reset_pclk,reset_both,lms_hold_clk_reset,lms_hold_in_reset",
       "+test=freq",
       "+test=align",
-      "+test=align_passed",
+      "+test=align_passed,lms_hold_start",
       "+test=align_reset",
-      "+test=live"
+      "+test=live,lms_hold_edge"
     ]
   },
   "spec": "doc/specification.rst",

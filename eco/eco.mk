@@ -1,21 +1,30 @@
-# Revision 1.2 (LMS hold) as a metal-only ECO on the release's routed database
+# Metal-only ECO on the routed database of this build: make eco ECO=NAME
 
+# An ECO called NAME brings its RTL, model and test changes as eco/NAME_*.patch (applied in name
+# order), its logic as module NAME_patch in eco/NAME_patch.v, the OpenDB script that wires that
+# logic from spare cells as eco/NAME_wire.py, and its sign-off as signoff/qrx_dsp_NAME.toml.
+ECO         ?=
 ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS    := $(ECO_BUILD)/logs
-ECO_PATCHES := eco/lms_hold_model.patch eco/lms_hold_rtl.patch eco/lms_hold_testbench.patch
+ECO_PATCHES  = $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_LOGIC    = eco/$(ECO)_patch.v
+ECO_WIRE     = eco/$(ECO)_wire.py
 ECO_INPUTS   = $(shell git ls-files rtl model tb tests design.json 2>/dev/null || find rtl model tb tests design.json -type f)
 eco_run      = sh $(SCRIPTS)/run.sh $(ECO_LOGS)/$(1).log
+eco_named    = @test -n "$(ECO)" || { echo "no ECO named (ECO=NAME)" >&2; exit 1; }
 
 .PHONY: eco-source eco-synth eco eco-views eco-views-commit
 
 # patched copy of the RTL, model, bench and cases
 eco-source: $(ECO_SRC)/design.json
 $(ECO_STAMPS)/source: FORCE
+	$(eco_named)
+	@test -n "$(ECO_PATCHES)" || { echo "no eco/$(ECO)_*.patch" >&2; exit 1; }
 	@mkdir -p $(ECO_STAMPS)
-	@sh $(SCRIPTS)/stamp.sh $@ '' $(ECO_PATCHES) eco/source.sh $(ECO_INPUTS)
+	@sh $(SCRIPTS)/stamp.sh $@ '$(ECO)' $(ECO_PATCHES) eco/source.sh $(ECO_INPUTS)
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/source
 	sh eco/source.sh $(ECO_SRC) $(ECO_PATCHES)
 
@@ -34,36 +43,41 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMPS)/1_synth
 $(ECO_BUILD)/changed_registers.tsv: $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v eco/changed_registers.py
 	$(call eco_run,changed_registers) python3 eco/changed_registers.py $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/1_synth.v $@
 
-# the patch logic, mapped onto the gate kinds of the spare groups
-$(ECO_BUILD)/patch.json: eco/lms_hold_patch.v
+# the ECO's logic, mapped onto the gate kinds of the spare groups
+$(ECO_STAMPS)/patch: FORCE
+	$(eco_named)
+	@mkdir -p $(ECO_STAMPS)
+	@sh $(SCRIPTS)/stamp.sh $@ '$(ECO)' $(ECO_LOGIC)
+$(ECO_BUILD)/patch.json: $(ECO_STAMPS)/patch
 	@mkdir -p $(ECO_LOGS)
-	$(call eco_run,patch) yosys -p "read_verilog -sv $<; synth -top lms_hold_patch -flatten -noabc; \
+	$(call eco_run,patch) yosys -p "read_verilog -sv $(ECO_LOGIC); synth -top $(ECO)_patch -flatten -noabc; \
 	  abc -g NAND,NOR,AOI3; opt_clean; stat; write_json $@"
 
-# ECO on the release's final database: spares wired, hold met with spare buffers, changed nets
-# routed with every other net held, then the final files
+# ECO on the final database: spares wired, hold met with spare buffers, changed nets routed with
+# every other net held, then the final files
 ECO_FLOW    := $(ECO_BUILD)/flow
 ECO_OBJECTS := $(ECO_FLOW)/objects
 ECO_HOLD_MARGIN_PS := 10
 eco: $(ECO_FLOW)/6_final.gds
 
 $(ECO_STAMPS)/6_1_wire: $(FLOW_BUILD)/6_final.odb $(ECO_BUILD)/patch.json $(ECO_BUILD)/changed_registers.tsv FORCE
+	$(eco_named)
 	@mkdir -p $(ECO_STAMPS) $(ECO_OBJECTS) $(ECO_FLOW)/reports
-	@sh $(SCRIPTS)/stamp.sh $@ '$(SPARE_PREFIX)' $(filter-out FORCE,$^) eco/lms_hold_wire.py
+	@sh $(SCRIPTS)/stamp.sh $@ '$(SPARE_PREFIX)' $(filter-out FORCE,$^) $(ECO_WIRE)
 $(ECO_FLOW)/6_1_wire.odb: $(ECO_STAMPS)/6_1_wire
 	IN_ODB=$(FLOW_BUILD)/6_final.odb PATCH_JSON=$(ECO_BUILD)/patch.json OUT_ODB=$@ \
 	  CHANGED_REGISTERS=$(ECO_BUILD)/changed_registers.tsv \
 	  OUT_SPARES=$(ECO_OBJECTS)/wire_spares.tsv OUT_NETS=$(ECO_OBJECTS)/wire_nets.txt \
-	  OUT_ENDPOINTS=$(ECO_OBJECTS)/endpoints.txt $(call eco_run,6_1_wire) $(ODB_PY) eco/lms_hold_wire.py
+	  OUT_ENDPOINTS=$(ECO_OBJECTS)/endpoints.txt $(call eco_run,6_1_wire) $(ODB_PY) $(ECO_WIRE)
 
 $(ECO_STAMPS)/6_2_timing: $(ECO_FLOW)/6_1_wire.odb FORCE
-	@sh $(SCRIPTS)/stamp.sh $@ '$(ECO_HOLD_MARGIN_PS)' $< $(SDC_FUNC) $(CORNERS_TCL) eco/lms_hold_timing.tcl
+	@sh $(SCRIPTS)/stamp.sh $@ '$(ECO) $(ECO_HOLD_MARGIN_PS)' $< $(SDC_FUNC) $(CORNERS_TCL) eco/hold.tcl
 $(ECO_FLOW)/6_2_timing.odb: $(ECO_STAMPS)/6_2_timing
 	cp $(ECO_OBJECTS)/wire_spares.tsv $(ECO_FLOW)/spares_used.tsv
 	cp $(ECO_OBJECTS)/wire_nets.txt $(ECO_OBJECTS)/eco_nets.txt
-	IN_ODB=$(ECO_FLOW)/6_1_wire.odb OUT_ODB=$@ ECO_SPARES=$(ECO_FLOW)/spares_used.tsv \
+	IN_ODB=$(ECO_FLOW)/6_1_wire.odb OUT_ODB=$@ ECO_NAME=$(ECO) ECO_SPARES=$(ECO_FLOW)/spares_used.tsv \
 	  ECO_NETS=$(ECO_OBJECTS)/eco_nets.txt ECO_ENDPOINTS=$(ECO_OBJECTS)/endpoints.txt \
-	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(call eco_run,6_2_timing) $(OPENROAD) eco/lms_hold_timing.tcl
+	  ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(call eco_run,6_2_timing) $(OPENROAD) eco/hold.tcl
 
 # The changed nets are routed around the wires of all other nets, which keep them (eco/route.py),
 # and the release's round check reads each routed net's area afresh. At most three rounds.
@@ -104,15 +118,16 @@ $(ECO_FLOW)/6_final.gds: $(ECO_STAMPS)/6_gds
 	  -rd tech_file=$(KLAYOUT_TECH) -rd in_def=$(ECO_FLOW)/6_final.def -rd out_gds=$@ \
 	  -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd design=$(DESIGN)
 
-# revision 1.2's views, by the release's rules
+# the ECO's views, by the release's rules
 eco-views: $(ECO_FLOW)/6_final.gds
 	$(MAKE) -f eco/views.mk FLOW_BUILD=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) views views-check
 eco-views-commit:
-	@mkdir -p views/lms_hold
-	cp $(ECO_FLOW)/views/$(DESIGN).lef $(ECO_FLOW)/views/$(DESIGN)_ss.lib $(ECO_FLOW)/views/$(DESIGN)_ff.lib views/lms_hold/
+	$(eco_named)
+	@mkdir -p views/$(ECO)
+	cp $(ECO_FLOW)/views/$(DESIGN).lef $(ECO_FLOW)/views/$(DESIGN)_ss.lib $(ECO_FLOW)/views/$(DESIGN)_ff.lib views/$(ECO)/
 
-# revision 1.2's project checks on the ECO layout: the floorplan and spare rules with the list of
-# used spares, the checks of make checks on the patched RTL and the ECO's netlist, and the mask
+# the project's checks on the ECO layout: the floorplan and spare rules with the list of used
+# spares, the checks of make checks on the patched RTL and the ECO's netlist, and the mask
 # layers that differ from the release's GDS
 ECO_CHECKS := $(ECO_BUILD)/checks
 .PHONY: eco-checks eco-masks eco-signoff
@@ -133,11 +148,11 @@ $(ECO_REPORTS)/mask_layers.tsv: $(FLOW_BUILD)/6_final.gds $(ECO_FLOW)/6_final.gd
 	  -rd revision=$(ECO_FLOW)/6_final.gds -rd design=$(DESIGN) -rd layer_props=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@
 	cat $@
 
-# revision 1.2's sign-off, after the release's in make signoff
+# the ECO's sign-off, after the release's own make signoff
 eco-signoff: $(ECO_FLOW)/6_final.gds
 	status=0; \
 	$(MAKE) eco-views || status=1; \
-	signoff run signoff/qrx_dsp_lms_hold.toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
-	  --out build/signoff/qrx_dsp_lms_hold || status=1; \
+	signoff run signoff/qrx_dsp_$(ECO).toml -D flow=$(FLOW_BUILD) -D eco=$(ECO_BUILD) -j $(NUM_CORES) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/qrx_dsp_$(ECO) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status

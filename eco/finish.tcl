@@ -1,4 +1,4 @@
-# revision 1.2 final database, netlist and DEF: no cell is placed, the release's fill stays
+# ECO final database, netlist and DEF: no cell is placed, the release's fill stays
 source $::env(FLOW_SCRIPTS)/corners.tcl
 check_placement -verbose
 global_connect

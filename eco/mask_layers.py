@@ -1,4 +1,4 @@
-# Mask layers whose shapes differ between the release's GDS and revision 1.2's.
+# Mask layers whose shapes differ between the release's GDS and the ECO's.
 # Run as: klayout -b -zz -r mask_layers.py -rd release=... -rd revision=... -rd design=... -rd layer_props=... -rd out=...
 import re
 import sys

@@ -1,4 +1,4 @@
-"""qrx_dsp revision 1.2: routing of the nets that the ECO changed, around the wires of all others."""
+"""Routing of the nets that an ECO changed, around the wires of all others."""
 import hashlib
 import os
 import sys

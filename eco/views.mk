@@ -1,4 +1,4 @@
-# Revision 1.2's hand-off views, built by the release's view rules from the ECO's final layout.
+# An ECO's hand-off views, built by the release's view rules from the ECO's final layout.
 # make -f eco/views.mk FLOW_BUILD=build/eco/flow views views-check
 include flow/flow.mk
 

@@ -211,6 +211,7 @@ class ApbRegs:
         defaults = reset_settings(self.eq_taps)
         self.run = defaults.run
         self.parity = defaults.parity
+        self.lms_hold = defaults.lms_hold
         self.ted_kp = defaults.ted_kp
         self.ted_ki = defaults.ted_ki
         self.lms_shift = defaults.lms_shift
@@ -229,8 +230,8 @@ class ApbRegs:
 
     def live(self):
         coefficients = tuple((wrap(re, 12), wrap(im, 12)) for re, im in self.coefficients)
-        return Settings(run=self.run, parity=self.parity, ted_kp=self.ted_kp,
-                        ted_ki=self.ted_ki, lms_shift=self.lms_shift,
+        return Settings(run=self.run, parity=self.parity, lms_hold=self.lms_hold,
+                        ted_kp=self.ted_kp, ted_ki=self.ted_ki, lms_shift=self.lms_shift,
                         pilot_offset=self.pilot_offset, pilot_amplitude=self.pilot_amplitude,
                         seed=self.seed, coarse_word=wrap(self.coarse_word, 24),
                         snu_scale=self.snu_scale, coefficients=coefficients,
@@ -254,7 +255,7 @@ class ApbRegs:
     def _register_value(self, word):
         """Value of a mapped register at word address word, or None when unmapped."""
         if word == CTRL:
-            return self.run | (self.parity << 1)
+            return self.run | (self.parity << 1) | (self.lms_hold << 2)
         if word == STATUS:
             return (self.sticky_low | (self.sticky_high << 1) | (self.levels_seen[1] << 2)
                     | (self.clk_reset << 3) | (self.levels_seen[4] << 4)
@@ -283,6 +284,7 @@ class ApbRegs:
         if word == CTRL:
             self.run = data & 1
             self.parity = (data >> 1) & 1
+            self.lms_hold = (data >> 2) & 1
         elif word == LOOP:
             self.ted_kp = data & 15
             self.ted_ki = (data >> 4) & 15
@@ -338,6 +340,12 @@ class ApbRegs:
             writing = completing and pwrite and not history
             if writing and mapped and word != STATUS:
                 self._write(word, pwdata)
+
+            # The hold is cleared while the clk side is in reset, because the datapath restarts
+            # by itself after it and would otherwise never adapt
+            if clk_reset:
+                self.lms_hold = 0
+
             clear_low = writing and word == STATUS and pwdata & 1
             clear_high = writing and word == STATUS and (pwdata >> 1) & 1
             rail_high_seen, rail_low_seen = self.levels_seen[2], self.levels_seen[3]

@@ -212,6 +212,11 @@ class PolEqualizer:
         self.pending_step = [(rnd(v_i, lms_shift), rnd(v_q, lms_shift))
                              for v_i, v_q in self.pending_step]
 
+    def skip(self):
+        """The LMS hold drops the pilot's update whole, with the commit that would follow it."""
+        self.pending_slot = None
+        self.pending_step = None
+
     def _apply(self):
         for index, (d_i, d_q) in enumerate(self.pending_step):
             self.acc_i[index] = _sat20(self.acc_i[index] + d_i)

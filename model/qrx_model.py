@@ -271,7 +271,7 @@ class ClkDatapath:
         if slot_valid:
             references = pilots.references(b_x, b_y, shadow.pilot_amplitude)
             self.equalizer.train(slot, taps, y, references)
-            self.schedule(c + LMS_SHIFT_EDGE, self._take_lms_shift)
+            self.schedule(c + LMS_SHIFT_EDGE, self._decide_update)
 
         phases, magnitudes, joint = pilots.measure(y, b_x, b_y)
         if slot_valid:
@@ -289,8 +289,12 @@ class ClkDatapath:
         self.schedule(c + HISTORY_READ_REQUEST, self._freq_estimator, p, count, slot_valid,
                       absolute, c)
 
-    def _take_lms_shift(self, n, shadow):
-        self.equalizer.take_shift(shadow.lms_shift)
+    def _decide_update(self, n, shadow):
+        """Edge c_p + 11: the hold drops the pilot's update, or the LMS shift rounds it."""
+        if shadow.lms_hold:
+            self.equalizer.skip()
+        else:
+            self.equalizer.take_shift(shadow.lms_shift)
 
     def _reload_coefficients(self, n, shadow, first_slot):
         self.equalizer.reload(first_slot, shadow.coefficients)

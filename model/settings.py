@@ -3,7 +3,7 @@
 from collections import namedtuple
 
 Settings = namedtuple("Settings", [
-    "run", "parity",
+    "run", "parity", "lms_hold",
     "ted_kp", "ted_ki", "lms_shift",
     "pilot_offset", "pilot_amplitude",
     "seed", "coarse_word", "snu_scale",
@@ -27,7 +27,7 @@ def reset_coefficients(eq_taps):
 
 
 def reset_settings(eq_taps):
-    return Settings(run=0, parity=0, ted_kp=8, ted_ki=0, lms_shift=6,
+    return Settings(run=0, parity=0, lms_hold=0, ted_kp=8, ted_ki=0, lms_shift=6,
                     pilot_offset=0, pilot_amplitude=1024, seed=0xACE1,
                     coarse_word=0, snu_scale=256,
                     coefficients=reset_coefficients(eq_taps),

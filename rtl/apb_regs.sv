@@ -54,7 +54,8 @@ module apb_regs #(
   output logic [4:0]              align_offset,
   output logic [7:0]              align_index,
   output logic [1:0]              align_count,
-  output logic [EQ_TAPS*96-1:0]   coef_init
+  output logic [EQ_TAPS*96-1:0]   coef_init,
+  output logic                    lms_hold
 );
 
   localparam int COEFS = 4 * EQ_TAPS;
@@ -223,6 +224,18 @@ module apb_regs #(
     end
   end
 
+  // LMS hold
+  // The bit is also cleared while the clk domain is seen in reset, because that reset alone
+  // restarts the equalizer from its initial coefficients and a hold carried over would keep
+  // them there. It is on pclk itself so that the clear needs no write.
+  always_ff @(posedge pclk) begin
+    if (!prst_n || clk_reset) begin
+      lms_hold <= 1'b0;
+    end else if (file_write && is_ctrl) begin
+      lms_hold <= apb_pwdata[2];
+    end
+  end
+
   // status: sticky rail bits, set wins over a write-one-to-clear
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
@@ -240,7 +253,7 @@ module apb_regs #(
   always_comb begin
     register_value = 32'd0;
     if (is_ctrl) begin
-      register_value = {30'd0, parity, run};
+      register_value = {29'd0, lms_hold, parity, run};
     end
     if (is_status) begin
       register_value = {26'd0, align_missed_seen, align_pending_seen, clk_reset, freq_locked_seen, sticky_high, sticky_low};

@@ -7,7 +7,8 @@
 // move at c + 15. The coefficients are committed at c + 37, between the products of slot
 // k + 15 (c + 37) and those of slot k + 16 (c + 39). The first pilot of an alignment's epoch
 // reloads every accumulator from the initial coefficients at its c + 11 and commits at c + 37
-// whether it is valid or not.
+// whether it is valid or not. While the LMS hold is set, a pilot starts no update at update_1,
+// so neither its accumulator step nor its commit happens, and restarts reload as before.
 module pol_equalizer #(
   parameter int EQ_TAPS = 2
 ) (
@@ -42,7 +43,9 @@ module pol_equalizer #(
   output logic signed [11:0]       eq_yx_i,
   output logic signed [11:0]       eq_yx_q,
   output logic signed [11:0]       eq_yy_i,
-  output logic signed [11:0]       eq_yy_q
+  output logic signed [11:0]       eq_yy_q,
+
+  input  logic                     cfg_lms_hold
 );
 
   localparam int PRODUCT_WIDTH = 25;
@@ -204,7 +207,7 @@ module pol_equalizer #(
       update_3 <= 1'b0;
       update_4 <= 1'b0;
     end else begin
-      update_1 <= eq_strobe && eq_pilot && eq_slot_valid;
+      update_1 <= eq_strobe && eq_pilot && eq_slot_valid && !cfg_lms_hold;
       update_2 <= update_1;
       update_3 <= update_2;
       update_4 <= update_3;

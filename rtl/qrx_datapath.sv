@@ -69,7 +69,10 @@ module qrx_datapath #(
   output logic [15:0]           sym_yq,
   output logic                  sym_pilot,
   output logic                  sym_valid,
-  output logic [15:0]           sym_count
+  output logic [15:0]           sym_count,
+
+  // settings
+  input  logic                  cfg_lms_hold
 );
 
   // capture and slot timer
@@ -214,7 +217,8 @@ module qrx_datapath #(
     .eq_yx_i       (eq_yx_i),
     .eq_yx_q       (eq_yx_q),
     .eq_yy_i       (eq_yy_i),
-    .eq_yy_q       (eq_yy_q)
+    .eq_yy_q       (eq_yy_q),
+    .cfg_lms_hold  (cfg_lms_hold)
   );
 
   // symbol buffer

@@ -45,9 +45,9 @@ module qrx_dsp #(
     COEF_WIDTH'(24'd1024) | (COEF_WIDTH'(24'd1024) << (3 * EQ_TAPS * 24));
 
   // settings as carried into clk, low bit first
-  localparam int SETTINGS_WIDTH = COEF_WIDTH + 118;
+  localparam int SETTINGS_WIDTH = COEF_WIDTH + 119;
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_RESET = {
-    COEF_RESET, 2'd0, 8'd0, 5'd0, ALIGN_STATE_RESET, SNU_SCALE_RESET, 24'd0, SEED_RESET,
+    1'b0, COEF_RESET, 2'd0, 8'd0, 5'd0, ALIGN_STATE_RESET, SNU_SCALE_RESET, 24'd0, SEED_RESET,
     AMPLITUDE_RESET, 5'd0, LOOP_RESET, 1'b0, 1'b0
   };
 
@@ -83,6 +83,7 @@ module qrx_dsp #(
   logic [7:0]                live_align_index;
   logic [1:0]                live_align_count;
   logic [COEF_WIDTH-1:0]     live_coef_init;
+  logic                      live_lms_hold;
   logic [SETTINGS_WIDTH-1:0] live;
   logic [SETTINGS_WIDTH-1:0] shadow;
   logic                      host_request;
@@ -141,13 +142,14 @@ module qrx_dsp #(
     .align_offset    (live_align_offset),
     .align_index     (live_align_index),
     .align_count     (live_align_count),
-    .coef_init       (live_coef_init)
+    .coef_init       (live_coef_init),
+    .lms_hold        (live_lms_hold)
   );
 
   assign live = {
-    live_coef_init, live_align_count, live_align_index, live_align_offset, live_align_state,
-    live_snu_scale, live_coarse_word, live_seed, live_pilot_amplitude, live_pilot_offset,
-    live_lms_shift, live_ted_ki, live_ted_kp, live_parity, live_run
+    live_lms_hold, live_coef_init, live_align_count, live_align_index, live_align_offset,
+    live_align_state, live_snu_scale, live_coarse_word, live_seed, live_pilot_amplitude,
+    live_pilot_offset, live_lms_shift, live_ted_ki, live_ted_kp, live_parity, live_run
   };
 
   cfg_sync #(
@@ -183,11 +185,12 @@ module qrx_dsp #(
   logic [7:0]            align_index;
   logic [1:0]            align_count;
   logic [COEF_WIDTH-1:0] coef_init;
+  logic                  lms_hold;
   logic                  clear;
 
   assign {
-    coef_init, align_count, align_index, align_offset, align_state, snu_scale, coarse_word,
-    seed, pilot_amplitude, pilot_offset, lms_shift, ted_ki, ted_kp, parity, run
+    lms_hold, coef_init, align_count, align_index, align_offset, align_state, snu_scale,
+    coarse_word, seed, pilot_amplitude, pilot_offset, lms_shift, ted_ki, ted_kp, parity, run
   } = shadow;
 
   assign clear = !rst_sync_n || !run;
@@ -280,7 +283,8 @@ module qrx_dsp #(
     .sym_yq           (sym_yq),
     .sym_pilot        (sym_pilot),
     .sym_valid        (sym_valid),
-    .sym_count        (sym_count)
+    .sym_count        (sym_count),
+    .cfg_lms_hold     (lms_hold)
   );
 
   // alignment commands

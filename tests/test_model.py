@@ -722,3 +722,278 @@ def test_align_run_locks_after_the_alignment():
         assert abs(pilot["gain"] - 4 * gen_cases.SNU_DEFAULT / 256) < 1.0
         assert abs(pilot["phase_deg"]) < 2
         assert result[("data", a)]["evm"] < noise_limited * 1.15
+
+
+# LMS hold
+
+HOLD_CHANNEL = ChannelConfig(seed=61, freq_offset_hz=120e3, linewidth_hz=2e3, timing_offset=0.53,
+                             pol_angle=0.15, pol_phase=0.3)
+
+
+def last_ctrl_read(harness):
+    return [r["data"] for r in harness.reads if r["tag"] == "ctrl"][-1]
+
+
+def ctrl_value(harness):
+    harness.apb_read(gen_cases.CTRL, "ctrl")
+    harness.apb_drain()
+    return last_ctrl_read(harness)
+
+
+def record(harness, lines, trace=None):
+    """Accumulators, hold shadow and pending LMS step after each edge, by edge."""
+    trace = {} if trace is None else trace
+    equalizer = harness.model.datapath.equalizer
+    for _ in range(lines):
+        harness.step()
+        trace[harness.line - 1] = (tuple(equalizer.acc_i + equalizer.acc_q),
+                                   harness.model.cfg_sync.shadow.lms_hold,
+                                   equalizer.pending_step)
+    return trace
+
+
+def hold_loads(trace):
+    """Edges at which the hold shadow changes."""
+    edges = sorted(trace)
+    return [e for e in edges[1:] if trace[e][1] != trace[e - 1][1]]
+
+
+def valid_pilots(harness, trace):
+    """c_p of the valid pilots whose update would land inside the trace (at c_p + 33)."""
+    return [c for _, c, valid, *_ in harness.model.datapath.pilot_log
+            if valid and c + 32 in trace and c + 33 in trace]
+
+
+def updated(trace, c):
+    return trace[c + 33][0] != trace[c + 32][0]
+
+
+def stepped(accumulators, step):
+    """Accumulators (real parts, then imaginary) after one rounded LMS step."""
+    count = len(step)
+    return tuple(sat(acc + step[index % count][index // count], 20)
+                 for index, acc in enumerate(accumulators))
+
+
+@pytest.fixture(scope="module")
+def held():
+    """Traffic until the equalizer has converged, the hold for about 100 pilots, then cleared."""
+    harness = gen_cases.Harness("held", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=9, seed=0x4D4D))
+    harness.start_traffic(offset=9, seed=0x4D4D)
+    harness.run(64 * 150)
+    trace = record(harness, 200)
+    harness.apb_write(gen_cases.CTRL, 5)
+    harness.apb_read(gen_cases.CTRL, "ctrl")
+    record(harness, 64 * 100, trace)
+    harness.apb_write(gen_cases.CTRL, 1)
+    record(harness, 64 * 20, trace)
+    hold_load, release_load = hold_loads(trace)
+    return {"harness": harness, "trace": trace, "hold": hold_load, "release": release_load}
+
+
+def test_hold_keeps_the_coefficients_over_many_pilots(held):
+    """Every pilot decided at or before the load edge updates, the others do not."""
+    harness, trace = held["harness"], held["trace"]
+    assert last_ctrl_read(harness) == 5
+    pilots = valid_pilots(harness, trace)
+    before = [c for c in pilots if c + 11 <= held["hold"]]
+    during = [c for c in pilots if held["hold"] < c + 11 <= held["release"]]
+    assert before and all(updated(trace, c) for c in before)
+    assert len(during) >= 95
+    first, last = during[0] + 32, during[-1] + 33
+    assert len({trace[e][0] for e in range(first, last + 1)}) == 1
+    assert all(trace[c + 11][2] is None for c in during)
+
+
+def test_hold_leaves_the_pilot_path_and_symbols_running(held):
+    harness = held["harness"]
+    datapath = harness.model.datapath
+    hold_line = held["hold"] + 33
+    logged = [entry for entry in datapath.pilot_log if entry[1] > held["hold"]]
+    assert len(logged) >= 115 and all(entry[2] for entry in logged)
+    assert datapath.nco.loaded
+    symbols = [line for line, *_ in harness.symbols if line > hold_line]
+    assert len(symbols) >= 64 * 100 // 2
+    result, noise_limited = gen_cases.evaluate(harness, hold_line + 502, held["release"])
+    for a in (0, 1):
+        assert abs(result[("pilot", a)]["gain"] - 4 * gen_cases.SNU_DEFAULT / 256) < 1.0
+        assert result[("data", a)]["evm"] < noise_limited * 1.15
+
+
+def test_cleared_hold_updates_from_the_held_coefficients(held):
+    harness, trace = held["harness"], held["trace"]
+    pilots = valid_pilots(harness, trace)
+    after = [c for c in pilots if c + 11 > held["release"]]
+    assert len(after) >= 15
+    first = after[0]
+    assert trace[first + 32][0] == trace[held["release"]][0]
+    assert trace[first + 33][0] == stepped(trace[first + 32][0], trace[first + 11][2])
+    assert all(updated(trace, c) for c in after)
+
+
+def hold_at_decision(harness, value, offset, trace):
+    """Writes CTRL so that its load edge is c_p + 11 of a pilot; returns that edge."""
+    s0 = harness.model.datapath.s0
+    first = shadow_load_line(harness.probe(lambda trial: trial.apb_write(gen_cases.CTRL, value),
+                                           0), "lms_hold", value >> 2)
+    for wait in range(0, 64 * 30, 30):
+        if (first + wait - s0 - 2 * offset - 11) % 64 == 0:
+            break
+    else:
+        raise AssertionError("no load edge on a decision edge")
+    record(harness, wait, trace)
+    harness.apb_write(gen_cases.CTRL, value)
+    return first + wait
+
+
+def test_hold_loaded_at_a_decision_edge_acts_from_the_next_pilot():
+    """The decision reads the shadow as it stood before the edge. Slot 0 starts on an odd line
+    (harness parity 1, CTRL.parity 0), so that c_p + 11 falls on the odd edges at which the
+    refresh loads the shadows."""
+    harness = gen_cases.Harness("hold_edge", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=3))
+    harness.start_traffic(offset=3, parity=1)
+    harness.run(64 * 20)
+    trace = record(harness, 1)
+    hold_load = hold_at_decision(harness, 5, 3, trace)
+    record(harness, hold_load - harness.line + 64 * 3, trace)
+    release_load = hold_at_decision(harness, 1, 3, trace)
+    record(harness, release_load - harness.line + 64 * 3, trace)
+    assert hold_loads(trace) == [hold_load, release_load]
+    pilots = valid_pilots(harness, trace)
+    assert hold_load - 11 in pilots and release_load - 11 in pilots
+    assert updated(trace, hold_load - 11) and not updated(trace, hold_load + 53)
+    assert not updated(trace, release_load - 11) and updated(trace, release_load + 53)
+
+
+def test_hold_keeps_the_initial_load_at_a_start():
+    """A start with the hold set runs the equalizer on its initial coefficients."""
+    harness = gen_cases.Harness("hold_start", HOLD_CHANNEL)
+    writes = gen_cases.configure(offset=9, seed=0x4D4D, coefficients=[(0, 0, 900, -40)])
+    writes[-1] = (gen_cases.CTRL, 5)
+    gen_cases.bring_up(harness, writes)
+    harness.start_traffic(offset=9, seed=0x4D4D)
+    trace = record(harness, 64 * 30)
+    initial = harness.model.cfg_sync.shadow.coefficients
+    expected = tuple(re << 8 for re, _ in initial) + tuple(im << 8 for _, im in initial)
+    started = harness.model.datapath.s0
+    assert initial[0] == (900, -40)
+    assert {trace[e][0] for e in trace if e >= started} == {expected}
+    assert len(valid_pilots(harness, trace)) >= 25
+    assert harness.symbols
+
+
+def test_hold_keeps_the_initial_load_at_an_alignment():
+    """At the firing slot's c + 11 the accumulators take the COEF shadows, without pilot P's
+    update, and keep them."""
+    harness = gen_cases.Harness("hold_align", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=5, seed=0x5151))
+    harness.start_traffic(offset=5, seed=0x5151)
+    harness.run(3000)
+    harness.apb_write(gen_cases.CTRL, 5)
+    harness.apb_write(gen_cases.coef_address(0, 0), gen_cases.coef_word(900, -40))
+    harness.apb_drain()
+    harness.run(60)
+    _, slot, _ = gen_cases.placed_command(harness, 2, distance=100, state=lambda index: 0x9D2C)
+    c_fire = harness.model.datapath.s0 + 2 * (slot + 100)
+    trace = record(harness, c_fire + 64 * 4 - harness.line)
+    initial = harness.model.cfg_sync.shadow.coefficients
+    expected = tuple(re << 8 for re, _ in initial) + tuple(im << 8 for _, im in initial)
+    assert c_fire in valid_pilots(harness, trace)
+    assert trace[c_fire + 32][0] != expected
+    assert {trace[e][0] for e in range(c_fire + 33, harness.line)} == {expected}
+
+
+def test_hold_reset_value_and_read_back():
+    harness = gen_cases.Harness("hold_reset")
+    gen_cases.bring_up(harness, [])
+    assert ctrl_value(harness) == 0
+    assert harness.model.cfg_sync.shadow.lms_hold == 0
+    harness.apb_write(gen_cases.CTRL, 4)
+    assert ctrl_value(harness) == 4
+    harness.apb_write(gen_cases.CTRL, 0xFFFFFFFF)
+    assert ctrl_value(harness) == 7
+
+
+def test_presetn_clears_the_hold():
+    harness = gen_cases.Harness("hold_presetn", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=9))
+    harness.start_traffic(offset=9)
+    harness.run(2000)
+    harness.apb_write(gen_cases.CTRL, 5)
+    shadow_load_line(harness, "lms_hold", 1)
+    harness.pclk_reset(4)
+    shadow_load_line(harness, "run", 0)
+    assert harness.model.cfg_sync.shadow.lms_hold == 0
+    assert ctrl_value(harness) == 0
+
+
+def test_clk_reset_alone_clears_the_hold_and_adaptation_resumes():
+    """rst_n alone in mid-traffic with the hold set: the pclk side clears the bit at the first
+    pclk edge at which it sees the clk reset, and the datapath, restarting with run = 1, adapts
+    again."""
+    harness = gen_cases.Harness("hold_clk_reset", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=9, seed=0x4D4D))
+    harness.start_traffic(offset=9, seed=0x4D4D)
+    harness.run(3000)
+    harness.apb_write(gen_cases.CTRL, 5)
+    shadow_load_line(harness, "lms_hold", 1)
+    harness.run(500)
+
+    apb = harness.model.apb
+    levels = []
+    harness.rst_n = 0
+    for _ in range(40):
+        harness.step()
+        levels.append((harness.line, apb.clk_reset, apb.lms_hold))
+    harness.rst_n = 1
+    release = harness.line
+    harness.stop_traffic()
+    seen = next(line for line, clk_reset, _ in levels if clk_reset)
+    cleared = next(line for line, _, hold in levels if not hold)
+    assert cleared - seen == 10
+
+    assert ctrl_value(harness) == 1
+    harness.start_traffic(offset=9, seed=0x4D4D, after=release)
+    trace = record(harness, 64 * 20)
+    assert not any(hold for _, hold, _ in trace.values())
+    pilots = [c for c in valid_pilots(harness, trace) if c > release]
+    assert len(pilots) >= 15 and all(updated(trace, c) for c in pilots)
+
+
+def shadow_trace(harness, lines):
+    shadows = []
+    for _ in range(lines):
+        harness.step()
+        shadows.append(harness.model.cfg_sync.shadow)
+    return shadows
+
+
+def test_clk_reset_in_each_cycle_of_a_refresh_leaves_no_hold():
+    """The first refresh after the reset never carries a hold set before it."""
+    harness = gen_cases.Harness("hold_refresh", HOLD_CHANNEL)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=9))
+    harness.start_traffic(offset=9)
+    harness.run(1000)
+    harness.apb_write(gen_cases.CTRL, 5)
+    shadow_load_line(harness, "lms_hold", 1)
+    for delay in range(30):
+        trial = harness.probe(lambda trial: trial.run(delay), 0)
+        trial.clk_reset(40)
+        holds = [shadow.lms_hold for shadow in shadow_trace(trial, 120)]
+        assert trial.model.cfg_sync.shadow.run == 1
+        assert not any(holds) and trial.model.apb.lms_hold == 0
+
+
+def test_hold_written_while_the_clk_reset_is_seen_is_lost():
+    harness = gen_cases.Harness("hold_in_reset")
+    gen_cases.bring_up(harness, [])
+    harness.rst_n = 0
+    harness.run_until(lambda: harness.model.apb.clk_reset)
+    harness.apb_write(gen_cases.CTRL, 5)
+    harness.apb_drain()
+    assert harness.model.apb.clk_reset
+    harness.rst_n = 1
+    harness.run(60)
+    assert ctrl_value(harness) == 1

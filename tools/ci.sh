@@ -35,11 +35,6 @@ step flow_global_place make flow-ci
 step signoff_function signoff run signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals \
   -D odb=build/flow/3_place_legal.odb --out "$OUT/signoff_function"
 
-# revision 1.2 (LMS hold): the patched copy's lock, design and bench
-step eco_source make eco-source
-step signoff_eco_function signoff run signoff/qrx_dsp_lms_hold.toml --only lock,design,bench \
-  --out "$OUT/signoff_eco_function"
-
 # early sign-off of the global placement
 step signoff_early signoff run signoff/qrx_dsp.toml --early build/flow/3_place_gp.odb --out "$OUT/signoff_early"
 

@@ -76,8 +76,9 @@ class Trace:
         packed = self.coefficients[edge - 1]
         coefficients = tuple((wrap(packed >> (24 * i), 12), wrap(packed >> (24 * i + 12), 12))
                              for i in range(4 * taps))
-        return Settings(run=1, parity=self.at(edge, "parity"), ted_kp=self.at(edge, "kp"),
-                        ted_ki=self.at(edge, "ki"), lms_shift=self.at(edge, "lms_shift"),
+        return Settings(run=1, parity=self.at(edge, "parity"), lms_hold=0,
+                        ted_kp=self.at(edge, "kp"), ted_ki=self.at(edge, "ki"),
+                        lms_shift=self.at(edge, "lms_shift"),
                         pilot_offset=self.at(edge, "offset"), pilot_amplitude=0, seed=0,
                         coarse_word=self.at(edge, "coarse"), snu_scale=self.at(edge, "scale"),
                         coefficients=coefficients, align_state=0, align_offset=0,

@@ -62,7 +62,8 @@ module datapath_tb;
   wire [15:0] sym_count;
 
   qrx_datapath #(.EQ_TAPS(EQ_TAPS)) dut (
-    .scan_en (1'b0),
+    .scan_en      (1'b0),
+    .cfg_lms_hold (1'b0),
     .*
   );
 

@@ -1,9 +1,9 @@
-# Revision 1.2: hold of the patch's new paths, met with spare buffers alone
+# Hold of the ECO's new paths, met with spare buffers alone
 #
-# The patch reads APB ports right after their input buffers, where the release's own loads have
-# hold buffers further on, so its paths from the ports are short at FF. A spare buffer goes in
-# front of the first patch gate of each short path until every new endpoint meets the margin at
-# SS and FF. Setup of the new paths is reported, and nothing else is changed.
+# Logic that reads an APB port right after its input buffer, where the release's own loads have
+# hold buffers further on, is short at FF. A spare buffer goes in front of the first ECO gate of
+# each short path until every new endpoint meets the margin at SS and FF. Setup of the new paths
+# is reported, and nothing else is changed.
 source $::env(FLOW_SCRIPTS)/corners.tcl
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -73,7 +73,7 @@ foreach pin $endpoints {
     lassign [worst_hold $pin] slack path
     if {$slack >= $margin} break
 
-    # the first input pin of a patch gate on the path
+    # the first input pin of an ECO gate on the path
     set target ""
     foreach point [get_property $path points] {
       set name [get_full_name [get_property $point pin]]
@@ -84,7 +84,7 @@ foreach pin $endpoints {
       }
     }
     if {$target eq ""} {
-      error "hold path to $pin passes no patch gate"
+      error "hold path to $pin passes no ECO gate"
     }
 
     lassign [[$target getInst] getLocation] x y
@@ -92,7 +92,7 @@ foreach pin $endpoints {
     lappend used [$buffer getName]
     $buffer setDoNotTouch 0
     set net [$target getNet]
-    set delayed [odb::dbNet_create $block "eco_lms_hold_delay_$inserted"]
+    set delayed [odb::dbNet_create $block "eco_$::env(ECO_NAME)_delay_$inserted"]
     foreach term [$buffer getITerms] {
       if {[$term isInputSignal]} {
         set tie [$term getNet]

@@ -1,155 +1,0 @@
-# qrx_dsp revision 1.2 sign-off: the LMS hold, as a metal-only ECO on the release's routed layout
-include = "signoff/qrx_dsp.limits.toml"
-name = "qrx_dsp-lms_hold"
-design = "build/eco/src/design.json"
-
-[vars]
-flow = "build/flow"
-eco = "build/eco"
-
-# The patched RTL's netlist stands for equivalence, and the frozen start is the release's routed
-# database from the same build.
-[files]
-synth = "$eco/1_synth.v"
-odb = "$eco/flow/6_final.odb"
-gds = "$eco/flow/6_final.gds"
-
-[frozen]
-start = "$flow/6_final.odb"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "the ECO changes only metal and vias: the used spare flops join the clock tree as its new sinks, and the logic and netlist change by design"
-
-# Revision 1.2's own targets: the ECO adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# macros, from the kit
-[[macro]]
-name = "fakeram7_256x32"
-
-[[macro]]
-name = "fakeram_256x64"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains after placement, and shift mode is covered by the scan shift simulation"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reset_sync_clk.rst_sync_n"]
-reason = "the clk-domain reset level, seen from pclk for STATUS.clk_reset and to end a waiting history read"
-
-# settings refresh loop
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.request", "u_cfg_sync.ack"]
-reason = "toggle handshake of the settings refresh"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_sync.transfer", "u_cfg_sync.lms_hold_transfer_n"]
-reason = "the transfer register, and the LMS hold's transfer copy on a spare flop, are loaded only on a new request and hold until the clk side has copied them into the shadows"
-
-# host reads of the pilot history
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.host_request", "u_pilot_history.host_ack"]
-reason = "toggle handshake of a history fetch"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.host_address", "u_pilot_history.host_data"]
-reason = "the address is held from the request toggle until the acknowledge, and the entry from the acknowledge toggle until pclk has loaded it"
-
-# status levels
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_sync.rail_low_held", "u_cfg_sync.rail_high_held", "u_freq_estimator.freq_locked",
-        "u_align_control.align_pending", "u_align_control.align_missed"]
-reason = "single-bit levels into STATUS, with each rail event stretched to 31 clk edges so that pclk samples it; the alignment levels each hold for at least 33 slots or until the next command, which comes a refresh (30 clk edges) later at the earliest"
-
-# Port budgets that the specification leaves to the implementation: the scan ports in both modes,
-# and the functional ports in shift mode, where the SDC keeps the functional budgets.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "adc_*"
-modes = ["shift"]
-input_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = "pi_*"
-modes = ["shift"]
-output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "sym_*"
-modes = ["shift"]
-output_ns = [0.0, 0.55]
-
-[[timing.port]]
-name = "apb_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# inputs that no register reads
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are 32 bits wide at word addresses, so the byte-address bits are not decoded, and no register has a field above bit 27"
-
-# The spare cells (spare_*) need no entry. Their inputs are on tie cells and their outputs are
-# open, and structure reports no constant output, unread input or undriven net for them. An
-# entry for them would match no finding, which fails.
-
-# hand-off views of revision 1.2 against the ones make eco-views just built
-[[rebuilt]]
-committed = "views/lms_hold/qrx_dsp.lef"
-built = "$eco/flow/views/qrx_dsp.lef"
-
-[[rebuilt]]
-committed = "views/lms_hold/qrx_dsp_*.lib"
-built = "$eco/flow/views/qrx_dsp_*.lib"
