@@ -315,12 +315,11 @@ seventh-last pilot of the old grid up to pilot P+6. When the offset decreases, p
 never written, and its history row keeps an older entry with a matching index field.
 
 
-LMS hold (revision 1.2)
-=======================
+LMS hold
+========
 
-In revision 1.2 the host can hold the equalizer's coefficients over a key block, so that the
-excess noise is estimated from pilots equalized with fixed coefficients. The host runs a key block
-in this order:
+The host can hold the equalizer's coefficients over a key block, so that the excess noise is
+estimated from pilots equalized with fixed coefficients. The host runs a key block in this order:
 
 1. Wait until the equalizer has converged, judged from history entries written after the last
    start or alignment.
@@ -337,27 +336,11 @@ coefficients. The host sets the hold again only once the equalizer has converged
 as soon as ``STATUS`` reads clk_reset = 0: a write that completes right after the reset ends is
 kept and would hold the initial coefficients.
 
+Release 1.2 made the hold as a metal-only ECO on release 1.1.1's layout, so a change from release
+1.1.1 to release 1.2 remade only M1 to M6 and V1 to V5. Revision 2.0 has the hold in the RTL and
+is synthesized, placed and routed afresh, so it is a new layout and not a metal change of release
+1.2.
 
-Revision 1.2 is made from the release's routed database by ``make eco``, which changes only
-metal and vias. It uses 30 spare cells in groups 13, 21 to 23 and 26 to 30: the three SDFHx1
-flops of the hold, 18 gates of its logic (5 NAND2x1, 5 NOR2x1, 3 AOI21x1 and 8 INVx1, with one
-inverter for the read-back) and 6 BUFx2 that delay the new paths from the APB ports for hold at
-FF. build/eco/flow/spares_used.tsv lists them. The ECO routes 56 nets again, removes the wires of
-five groups' tie-high nets whose one load (the NOR2) it used, and keeps the wire of every other
-net. Comparing the release's GDS with revision 1.2's layer by layer
-(``make eco-masks``, build/eco/reports/mask_layers.tsv) gives these changed masks:
-
-========= ================================ ================================
-Masks     Changed                          Unchanged
-========= ================================ ================================
-metal     M1, M2, M3, M4, M5, M6            M7, M8, M9
-vias      V1, V2, V3, V4, V5                V0, V6, V7, V8
-base      none                             every layer below M1
-========= ================================ ================================
-
-So a change from release 1.1 to revision 1.2 remakes eleven masks, M1 to M6 and V1 to V5. The
-hand-off views of revision 1.2 are built by ``make eco-views`` into build/eco/flow/views/, and
-views/lms_hold/ keeps its abstract and timing models beside the release's.
 
 Symbol port and ``sym_count``
 =============================
@@ -399,26 +382,25 @@ Chain Clock Flops  scan_out against scan_in
 ===== ===== ====== ============================
 0     clk   1020   same
 1     clk   1020   same
-2     clk   1020   same
-3     clk   1021   inverted
-4     clk   1020   same
+2     clk   1021   inverted
+3     clk   1020   same
+4     clk   1021   inverted
 5     clk   1020   same
 6     clk   1021   inverted
-7     pclk  534    same
+7     pclk  536    same
 ===== ===== ====== ============================
 
+The table gives revision 2.0's chains as the flow stitched them on its detailed placement. Against
+release 1.1.1 (5 x 1020 and 2 x 1021 on clk, 534 on pclk), the three flops of the LMS hold have
+joined them: the shadow on a clk chain, the ``CTRL`` bit and its transfer copy on the pclk chain.
 The kit's scan flop has only an inverting output, so every stage inverts, and a chain of odd
 length returns its input inverted. No chain mixes clocks, and no chain ends on a synchronizer's
 first stage. A full load takes 1021 shift cycles (10.2 us). Off the chains are the four
 reset-synchronizer flops, because no ASAP7 scan flop has an asynchronous reset, the clock gates'
-latches, the SRAM contents and the 64 spare flops (in revision 1.2, three of them carry the LMS
-hold and stay off the chains; see the specification's Spare cells). Scan does not reach a
-stuck-at-0 fault on the hold's input to the update decision, so the chip's test program checks the
-hold through the ports: a start with ``CTRL`` = 5 on an input with mixed polarizations gives the
-symbols of the fixed initial coefficients, which the model gives bit for bit, and a die whose hold
-does not act departs from them after its first valid pilot. The chains of a layout are listed in
+latches, the SRAM contents and the 64 spare flops. The chains of a layout are listed in
 build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a pattern through every
-chain of the final netlist (run 14: all eight chains PASS). No test patterns are delivered.
+chain (all eight PASS on revision 2.0's detailed placement, and on run 14's final netlist). No
+test patterns are delivered.
 
 
 Spare cells
@@ -462,7 +444,8 @@ nothing across domains. It stays off the chains unless the fix also threads its 
 the changed nets are routed again. Every cell, the spares included, keeps its
 place and master, so the layers below the first metal do not change. The ECO's own sign-off
 configuration compares the result with its start in a ``[frozen]`` table and names the rewired
-spares in its ``except`` list (``spare_*``).
+spares in its ``except`` list (``spare_*``). ``make eco ECO=NAME`` runs such a fix from its files
+in eco/ (eco/eco.mk names them), and no spare is used in revision 2.0.
 
 
 Bit slices

@@ -81,7 +81,7 @@ Address                        Register    Bits    Field            Reset     Ac
 ============================== =========== ======= ================ ========= ===========
 0x000                          CTRL        [0]     run              0         RW
                                            [1]     parity           0         RW
-                                           [2]     lms_hold (1.2)   0         RW
+                                           [2]     lms_hold         0         RW
 0x004                          STATUS      [0]     rail_low         0         W1C, sticky
                                            [1]     rail_high        0         W1C, sticky
                                            [2]     freq_locked      level     RO
@@ -105,18 +105,17 @@ Address                        Register    Bits    Field            Reset     Ac
 0x1000 + 0x800*a + 8*row + 4*h HIST        [31:0]  half of an entry none      RO
 ============================== =========== ======= ================ ========= ===========
 
-Unused bits read 0, and writes to them and to RO fields are ignored. A field marked (1.2) exists
-from revision 1.2 on (see Revisions).
+Unused bits read 0, and writes to them and to RO fields are ignored.
 
 * ``CTRL.run`` = 1 lets the datapath start once it has reached the clk domain, and 0 clears the
   datapath (a soft restart). ``CTRL.parity`` is read at the start and places the slot boundary.
-* ``CTRL.lms_hold`` (revision 1.2) = 1 stops the equalizer's adaptation, so that the coefficients
-  stay as they are, for example over a key block while the host estimates the excess noise from
-  the pilot history. Writing 0 lets the equalizer adapt again from the held coefficients. The
-  specification describes the effect under LMS hold. A read returns the register, not its shadow,
-  so it shows the written value, or 0 once presetn or a clk-domain reset has cleared the bit (see
-  The LMS hold below). The host writes the hold together with ``run`` = 1, because a write of
-  ``CTRL`` with ``run`` = 0 clears the datapath.
+* ``CTRL.lms_hold`` = 1 stops the equalizer's adaptation, so that the coefficients stay as they are,
+  for example over a key block while the host estimates the excess noise from the pilot history.
+  Writing 0 lets the equalizer adapt again from the held coefficients. The specification describes
+  the effect under LMS hold. A read returns the register, not its shadow, so it shows the written
+  value, or 0 once presetn or a clk-domain reset has cleared the bit (see The LMS hold below). The
+  host writes the hold together with ``run`` = 1, because a write of ``CTRL`` with ``run`` = 0
+  clears the datapath.
 * ``STATUS.rail_low`` and ``rail_high`` record that the timing loop's target was clamped at the low
   or high rail since they were last cleared. A rail event shows within three pclk edges. Writing 1
   clears a bit, and writing 0 leaves it. ``freq_locked`` is 1 once the estimator has loaded the
@@ -178,7 +177,7 @@ Setting                Taken
 CTRL.run               at the shadow load (0 clears the datapath, and 1 lets the next valid
                        sample start it)
 CTRL.parity            at the start
-CTRL.lms_hold          at each valid pilot's update decision, edge ``c_p + 11`` (revision 1.2)
+CTRL.lms_hold          at each valid pilot's update decision, edge ``c_p + 11``
 LOOP.ted_kp, ted_ki    at each slot's loop update, edge ``c_k + 6``
 LOOP.lms_shift         at each valid pilot's coefficient update, edge ``c_p + 11``
 PILOT.offset           at the start (edge ``s0``)
@@ -317,8 +316,8 @@ earlier one, so settings written before ``CTRL.run`` arrive no later than the ru
 register is copied whole, and a live setting changes at the slot or pilot where its unit next takes
 it (see the table above), never within one slot's arithmetic.
 
-The LMS hold (revision 1.2)
----------------------------
+The LMS hold
+------------
 
 The equalizer reads the hold's shadow at one edge per valid pilot, ``c_p + 11``, where it decides
 pilot p's update and takes the LMS shift. It reads the shadow as it stood before that edge, so a
@@ -375,7 +374,7 @@ APB access during a clk-domain reset
 
 Register reads and writes are served by the pclk side and complete as usual during a clk-domain
 reset. A write is kept and reaches the clk domain with the first refresh after the reset ends. The
-exception is ``CTRL.lms_hold`` (revision 1.2), which the pclk side clears while it sees the reset
+exception is ``CTRL.lms_hold``, which the pclk side clears while it sees the reset
 (see The LMS hold above).
 
 A ``HIST`` read that needs a fetch while the pclk side sees the clk domain in reset completes in its
@@ -414,6 +413,6 @@ Revisions
 =========
 
 Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, the design of release 1.2,
-adds ``CTRL.lms_hold`` and nothing else at the ports and registers. In revision 1.1, bit 2 of
-``CTRL`` is unused: it reads 0, a write to it is ignored, and every valid pilot updates the
-coefficients. The text marked revision 1.2 above holds only for revision 1.2.
+adds ``CTRL.lms_hold`` and nothing else at the ports and registers. Revision 2.0 behaves at the
+ports and registers as revision 1.2 does. In revision 1.1, bit 2 of ``CTRL`` is unused: it reads 0,
+a write to it is ignored, and every valid pilot updates the coefficients.

@@ -49,9 +49,9 @@ pclk         100 MHz                              the host's APB clock, asynchro
 ============ ==================================== =================================================
 
 The timing modes are ``func`` and ``shift``. In ``shift`` mode scan_en is 1 and both clocks run at
-100 MHz. Every flop is on a scan chain but the reset synchronizers and the spare flops, which in
-revision 1.2 include the three flops of ``CTRL.lms_hold`` (see Spare cells). Clock gates use the
-kit's ICG through a wrapper, with the SE pin on scan_en, so every gated clock runs during shift.
+100 MHz. Every flop is on a scan chain but the four flops of the reset synchronizers and the spare
+flops (see Spare cells). Clock gates use the kit's ICG through a wrapper, with the SE pin on
+scan_en, so every gated clock runs during shift.
 
 Settings cross from pclk to clk through a free-running refresh loop (described in the interface
 description). The only other crossings are the reset synchronizers, the clk-domain reset level
@@ -88,9 +88,9 @@ NCO and the pilot grid keep counting time.
 
 Four settings are taken at ``s0`` and then held for the whole run: the pilot offset, the pattern
 seed, the coarse frequency word and the initial equalizer coefficients. The others (loop gains, LMS
-step, pilot amplitude and shot-noise scale, and in revision 1.2 the LMS hold) are used live from the
-shadow registers, so a change takes effect while traffic runs. An alignment command (see Pilot
-pattern alignment) replaces the offset and the pattern state while traffic runs.
+step, LMS hold, pilot amplitude and shot-noise scale) are used live from the shadow registers, so a
+change takes effect while traffic runs. An alignment command (see Pilot pattern alignment)
+replaces the offset and the pattern state while traffic runs.
 
 Parity matters because the phase interpolator spans exactly one sample (256 codes of 3.906 ps,
 1 ns) and starts in its middle, so the loop can move the sampling point by half a sample either way
@@ -178,9 +178,9 @@ When a command fires:
   are therefore no longer used.
 * At edge ``c_{k_f} + 11``, where pilot P's coefficient update is applied, every LMS accumulator is
   loaded with its initial coefficient from the ``COEF`` shadows as they stand at that edge, shifted
-  left by 8, plus pilot P's update if pilot P is valid and, in revision 1.2, not held (see LMS
-  hold). So slot k >= k_f + 16 uses the initial coefficients and updates from the new epoch only,
-  and earlier slots use those of the old epoch.
+  left by 8, plus pilot P's update if pilot P is valid and not held (see LMS hold). So slot
+  k >= k_f + 16 uses the initial coefficients and updates from the new epoch only, and earlier
+  slots use those of the old epoch.
 * At edge ``c_{k_f} + 1`` the NCO word ``W`` is loaded with the ``COARSE_FREQ`` shadow, and
   ``STATUS.freq_locked`` returns to 0. An estimate made from a misaligned pattern is meaningless,
   so the new epoch starts from the coarse word as a start does. The estimator next loads ``W`` at
@@ -370,8 +370,8 @@ polarizations would never separate.
 The reset amplitude of 1024 makes an unrotated pilot ``1 + j`` appear as about 0.5 + 0.5j, which is
 0.71 of full scale.
 
-LMS hold (revision 1.2)
------------------------
+LMS hold
+--------
 
 Once the equalizer has converged, the host can stop its adaptation with ``CTRL.lms_hold``, so that
 the coefficients stay fixed over a key block while it estimates the excess noise from the pilot
@@ -685,8 +685,8 @@ codes (500 ps), within 32 clk cycles, and the minimum reset length below covers 
 datapath held in reset. The blocks that share the ADC clock (the deserializer and the reconciliation
 engine) see the same long or short period, so they must be held in reset with rst_n. A pending
 alignment command is cancelled. The SRAM contents survive, but the pilot count and the fill counter start
-again, so no old entry is used. The pclk domain keeps every register, except that in revision 1.2
-it clears ``CTRL.lms_hold`` while it sees the reset (see LMS hold). A host read of the history
+again, so no old entry is used. The pclk domain keeps every register, except that it clears
+``CTRL.lms_hold`` while it sees the reset (see LMS hold). A host read of the history
 that meets the reset ends with an error, and ``STATUS.clk_reset`` shows the reset.
 
 After the reset, the shadows hold their reset values, with run = 0, until the first settings refresh
@@ -926,33 +926,16 @@ register built from one would lie off its slot, and the slice check would list i
 uses spares lists them, and its own checks take that list, since a used spare is no longer tied
 and a used spare flop is on no scan chain unless the fix threads it into one.
 
-Revision 1.2
-------------
+Spares in use
+-------------
 
-Revision 1.2 adds ``CTRL.lms_hold`` in the metal layers from the spares. It uses three spare flops:
-the ``CTRL`` bit on pclk, its copy in the transfer register on that register's gated clock, and its
-shadow on the shadows' gated clock with their synchronous reset. A few spare gates form the bit's
-write and its clear during a clk-domain reset, the shadow's reset and the gate at the update
-decision. The transfer copy and the shadow are part of the settings refresh, so the hold crosses
-from pclk to clk under the refresh's handshake like every other setting.
-
-The three flops stay off the scan chains, so that the released chains are not cut and re-stitched
-for three bits, and the eight chains keep their lengths (1020 or 1021 flops on clk, 534 on pclk).
-Each takes its scan enable from ``scan_en`` and keeps its scan input on its group's TIELO. In shift
-mode every gated clock runs, so each of them loads 0 at every edge of its clock. With the spare's
-scan enable left tied low, the shadow would instead sample the pclk-domain transfer copy at every
-clk edge in shift mode, where ``scan_en`` holds its gate open.
-
-The test cost is that the three bits are never shifted. The ``CTRL`` bit can still be written from
-``apb_pwdata[2]`` and seen in ``read_data_q[2]``, which is on a chain, in capture cycles. The
-transfer copy and the shadow change only through the refresh handshake over many clk cycles, so
-scan patterns with a single capture neither load nor observe them, and the shadow is 0 after every
-shift. A stuck-at-0 fault on the hold input of the update decision is therefore not detected by
-scan. The chip's test program needs a functional pattern for these faults: the hold written after
-convergence and the symbols checked against the held coefficients, as in the lms_hold_edge bench
-set. After the change,
-seven functional flops are off the chains (the four reset-synchronizer flops and these three),
-beside the 61 spare flops that stay unused, so 68 flops are off the chains, as before.
+No spare cell is used. Release 1.2 made the LMS hold in the metal layers from 30 spares and kept
+its three spare flops off the scan chains. Revision 2.0 has the hold in the RTL instead (see
+Revisions), so its three flops (the ``CTRL`` bit on pclk, its bit of the transfer register and its
+shadow on clk) are ordinary flops, which scan insertion puts on the chains like those of every
+other setting. Only the four reset-synchronizer flops and the 64 spare flops stay off the chains,
+68 flops in all. Scan therefore loads and observes every bit of the hold, and the chip's test
+program needs no functional pattern of its own for the hold's faults.
 
 
 Power
@@ -966,8 +949,9 @@ M1 to M7. Static IR drop is at most 3% per rail (18.9 mV at 0.63 V), with 3 mW f
 Revisions
 =========
 
-Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, that of release 1.2, adds the
-LMS hold (``CTRL.lms_hold``, see LMS hold), made in the metal layers from the spare cells (see
-Spare cells). Text marked revision 1.2 holds only for that revision. In revision 1.1, bit 2 of ``CTRL`` is unused, every valid pilot
-updates the coefficients, and every flop but the reset synchronizers and the spare flops is on a
-scan chain.
+Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, the design of release 1.2,
+adds the LMS hold (``CTRL.lms_hold``), made in the metal layers of release 1.1.1's layout from
+spare cells, with its three flops off the scan chains. Revision 2.0 has the same function at the
+ports and registers as revision 1.2, with the hold in the RTL and its flops on the chains. In
+revision 1.1, bit 2 of ``CTRL`` is unused, every valid pilot updates the coefficients, and every
+flop but the reset synchronizers and the spare flops is on a scan chain.

@@ -147,16 +147,16 @@ live           18,110    ``LOOP``, ``SNU_SCALE`` and ``PILOT.amplitude`` change 
                          follows, where they take effect.
 ============== ========= =============================================================== ========
 
-The release's bench runs group the sets as ``workload``, ``gaps``, ``offset``,
-``saturate,polswap``, ``rails``, ``apb_map,history_sweep``, ``reset_clk,reset_pclk,reset_both``,
-``freq``, ``align``, ``align_passed``, ``align_reset`` and ``live``. Revision 1.2 adds the sets of
-the LMS hold listed below to three of them: ``reset_clk,reset_pclk,reset_both,lms_hold_clk_reset,
-lms_hold_in_reset``, ``align_passed,lms_hold_start`` and ``live,lms_hold_edge``.
+The twelve bench runs group the sets as ``workload``, ``gaps``, ``offset``,
+``saturate,polswap``, ``rails``, ``apb_map,history_sweep``,
+``reset_clk,reset_pclk,reset_both,lms_hold_clk_reset,lms_hold_in_reset``, ``freq``, ``align``,
+``align_passed,lms_hold_start``, ``align_reset`` and ``live,lms_hold_edge``. The sets of the LMS
+hold are listed below.
 
 Every run uses ``EQ_TAPS`` = 1, so every run also covers row F7.
 
-LMS hold (revision 1.2)
------------------------
+LMS hold
+--------
 
 Four sets cover ``CTRL.lms_hold``. They show the hold through the symbols, because the
 coefficients in use cannot be read (the ``COEF`` registers hold the initial values). In the model,
@@ -240,7 +240,7 @@ Model unit tests
   ``sym_count`` step and skipped index at the grid switch, the pattern and NCO word after it, the
   blanked slots (383 + g) and the coefficient reload at ``c_{k_f} + 11``. The align run's symbols
   reach the noise-limited EVM after the alignment.
-* The LMS hold (revision 1.2): constant accumulators over about 100 held pilots with the symbols
+* The LMS hold: constant accumulators over about 100 held pilots with the symbols
   and pilot path running on, the update after a clear taken from the held values, a hold and a
   clear loaded at a decision edge, a start and an alignment with the hold set, the reset value
   and read-back, presetn, the pclk side's clear during rst_n alone with the restarted equalizer
@@ -250,12 +250,10 @@ Model unit tests
 Results
 =======
 
-The release's 77 model unit tests pass, and ``signoff run signoff/qrx_dsp.toml --only design,bench``
-passes all twelve bench entries (sixteen vector sets) with no mismatch and no rule error. On the
-revision 1.2 copy that ``make eco-source`` patches, the model's 88 unit tests pass and ``signoff run
-signoff/qrx_dsp_lms_hold.toml --only lock,design,bench`` passes all twelve entries (twenty vector
-sets). Together its runs take 4.1 s of simulation, and the longest, the reset group of 82,260 clk
-cycles, takes 1.1 s. The figures below are the same in both:
+The model's 88 unit tests pass, and ``signoff run signoff/qrx_dsp.toml --only
+lock,design,bench,coverage,mutants`` passes all twelve bench entries (twenty vector sets) with no
+mismatch and no rule error. Together the runs take 3.6 s of simulation, and the longest, the reset
+group of 82,260 clk cycles, takes 0.6 s. The figures are those of release 1.2:
 
 ====================== ================== ============
 Figure                 Result             Goal
@@ -281,22 +279,22 @@ in control logic. The project's scan shift simulation shifted every chain clean 
 netlist, and the four-state reset simulation in Icarus found no unknown control output after
 either reset, in three release orders.
 
-On the revision 1.2 RTL with the LMS hold sets, ``signoff run signoff/qrx_dsp.toml --only
-design,bench,coverage,mutants`` reaches 100% of the lines (1,499) and 99.8% of the branches (622 of
-623, all but an ``else`` in pilot_extract line 296). The default draw catches 28 of the 30 mutants
-(93.3%) and 16 of the 20 in control logic (80%). The six survivors are those discussed below, and
-no mutant of the draw lies in the logic of the hold. That logic was checked by hand instead, on a
-copy of the RTL with one fault at a time: the hold ignored at ``update_1``, the decision taken one
-edge late at ``update_2``, the hold taken from the pclk register without the refresh, the hold
-gating the restart's reload, the clear during a clk reset taken out, a write that wins over that
-clear, no presetn reset of the bit, and bit 2 missing from a ``CTRL`` read. Each one fails at least
-one bench run. On the ECO layout of run 18 (runs/r12_lms_hold_eco.rst), the ECO configuration's
-gatesim ran every vector set on the synthesized and final netlists, equiv and rtl proved every
-register's next state, the scan shift simulation shifted all eight chains, and the four-state
-reset simulation found no unknown control output on the patched RTL or on the ECO's netlist. The
-first version of the patch logic failed there (read data bit 2 loaded in the completing access
-cycle), which no bench on the RTL could see, because the patch logic exists only in the ECO's
-netlist.
+On the RTL with the LMS hold, ``signoff run signoff/qrx_dsp.toml --only
+lock,design,bench,coverage,mutants`` reaches 100% of the lines (1,499) and 99.8% of the branches
+(622 of 623, all but an ``else`` in pilot_extract line 296). The default draw catches 28 of the 30
+mutants (93.3%) and 16 of the 20 in control logic (80%). The six survivors are those discussed
+below, and no mutant of the draw lies in the logic of the hold. That logic was checked by hand
+instead, on a copy of the RTL with one fault at a time: the hold ignored at ``update_1``, the
+decision taken one edge late at ``update_2``, the hold taken from the pclk register without the
+refresh, the hold gating the restart's reload, the clear during a clk reset taken out, a write
+that wins over that clear, no presetn reset of the bit, and bit 2 missing from a ``CTRL`` read.
+Each one failed at least one bench run on revision 1.2's RTL, whose hold logic revision 2.0 keeps
+unchanged. On revision 2.0's RTL five of them were made again (the hold ignored, taken without
+the refresh, the clear during a clk reset taken out, no presetn reset and bit 2 missing from the
+read), and each fails the bench run of the reset group, three of them other runs too.
+The bench has not run on a netlist of revision 2.0, since no routed layout of it exists yet. On
+its detailed placement, the scan shift simulation shifted all eight chains, and the four-state
+reset simulation found no unknown control output on the RTL or on the placed netlist.
 
 Mutants that every run missed were answered with new segments at the ends of three runs. In
 the first, bit 9 of the smoother's carry-save sum is dropped from the carry out of the low half of
