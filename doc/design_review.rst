@@ -12,7 +12,12 @@ specification alone. Its findings are rows A1 to A12. Release 1.1 changed the fl
 stack, added the spare cells and changed how gated clock branches are balanced. Those parts of the
 specification were reviewed the same way, and their findings are rows B1 to B11. Revision 1.2
 adds the LMS hold (``CTRL.lms_hold``), made as a metal-only ECO from the spare cells. Its
-specification was reviewed the same way, and its findings are rows C1 to C7.
+specification was reviewed the same way, and its findings are rows C1 to C7. Revision 2.0 folds
+the LMS hold into the RTL and gates the pilot history SRAM clocks to save power. Rows G1 to G5
+are faults found in the general approach of gating more of the design, and rows G6 to G11 the
+findings of a review of the power plan (specification, Power) before its RTL change, which
+worked the plan through a trial clock tree on release 1.2's placement and through the lock-step
+comparison.
 
 Runs named in the last column are testbench runs (``+test=NAME``) unless the column says otherwise.
 
@@ -530,3 +535,106 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        eight in a run), the reset cases for example with ``reset_clk,reset_pclk,reset_both``. The
        release's runs take 0.1 to 0.5 s each on the RTL, so the 40 s limit still holds.
      - the design and bench checks of the ECO's configuration
+   * - G1
+     - Stage k and stage k+1 of a symbol-rate pipeline load on opposite slot parities, so they sit
+       under two gates and lose their common clock point. An ICGx4 into a 48-flop column (23 fF)
+       takes about 66 ps at SS, so 5% OCV costs about 6.6 ps of setup and 3.3 ps of hold at FF,
+       against +3 ps on the butterfly and phase-derotator paths. An operand hold with a gate in the
+       data path costs 35 to 55 ps.
+     - serious
+     - fixed
+     - Each gate is charged its derated cost. Revision 2.0 adds gates only at the pilot history
+       SRAMs' clock pins, so no register moves under a new gate, and no operand hold is added.
+     - sign-off setup at SS and hold at FF; the worst paths launched and captured under different
+       gates, and those at the SRAMs, before and after (``make gate-paths``, run record r13)
+   * - G2
+     - The host clears ``CTRL.run`` in traffic and sets it later. A register that loaded every
+       cycle flushed to invalid during the stop. Gated by the symbol strobe, it keeps its last
+       symbol with valid high, and stale symbols reach the east port after the restart.
+     - serious
+     - fixed
+     - Every new gate's enable is ORed with every clear, the stopped slot counter and the reset.
+       The SRAM gates hold no register, and the macro sees a clear or a stop only through its
+       request.
+     - the lock-step comparison (stops and restarts of ``CTRL.run`` in traffic)
+   * - G3
+     - Folded into a gated pclk register file whose gate opens only on a ``CTRL`` write or
+       presetn, ``CTRL.lms_hold`` is not cleared while the pclk side sees the clk domain in reset,
+       so after rst_n alone the equalizer stays on its initial coefficients (row E1).
+     - serious
+     - fixed
+     - The ``lms_hold`` flop stays on pclk itself, outside the register file's gate, so its clear
+       by the clk-domain reset needs no write.
+     - lms_hold_clk_reset; the lock-step comparison (rst_n alone with the hold set)
+   * - G4
+     - A stage added to recover slack makes the latency 503, inside 504, but every symbol then
+       arrives a cycle after the model's. A stage in the timing loop moves ``pi_code``.
+     - minor
+     - fixed
+     - No stage is added. The latency stays exactly 502 cycles and every unit keeps its depth.
+     - bench figures latency_cycles and timing_loop_cycles equal to release 1.2's (502 and 8)
+   * - G5
+     - A gate enable forced to 1 reloads a held value or one that nothing samples, so every port
+       stays the same and the mutant survives the locked testbench file.
+     - minor
+     - open
+     - A survivor gets a better test where one can see it (new bench cases, unit tests), and
+       otherwise is shown equivalent at the ports and listed. Thresholds stay.
+     - sign-off mutants, survivors read against the list in the run record
+   * - G6
+     - Each ``macro_clk`` net has one sink, so the tree builder skips it (CTS-0041), and the ICGx1
+       drives the SRAM's 25 fF clock pin alone: 183 ps of slew at the pin at TT against the
+       60 ps limit, 393 ps at the gate's output at SS against the 320 ps maximum transition, and
+       194 ps of gate delay at SS against the plan's 40 ps. ``make cts`` stops on the clock-pin
+       slew.
+     - serious
+     - fixed
+     - After the tree, flow/scripts/cts.tcl puts a BUFx12 beside each SRAM clock pin that a gate
+       drives alone. Gate and buffer then cost about 60 ps at SS and the slew is under 30 ps.
+     - the TT clock report of ``make cts``; sign-off clocks and electrical
+   * - G7
+     - Nothing sets the gated SRAM's clock point. The balancing of gated branches leaves SRAMs out,
+       and only SRAM pins on the clk net are moved to a register leaf. The gate hangs above the
+       register tree's root delay buffers and, with G6's buffer, clocks the SRAM 137 ps (SS) and
+       81 ps (FF) before the register mean, which cuts the hold slack from the read data to the
+       read register from +180 ps to +6 ps at SS before repair.
+     - minor
+     - fixed
+     - The balancing counts a gated SRAM's clock pin as its gate's branch, so root buffers in
+       front of the gate bring it to the register tree's mean (flow/scripts/balance_gates.tcl).
+       The Power section gives the budget.
+     - the SRAM rows of the gate path report; sign-off hold at FF
+   * - G8
+     - The gate path report read the SS parasitics into every corner, so its FF hold rows were
+       timed with SS wires.
+     - minor
+     - fixed
+     - tools/gate_paths.tcl reads each corner's own parasitics.
+     - the report's worst FF hold row against sign-off's FF hold
+   * - G9
+     - The power table counted the SRAMs' 0.52 mW leakage with their clock-pin power, though no
+       gate saves it.
+     - minor
+     - fixed
+     - tools/power_breakdown.py gives the SRAM models' pins and leakage as two rows. The saving per
+       gate (2.6 mW) was worked from the clock energy alone and stands.
+     - ``make power-breakdown`` on revision 2.0's layout
+   * - G10
+     - The lock-step comparison still passes with the SRAM gate's enable cut to ``enable_q`` alone,
+       forced to 1, or with ``rst_n`` in place of ``!rst_n``. The plan did not say why the enable
+       leaves out the clear and the stopped slot counter.
+     - minor
+     - fixed
+     - The reset term stays, as for every new gate, and the Power section says why no clear or
+       stop term is needed. A mutant there is equivalent at the ports, as in G5.
+     - the lock-step comparison (four wrong enables fail at the first history read); sign-off
+       mutants
+   * - G11
+     - The read register loads one edge after the SRAM's capture edge, so a single-capture scan
+       pattern never sees a stuck-at-0 on the gate's enable, and a stuck-at-1 on the enable, its
+       SE or its reset term only costs power.
+     - minor
+     - limitation
+     - The integration notes (Scan) list these faults, with a pilot history read as the functional
+       check for the stuck-at-0.
+     - review only, and history_sweep

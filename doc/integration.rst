@@ -402,6 +402,12 @@ build/flow/reports/scan_chains.tsv, and ``make check-scan_shift`` shifts a patte
 chain (all eight PASS on revision 2.0's detailed placement, and on run 14's final netlist). No
 test patterns are delivered.
 
+Scan does not reach the enables of the two pilot history SRAM clock gates. The read register
+loads one edge after the SRAM's capture edge, so a single-capture pattern never sees a stuck-at-0
+on a gate's enable, and a stuck-at-1 on the enable, on its SE pin or on its reset term only costs
+power. A read of a pilot history entry through APB (``HIST``, from 0x1000) after a few pilots
+finds the stuck-at-0, since that SRAM is then never written and the read never reaches it.
+
 
 Spare cells
 ===========

@@ -954,7 +954,8 @@ Power is judged at the typical corner on the bench's workload (13 us), with each
 Share                                     mW      Note
 ========================================= ======= ==========================================
 SRAMs, the 3 mW each that is added        12.00   fixed
-SRAM models, clock pin                    11.31   2.7 mW each, every SRAM clocked at every edge
+SRAM models, pins                         10.79   2.7 mW each, every SRAM clocked at every edge
+SRAM models, leakage                       0.52
 Logic                                      8.27   3.66 of it in the equalizer's multipliers
 Clock tree buffers                         3.75
 Register clock pins                        2.55   7,744 registers, most under symbol-rate gates
@@ -975,14 +976,28 @@ Gate                            Holds                   Enable                  
 =============================== ======================= ============================ ============
 
 ``enable_q`` is the macro's ``ce_in``, so the macro is clocked at every edge at which it reads
-or writes, and at every edge of a clk-domain reset (``rst_n`` is the synchronized reset). At the
-other edges the ungated macro only drives its read data unknown, and the read register loads at
-the edge after a read only, so the ports see the same values at every cycle. Each gate goes
-through the clock-gate wrapper with SE on ``scan_en``, and no register moves under it, so no
-path between registers changes its clock point. The paths that do are those into the macro's
-pins, from the registers on the register tree, and from its read data into the read register.
-Both have several hundred picoseconds of slack, against about 40 ps for the gate. The estimate
-for revision 2.0 is 34.4 mW.
+or writes. At the other edges the ungated macro only drives its read data unknown, and the read
+register loads only at the edge after a read, so the ports see the same values at every cycle.
+The macro holds no register that a clear or a stop of ``CTRL.run`` must load. A clear or a stop
+reaches it only through ``request``, and so through ``enable_q``, which is why the enable needs
+no term of its own for them. The reset term (``rst_n`` is the synchronized clk-domain reset)
+clocks the macro at every edge of a reset, as every new gate must, though the ports cannot tell
+it from ``enable_q`` alone. Each gate goes through the clock-gate wrapper with SE on
+``scan_en``, so it passes every edge in shift mode.
+
+No register moves under a new gate, so no path between registers changes its clock point. The
+paths that do are those into the macro's pins and from its read data into the read register.
+The tree builder skips a gated net with one sink, and an ICGx1 alone would drive the macro's
+clock pin at about 180 ps of slew at TT, so the flow puts a BUFx12 beside each gated SRAM clock
+pin (flow/scripts/cts.tcl). The gate and buffer then cost about 60 ps at SS. The gate hangs on
+the upper clk tree, above the root buffers that delay the register tree, and so it would clock
+the macro about 130 ps before the registers at its pins, which leaves the hold check of the
+read data at the read register only a few picoseconds. The gated branches are balanced as the
+other gated branches are (see Clocking): the macro's clock pin counts as its gate's branch, and
+root buffers in front of the gate bring it to within a buffer delay (about 25 ps) of the register
+tree's mean at SS. The
+paths into the macro keep several hundred picoseconds of setup slack. The estimate for revision
+2.0 is 34.4 mW.
 
 Two larger shares were left alone. The symbol buffer's macros are busy at nearly every edge, and
 the equalizer's multipliers could be held between symbols only with operand registers under

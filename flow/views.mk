@@ -114,3 +114,11 @@ selftest-views_sdc:
 # FLOW_BUILD holds. views/README.rst names that layout.
 views-commit: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
 	cp $^ views/
+
+# worst paths across clock gates and at the SRAMs, at SS (setup) and FF (hold)
+PATH_LIMIT ?= 20
+$(REPORTS)/gate_paths.txt: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef constraints/func.sdc tools/gate_paths.tcl $(SCRIPTS)/balance_gates.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE_SDC=constraints/func.sdc OUT_REPORT=$@ PATH_LIMIT=$(PATH_LIMIT) \
+	  $(call run,gate_paths) $(OPENROAD) tools/gate_paths.tcl
+.PHONY: gate-paths
+gate-paths: $(REPORTS)/gate_paths.txt

@@ -26,7 +26,8 @@ macro_power_mw           23.31
 ======================== =======
 
 The macro figure has two parts: the 3 mW per macro that the configuration adds
-(12.00 mW) and the 11.31 mW that the macros' own Liberty models draw on the clock pin. So the
+(12.00 mW) and the 11.31 mW that the macros' own Liberty models draw, 10.79 mW of it on their
+pins (nearly all on the clock) and 0.52 mW leakage. So the
 standard cells draw 16.26 mW, and a 3.97 mW cut is 24% of them unless the SRAMs give some up.
 
 ``make power-breakdown`` splits power/instances.tsv by kind and unit (tools/power_breakdown.py).
@@ -38,7 +39,8 @@ tree, from the clock ports through buffers and gates, is a row of its own.
 ================== =======
 Kind               mW
 ================== =======
-SRAM models        11.31
+SRAM models, pins  10.79
+SRAM leakage        0.52
 Logic               8.27
 Clock tree          3.75
 Register clocks     2.55

@@ -33,6 +33,7 @@ for kind in kinds:
 
 # instance power
 power = {}
+leakage = {}
 cells = {}
 with open(f"{folder}/power/instances.tsv") as file:
     rows = csv.DictReader(file, delimiter="\t")
@@ -40,6 +41,7 @@ with open(f"{folder}/power/instances.tsv") as file:
         fail("power/instances.tsv has unexpected columns")
     for row in rows:
         power[row["instance"]] = float(row["total_w"]) * 1e3
+        leakage[row["instance"]] = float(row["leakage_w"]) * 1e3
         cells[row["instance"]] = row["cell"]
 if not power:
     fail("power/instances.tsv lists no instance")
@@ -163,6 +165,11 @@ for name, watts in power.items():
         by_kind["registers"] += watts - clock_pin[name]
         by_unit[unit[name]]["register clock pins"] += clock_pin[name]
         by_unit[unit[name]]["registers"] += watts - clock_pin[name]
+    elif kind[name] == "SRAM macros":
+        # what gating can save, apart from the leakage that it cannot
+        by_kind["SRAM models, leakage"] += leakage[name]
+        by_kind["SRAM models, pins"] += watts - leakage[name]
+        by_unit[unit[name]][kind[name]] += watts
     else:
         by_kind[kind[name]] += watts
         by_unit[unit[name]][kind[name]] += watts
@@ -175,7 +182,8 @@ for name in kinds:
 print()
 print("| Kind | mW |")
 print("|---|---|")
-for name in ["SRAM macros", "registers", "register clock pins", "clock gates", "clock tree", "logic"]:
+for name in ["SRAM models, pins", "SRAM models, leakage", "registers", "register clock pins", "clock gates",
+             "clock tree", "logic"]:
     print(f"| {name} | {by_kind[name]:.2f} |")
 print(f"| SRAM macros, locked figure | {macro_locked:.2f} |")
 print()

@@ -42,6 +42,22 @@ proc branch_latencies {block} {
     set key [expr {$gate eq "" ? "" : [$gate getName]}]
     dict lappend sums $key [dict get $corners ss]
   }
+
+  # An SRAM behind a gate of its own counts as that gate's branch. Left early, it would launch
+  # its read data too soon for the hold check at the read register.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set gate [gate_of $iterm]
+    if {$gate eq ""} continue
+    set vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrival clk ss]} {
+      error "no SS clk latency at [$inst getName]/clk"
+    }
+    dict lappend sums [$gate getName] [dict get $arrival clk ss]
+  }
   return [dict map {key values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e12} }]
 }
 

@@ -96,6 +96,34 @@ foreach iterm $sram_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Gated SRAM clock pins
+# The tree builder skips a gated net with a single sink, so each pilot history SRAM's clock gate
+# would drive the macro's clock pin alone, at about 180 ps of slew at TT. Each such pin gets a
+# buffer of the tree's largest size beside it.
+set gated_srams 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [list [sta::find_pin "[$inst getName]/clk"]] \
+    -buffer_name sram_clock_$gated_srams -net_name sram_clock_net_$gated_srams
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+  }
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "no buffer in front of [$inst getName]/clk"
+  }
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  incr gated_srams
+}
+puts "gated SRAM clock pins buffered: $gated_srams"
+
 # gated branches delayed to the register tree
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
