@@ -49,8 +49,21 @@ module sram_256x64 (
     write_data_q <= write_data;
   end
 
+  // Gated macro clock
+  // Release 1.2's power report (run 19) has each pilot history macro at 2.7 mW, drawn on its
+  // clock pin at every edge, enabled or not, while ce_in is high at 3% of the edges. The gate
+  // passes every edge with ce_in high and every edge of the reset.
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (enable_q || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable_q),
     .we_in   (write_q),
     .addr_in (address_q),
