@@ -842,6 +842,9 @@ for example from the frequency derotator's Booth registers on the register tree 
 equalizer's first multiplier stage on its clk_odd gate, so after the tree each gated branch whose
 registers arrive more than 10 ps early on average at SS gets one root buffer (about 25 ps) in
 front of its gate for each 25 ps. Gated branches that arrive late are left as they are.
+The tree builder can also leave a register on an inner tree net, one that feeds leaf buffers,
+far from its driver (156 ps of slew at TT on ``eq_strobe`` of the ADC capture in revision 2.0's
+first tree). Such a register moves to the nearest leaf of its own tree before the balancing.
 pclk has its own small tree. Cells are RVT and LVT, and SLVT is used only where timing needs it, at
 most 25% of the cells, counted by the project's own script.
 

@@ -52,16 +52,30 @@ proc ungated {net} {
   }
 }
 
+# A net is inner when it also feeds a tree buffer or inverter, other than a dummy load.
+proc inner {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return 1 }
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]] || [inner $net]} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] && [ungated $net]} {
       dict set leaves [$net getName] [list $net [[$iterm getInst] getLocation]]
     }
   }
 }
+set sram_leaves {}
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -83,6 +97,7 @@ foreach iterm $sram_pins {
   # most, and its driver is raised to the tree's largest buffer to keep the clock-pin slew
   # under 60 ps at TT.
   dict unset leaves [$best getName]
+  dict set sram_leaves [$best getName] 1
   foreach driver [$best getITerms] {
     if {[$driver isOutputSignal]} {
       set leaf_buffer [$driver getInst]
@@ -95,6 +110,77 @@ foreach iterm $sram_pins {
   puts [format "%s clk on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+
+# Registers on inner tree nets
+# The tree builder can leave a register on a net that also drives leaf buffers, far from its
+# driver (run 12, and eq_strobe of the ADC capture in revision 2.0's first tree, 156 ps of slew
+# at TT). Each such register moves to the nearest leaf of its own tree, gated or not.
+proc tree_root {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} { return "clk" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return "" }
+    set net "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { set net [$input getNet] }
+    }
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
+set tree_leaves {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [inner $net]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      dict set tree_leaves [tree_root $net] [$net getName] [list $net [[$iterm getInst] getLocation]]
+    }
+  }
+}
+# the leaves that took an SRAM stay as they are
+dict for {name leaf} $sram_leaves {
+  dict for {root nets} $tree_leaves {
+    if {[dict exists $nets $name]} { dict unset tree_leaves $root $name }
+  }
+}
+
+set moved 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![inner $net]} continue
+  set name [[$iterm getInst] getName]
+  set root [tree_root $net]
+  if {$root eq "" || ![dict exists $tree_leaves $root]} {
+    puts "$name stays on [$net getName]: no leaf of its tree"
+    continue
+  }
+  set location [[$iterm getInst] getLocation]
+  set best ""
+  set best_distance 1e18
+  dict for {leaf_name leaf} [dict get $tree_leaves $root] {
+    lassign $leaf leaf_net leaf_location
+    set distance [expr {abs([lindex $leaf_location 0] - [lindex $location 0]) + \
+      abs([lindex $leaf_location 1] - [lindex $location 1])}]
+    if {$distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  incr moved
+  puts [format "%s moved from %s to %s, driver %.1f um away" $name [$net getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+puts "registers moved from inner tree nets: $moved"
 
 # Gated SRAM clock pins
 # The tree builder skips a gated net with a single sink, so each pilot history SRAM's clock gate
