@@ -577,10 +577,13 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
      - A gate enable forced to 1 reloads a held value or one that nothing samples, so every port
        stays the same and the mutant survives the locked testbench file.
      - minor
-     - open
+     - fixed
      - A survivor gets a better test where one can see it (new bench cases, unit tests), and
-       otherwise is shown equivalent at the ports and listed. Thresholds stay.
-     - sign-off mutants, survivors read against the list in the run record
+       otherwise is shown equivalent at the ports and listed. Thresholds stay. On revision 2.0's
+       RTL the draw catches 28 of 30 and 16 of 20, and its six survivors (11, 20, 99, 100, 102,
+       107) are release 1.2's, listed in the verification plan. None lies in a new gate.
+     - sign-off mutants (CI on commit 9ce3f5f and the release run), survivors read against the
+       verification plan's list
    * - G6
      - Each ``macro_clk`` net has one sink, so the tree builder skips it (CTS-0041), and the ICGx1
        drives the SRAM's 25 fF clock pin alone: 183 ps of slew at the pin at TT against the
