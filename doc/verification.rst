@@ -269,6 +269,28 @@ The workload's step lands on a strobe, so the testbench prints 8. The 9 cycles f
 which bound the loop, are shown by the model's unit test only.
 
 
+Lock-step comparison
+====================
+
+Revision 2.0 must behave at the ports exactly as release 1.2 does, cycle for cycle, and the
+testbench file and the workload's vectors are locked. So a second bench (tests/lockstep/) runs
+the RTL of ``design.json`` beside release 1.2's RTL (tests/fixtures/release_1_2/, made from commit
+e66d743) in one Verilator model, feeds both the same inputs, and compares every output port with
+``!==`` after every clk and every pclk edge from the first edge after power-up. Each seed runs 64
+episodes of random traffic: stops and restarts of ``CTRL.run``, rst_n alone, presetn alone and
+both at their minimum lengths, live settings changes, alignment commands, and the LMS hold set
+and cleared, also across each reset, with register and history reads throughout. A kind of
+episode that never happened fails the run, as does any difference. tests/lockstep/README.rst has
+the details.
+
+On revision 2.0's RTL (commit 87e8d51) all six seeds pass, about 2.43 million clk and 0.24
+million pclk edges with no difference, and the run on a copy with one missed load planted
+(tests/lockstep/missed_load.patch, ``|| clear`` dropped from a gate enable of the symbol buffer)
+fails at clk edge 56,419 on ``sym_count``. Both run in CI (``make lockstep lockstep-fault``, about a
+minute). The bench is two-state, so it says nothing of unknown values, which the four-state reset
+simulation covers, and it holds ``scan_en`` at 0.
+
+
 Gate level, coverage and mutants
 ================================
 
