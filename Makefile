@@ -25,7 +25,7 @@ power-breakdown:
 	cat build/power/breakdown.md
 
 # whole sign-off: every stage to GDS and the views, then the sign-off command and the project's
-# checks
+# checks, then the power breakdown and the paths across clock gates
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -35,4 +35,6 @@ signoff: final views
 	$(MAKE) views-check || status=1; \
 	signoff run signoff/qrx_dsp.toml -D flow=$(FLOW_BUILD) -D odb=$(FLOW_BUILD)/6_final.odb -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/qrx_dsp || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) power-breakdown || status=1; \
+	$(MAKE) gate-paths || status=1; \
 	exit $$status
