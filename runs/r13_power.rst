@@ -73,3 +73,25 @@ at 1 GHz. The symbol buffer's macros are enabled at 96.9% of the edges of the wo
 history's at 3.0% (the duty of ``enable_q`` in the activity file). The largest share that can
 go is therefore the pilot history macros' clock, about 5.2 mW, and the specification's Power
 section gates it.
+
+The other large shares were left alone. The symbol buffer's macros are busy at nearly every edge,
+and the equalizer's multipliers (3.66 mW of logic) could be held between symbols only by operand
+registers under gates, which cost 35 to 55 ps on paths with about 3 ps of slack (review row G1).
+
+Changes for revision 2.0
+------------------------
+
+* The LMS hold is in the RTL, model and bench cases (commits 41f16a2 and 068684e), and its
+  three flops are on the scan chains (4 x 1020 and 3 x 1021 on clk, 536 on pclk). Synthesis
+  gives 57,379 cells. The bench's latency and timing-loop figures stay 502 and 8.
+* Each pilot history SRAM's clock pin is gated (commit 87e8d51). A lock-step comparison with
+  release 1.2's RTL at every port and edge (tests/lockstep/) passes on six seeds and fails on a
+  planted missed load.
+* The review of the plan (rows G6 to G11) found that the tree builder skips a one-sink gated
+  net, so a gate alone drove the SRAM pin at 183 ps of slew at TT. The tree stage now puts a
+  BUFx12 beside each gated SRAM pin and balances the gate's branch like the others (5 root
+  buffers in front of each gate in run 20).
+* Run 20's first tree hung ``eq_strobe`` of the ADC capture on a level-3 tree net 70 um from its
+  driver, at 156 ps of clock slew at TT (the flow's clock report). The tree stage now moves a
+  register on an inner tree net to the nearest leaf of its own tree. Two registers moved, and
+  the worst clock-pin slew at TT after the tree is 46.2 ps.

@@ -9,16 +9,16 @@ units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macro
 
 ![Placement of run 16: cells coloured by unit, bit-slice registers in black, the four SRAMs in the north-east row](doc/layout.png)
 
-The design is signed off as release 1.2, commit e66d743. Revision 1.2 adds the LMS hold
-(`CTRL.lms_hold`) as a metal-only ECO on release 1.1.1's routed database, from 30 spare cells.
-Run 19, one `make signoff` from a clean checkout of e66d743 with build/ empty, built release
-1.1.1 and then the ECO. It gave SIGNOFF PASS for both configurations (29 and 30 checks), every
-project check passed on both layouts, and `signoff run --release` passed on both on the same
-build (runs/r12_lms_hold_eco.rst). Release 1.1.1 has the design of release 1.1 and a flow whose
-placement repeats on any machine, so a rebuild gives the committed views. Every register of the
-derotators and the equalizer stands on its slot, and `signoff/pending` is empty. The commits
-after e66d743 change only documents, two scripts in tools/ that no build step reads, and the CI
-script's default for FLOW_HOME.
+The checkout holds revision 2.0, which is not signed off yet. The last signed-off release is
+release 1.2, commit e66d743 (below). Revision 2.0 folds release 1.2's LMS hold (`CTRL.lms_hold`)
+into the RTL, model and bench, with its three flops on the scan chains, and gates the clock pins
+of the two pilot history SRAMs to cut power by at least 10% (a `power_mw` goal of 35.6 mW,
+signoff/goals_routed.toml). Its function, clock, outline and pins stay those of release 1.2, and
+a lock-step comparison with release 1.2's RTL at every port and edge runs in CI. Release 1.2's
+power breakdown and the plan are in runs/r13_power.rst and the specification (Power), and the
+plan's review in doc/design_review.rst (rows G1 to G11). The tree stage now buffers a gated
+SRAM clock pin and moves a register that the tree builder left on an inner tree net to a leaf.
+The figures below are release 1.2's until revision 2.0's release run is recorded.
 
 ## Targets and results
 
@@ -62,6 +62,13 @@ metal layers of the release's routed database from 30 spare cells: 3 flops, 18 g
 buffers that meet hold at FF. It routes 56 nets again, and every other net keeps its shapes. The
 masks that change are M1 to M6 and V1 to V5; the base layers and V0, V6, M7, V7, M8, V8 and M9
 do not (`make eco-masks`). The views of revision 1.2 are in views/lms_hold/ beside the release's.
+
+Release 1.2 is rebuilt from its own commit only: check out e66d743 into a clean folder with an
+empty build/, and run `make signoff NUM_CORES=8`. That builds release 1.1.1, then the ECO, and
+judges both, signoff/qrx_dsp_lms_hold.toml against the views in views/lms_hold/ of that commit
+(3 hours 14 minutes in run 19). `signoff run signoff/qrx_dsp.toml --release` and `signoff run
+signoff/qrx_dsp_lms_hold.toml --release` then run on the same build. The checkout after it no
+longer holds the patches, the ECO's configuration or its views.
 
 Release 1.2 is commit e66d743. Run 19 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from
 a clean checkout of it, with build/ an empty cache folder, and the checkout stayed at that commit
@@ -228,9 +235,6 @@ Open:
   544 spacing markers at their pins, where it checks the rule's double spacing on the tapered wire
   (tools/router_marks.py, runs/r12_lms_hold_eco.rst). Neither the round check nor sign-off finds
   them, and the DRC deck judged only the windows that it sampled.
-* The tree builder can hang a register straight on a high-level tree net (run 12, 157 ps of
-  clock slew at one pin). The flow's clock report stops such a run, but nothing in the tree stage
-  prevents it.
 * The release's ECO router (flow/scripts/eco_route.py, the repair stage of `make final`) holds the
   untouched nets as special wiring, against which the detailed router skips some rules. The round
   check catches violations between a rerouted and a held net, and the sign-off routing check and
@@ -242,7 +246,7 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `qrx_dsp` |
 | model/ | Python reference model, cycle-accurate at every port |
-| tests/ | channel generator, case generator, model unit tests, bench vectors in tests/cases/ |
+| tests/ | channel generator, case generator, model unit tests, bench vectors in tests/cases/, the lock-step comparison in tests/lockstep/ with release 1.2's RTL in tests/fixtures/ |
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC by mode (func, shift) |
 | flow/ | OpenROAD and Yosys stages under make, OpenDB scripts for floorplan, pins, macros, slices and scan |
@@ -251,8 +255,8 @@ Open:
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | table and records of the implementation runs |
 | views/ | the hand-off abstract and timing models of the signed-off layout (generated) |
-| tools/ | the landing checks that `make ci` runs, the sine table's generator, a sorter of the ECO router's markers by non-default-rule net, and a net-by-net DEF comparison |
-| eco/ | revision 1.2 (the LMS hold): the model, RTL and bench patches, the patch logic, the ECO stage's scripts with its router, and the mask-layer comparison |
+| tools/ | the landing checks that `make ci` runs, the sine table's generator, the power breakdown, the gate path report, a LEF pin comparison, a sorter of the ECO router's markers by non-default-rule net, and a net-by-net DEF comparison |
+| eco/ | the stages of a later metal-only ECO: its router, the hold fix with spare buffers, the changed-register proof and the mask-layer comparison |
 
 ## Tools
 
@@ -265,12 +269,14 @@ OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
     bash .ci/run
 
 It installs what it needs and runs `make ci`: the model's unit tests, a check that the committed
-vectors equal the generator's output, the documents' syntax, the flow through global placement and
-a legal placement of it with the constraint, supply and floorplan checks, `signoff run
-signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals` on that placement
-(so every goal is judged, the outline included), `signoff run signoff/qrx_dsp_lms_hold.toml --only
-lock,design,bench` on the revision 1.2 copy that `make eco-source` makes, and `signoff run --early`
-on the placed database.
+vectors equal the generator's output, the documents' syntax, the lock-step comparison of the RTL
+with release 1.2's RTL (and its failure on a planted missed load), the flow through global
+placement and a legal placement of it with the constraint, supply and floorplan checks, `signoff
+run signoff/qrx_dsp.toml --only lock,design,bench,coverage,mutants,placement,goals -D
+goals=placed` on that placement, and `signoff run --early` on the placed database. CI judges
+every goal but `power_mw`, which needs the routed layout's parasitics: `-D goals=placed` includes
+signoff/goals_placed.toml in place of signoff/goals_routed.toml, which holds the power goal, and
+`make signoff` judges it.
 
 ## Build
 
@@ -285,12 +291,12 @@ on the placed database.
 | make picture | doc/layout.png from the final layout: cells by unit, the SRAM row and the slice rows |
 | make views-commit | copies the LEF and both Liberty models into views/, which the sign-off run compares with the ones it has just built |
 | make checks | the project's own checks |
-| make eco-source | build/eco/src: a copy of the RTL, model, bench and tests with revision 1.2's patches applied and its vectors generated |
-| make eco | revision 1.2's ECO on the final database: spares wired, hold met with spare buffers, the changed nets routed in rounds, final database and GDS in build/eco/flow |
-| make eco-views, eco-views-commit | revision 1.2's views by the release's rules, and the copy of its LEF and Liberty into views/lms_hold/ |
-| make eco-checks, eco-masks | the project's checks on the ECO layout with the list of used spares, and the mask layers that differ from the release's GDS |
-| make eco-signoff | the ECO, its views, its sign-off run and its checks |
-| make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks, for the release and then for revision 1.2 (make eco-signoff); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| make lockstep, lockstep-fault | the lock-step comparison of the RTL with release 1.2's at every port and edge, and its run on a planted missed load, which must fail (tests/lockstep/) |
+| make lockstep-reference | the committed copy of release 1.2's RTL (tests/fixtures/release_1_2/) against the release commit, which a shallow clone lacks |
+| make power-breakdown | power of the last sign-off run by kind and by unit, with the registers' clock pins apart (tools/power_breakdown.py) |
+| make gate-paths | the worst setup paths at SS and hold paths at FF launched and captured under different clock gates, and those at the SRAMs (tools/gate_paths.tcl) |
+| make eco ECO=NAME | a later metal-only ECO on the final database, from NAME's own patch and wiring files: spares wired, hold met with spare buffers, the changed nets routed in rounds, final database and GDS in build/eco/flow; eco-source, eco-views, eco-checks, eco-masks and eco-signoff are its other stages |
+| make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
 NUM_CORES=8` took 3 hours 14 minutes from an empty build/ in run 19: the release's GDS came after
