@@ -95,3 +95,45 @@ Changes for revision 2.0
   driver, at 156 ps of clock slew at TT (the flow's clock report). The tree stage now moves a
   register on an inner tree net to the nearest leaf of its own tree. Two registers moved, and
   the worst clock-pin slew at TT after the tree is 46.2 ps.
+
+Run 20: the first layout of revision 2.0
+----------------------------------------
+
+Run 20 built revision 2.0 on a copy of the checkout whose RTL differed from commit 4fafd6e's in
+comments only (the synthesized netlists are equal, MD5 18c0e274), with the flow of commit
+03b488c, through ``make route`` at eight threads, and then ``make signoff`` with the sign-off
+configuration and checks of the later commits. The first tree gave the two faults above (SRAM
+pin slew, a register on an inner net), so its tree stage was run three times. Judged at global
+route, the third matched release 1.2's run: no overflow, and setup slack after repair at SS
+-2.4 ps against -0.7 ps. The routed layout had no router violation, and the flow's repair left
++8.1 ps of setup at SS.
+
+Sign-off failed only ``rebuilt``, since the committed views were still release 1.1.1's, and
+``record``, on the power and on the excepted endpoints (1,264 against 1,260). Its three new
+view files are the ones committed in 4fafd6e.
+
+================================ ============== ==============
+Figure                           Release 1.2    Run 20
+================================ ============== ==============
+power_mw                         39.57          34.56
+SRAM models (pilot history)      5.64           0.45
+clock tree                       3.75           3.98
+setup slack at SS (func)         +3.1 ps        +8.1 ps
+hold slack at FF                 +9.5 ps        +2.6 ps
+worst clock-pin slew at TT       52.9 ps        42.6 ps
+static IR drop                   2.09%          2.08%
+================================ ============== ==============
+
+The gate path report (``make gate-paths``) shows where the new clock points bite. Of the
+release's worst 16,055 setup endpoints at SS, 9,461 are launched and captured under different
+gates or the tree, and the worst is the release's worst path (+3.1 ps, a Booth register of the
+frequency derotator on the tree into the equalizer's multiplier on its clk_odd gate). In run 20,
+9,309 of 16,064 are, and the worst (+8.1 ps) runs from a coefficient on the equalizer's coef
+gate into the same multiplier. Hold is where the SRAM gates cost. The worst hold path at FF of
+run 20 ends at a gated SRAM's address pin (+2.6 ps, ``address_q[2]`` of the Y history on the
+tree into the macro under ``u_macro_gate``), and the next ones at the other SRAM's address and
+write-data pins (+5.3 and +9.2 ps). The macro's pins have a 50 ps hold time, and the balanced
+gate clocks the macro at about the register tree's mean, where release 1.2's leaf was. In
+release 1.2 the worst hold path across gates was +9.5 ps and the worst at an SRAM +9.8 ps. The
+20 worst hold paths at the SRAMs in run 20 all end at macro pins (up to +11.6 ps), so no path
+from a macro's read data to its read register is among them.
