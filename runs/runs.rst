@@ -240,6 +240,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r12_lms_hold_eco.rst
+   * - 20
+     - revision 2.0, netlist of 4fafd6e, flow of 03b488c
+     - routed, GDS, sign-off 28 of 30 (rebuilt, record)
+     - 57,379
+     - 9,090
+     - +8.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - r13_power.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
