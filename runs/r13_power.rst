@@ -137,3 +137,37 @@ gate clocks the macro at about the register tree's mean, where release 1.2's lea
 release 1.2 the worst hold path across gates was +9.5 ps and the worst at an SRAM +9.8 ps. The
 20 worst hold paths at the SRAMs in run 20 all end at macro pins (up to +11.6 ps), so no path
 from a macro's read data to its read register is among them.
+
+Run 21: the release run of revision 2.0
+---------------------------------------
+
+Run 21 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+4fafd6e (run 20's views committed), with build/ an empty cache folder. The checkout stayed at
+that commit until the run had ended, 1 hour 42 minutes later. Its stage hashes equal run 20's::
+
+    1_synth.v       18c0e2742d1c    4_cts           1894296ea1f5
+    2_floorplan     d2f21ad23572    5_1_grt         39e1d0fcdf96
+    2_5_spares      658fb5945935    5_1_grt guides  d5bcdbceca23
+    3_place_gp      5a46a67fb3db    5_2_route       4293b38a9f1f
+    3_place_slots   ad79880ea0ab    5_3_eco         0380bc6a7c01
+    3_place_dp      a6bc3504461a    5_3_repair      0380bc6a7c01
+    6_final         17768f104018    6_final.v       3decaf665e10
+
+The ECO repair on the routed layout changed nothing, so 5_3_eco and 5_3_repair are equal. The
+run gave::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS qrx_dsp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and every project check passed (scan shift on all eight chains, the four-state reset on the RTL
+and on the netlist, slices, SLVT share, floorplan figures, the port clock, the lock-step
+comparison and its reference). Its figures, its power breakdown and its gate path report are
+run 20's to the digit. On the same build, ``signoff run signoff/qrx_dsp.toml --release --out
+build/signoff/qrx_dsp_release`` then gave ``SIGNOFF PASS qrx_dsp: 30 passed``, with ``record``
+passing against the runs/signoff.csv that run 21 had written.
+
+Not checked, or checked only in part, for revision 2.0: the lock-step comparison is two-state
+with ``scan_en`` at 0; the SRAMs' power rests on their abstract models, whose clock energy the
+gates save; the power breakdown gives flattened logic to the first unit in its fan-out; no
+post-route sizing for power was tried, since the goal was met with the first change.

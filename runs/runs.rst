@@ -251,6 +251,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r13_power.rst
+   * - 21
+     - revision 2.0, clean checkout of 4fafd6e
+     - routed, GDS, sign-off PASS, ``--release`` PASS
+     - 57,379
+     - 9,090
+     - +8.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - r13_power.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or

@@ -7,50 +7,109 @@ the polarizations with a 2x2 equalizer trained on pilots, removes the laser phas
 pilot-aided phase smoother, and sends one dual-polarization symbol every two cycles in shot-noise
 units to the east. It is one flat block on ASAP7 at 1.0 GHz with four SRAM macros.
 
-![Placement of run 16: cells coloured by unit, bit-slice registers in black, the four SRAMs in the north-east row](doc/layout.png)
+![Placement of run 21: cells coloured by unit, bit-slice registers in black, the four SRAMs in the north-east row](doc/layout.png)
 
-The checkout holds revision 2.0, which is not signed off yet. The last signed-off release is
-release 1.2, commit e66d743 (below). Revision 2.0 folds release 1.2's LMS hold (`CTRL.lms_hold`)
-into the RTL, model and bench, with its three flops on the scan chains, and gates the clock pins
-of the two pilot history SRAMs to cut power by at least 10% (a `power_mw` goal of 35.6 mW,
-signoff/goals_routed.toml). Its function, clock, outline and pins stay those of release 1.2, and
-a lock-step comparison with release 1.2's RTL at every port and edge runs in CI. Release 1.2's
-power breakdown and the plan are in runs/r13_power.rst and the specification (Power), and the
-plan's review in doc/design_review.rst (rows G1 to G11). The tree stage now buffers a gated
-SRAM clock pin and moves a register that the tree builder left on an inner tree net to a leaf.
-The figures below are release 1.2's until revision 2.0's release run is recorded.
+The design is signed off as release 2.0, commit 4fafd6e. Revision 2.0 folds release 1.2's LMS
+hold (`CTRL.lms_hold`) into the RTL, model and bench, with its three flops on the scan chains,
+and gates the clock pins of the two pilot history SRAMs. Its function, clock, outline and pins
+are those of release 1.2, and a lock-step comparison with release 1.2's RTL at every port and
+edge runs in CI. It draws 34.56 mW on the sign-off workload against release 1.2's 39.58 mW, 12.7%
+less, within the 35.6 mW goal. Run 21, one `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+from a clean checkout of 4fafd6e with build/ empty, gave `SIGNOFF PASS qrx_dsp: 29 passed`, every
+project check passed, and `signoff run --release` on the same build passed with 30 checks
+(runs/r13_power.rst). `signoff/pending` is empty. The commits after 4fafd6e change only
+documents, run records and runs/signoff.csv, which run 21 renewed. The release before it is
+release 1.2, commit e66d743.
 
 ## Targets and results
 
-Release figures come from run 16 (runs/runs.rst): a clean checkout of commit 7dcf172 (RTL of
-907953f), built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also wrote
-runs/signoff.csv. Run 19 repeated them hash for hash. Revision 1.2's come from run 19, the same
-command on a clean checkout of e66d743, which built the release and then the ECO
-(runs/r12_lms_hold_eco.rst). Runs 17 and 18 gave the same ECO layout and figures. Bench figures
-come from the same runs' benches on the RTL, the patched copy's for revision 1.2.
+Revision 2.0's figures come from run 21 (runs/runs.rst, runs/r13_power.rst): a clean checkout of
+commit 4fafd6e, built and judged by `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which also
+wrote runs/signoff.csv. Run 20, the first build of revision 2.0, gave the same stage hashes from
+the netlist to the final DEF. Release 1.2's come from run 19 (runs/r12_lms_hold_eco.rst), the ECO
+layout where the two differ, and its power from the release layout, to which the ECO adds only
+the hold's few cells. Bench figures come from the same runs' benches on the RTL.
 
-| Target | Limit | Release 1.1.1 (run 16) | Revision 1.2 (run 19) | Source |
+| Target | Limit | Release 1.2 (run 19) | Revision 2.0 (run 21) | Source |
 |---|---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +3.1 ps (SS func), +485.7 ps (SS shift) | +3.0 ps (SS func), +480.2 ps (SS shift) | sign-off |
-| Hold | met at every corner | +26.3 ps SS, +14.7 ps TT, +9.5 ps FF | +26.2 ps SS, +14.7 ps TT, +9.5 ps FF | sign-off |
-| Clock-pin slew | 60 ps at TT | 52.9 ps | 52.9 ps | sign-off |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.5 ps at the worst corner | 30.5 ps | sign-off |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +3.0 ps (SS func), +480.2 ps (SS shift) | +8.1 ps (SS func), +483.3 ps (SS shift) | sign-off |
+| Hold | met at every corner | +26.2 ps SS, +14.7 ps TT, +9.5 ps FF | +25.9 ps SS, +17.8 ps TT, +2.6 ps FF | sign-off |
+| Power | at most 35.6 mW, 10% below release 1.2, typical corner, the run named workload, 3 mW per SRAM | 39.58 mW | 34.56 mW | sign-off power and goals |
+| Clock-pin slew | 60 ps at TT | 52.9 ps | 42.6 ps | sign-off |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 30.5 ps at the worst corner | 27.4 ps | sign-off |
 | Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | bench workload |
 | West-to-east latency | constant, at most 504 cycles | 502 in every run | 502 in every run | bench |
-| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | 8 from a strobe sample | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,446 synthesized, EQ_TAPS = 1, and 544 spare cells | 57,375 synthesized from the patched RTL; the layout keeps the release's cells, 30 spares used | sign-off size and frozen |
-| ECO | no cell added, removed, resized or moved | | 0, 0, 0, 0; 56 nets routed again | sign-off goals and frozen |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.66% at the start (spares and taps included), 61.2% routed | the same outline, 61.2% | sign-off placement and goals, make checks |
-| SLVT share | at most 25% of cells | 0% | 0% | make checks |
-| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0, no register of the sliced units without a slot | the same | make checks |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 5 x 1020, 2 x 1021 and 534 flops, every chain shifts clean | the same chains, no used spare on a chain | make checks |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.6 mW | 2.09% at 39.6 mW | sign-off |
+| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample | 8 from a strobe sample, 9 from a midpoint sample | bench workload, model unit test |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,446 synthesized, and 544 spare cells, 30 of them used by the ECO | 57,379 synthesized, EQ_TAPS = 1, and 544 spare cells | sign-off size |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.66% at the start (spares and taps included), 61.2% routed | the same outline, 54.61% at the start, 61.0% routed | sign-off placement and goals, make checks |
+| SLVT share | at most 25% of cells | 0% | 0% (RVT 92.4%, LVT 7.6% of 62,540 cells) | make checks |
+| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0, no register of the sliced units without a slot | the same, 2,198 registers, largest offset 0 | make checks |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 5 x 1020, 2 x 1021 and 534 flops, the hold's three flops off the chains | 4 x 1020, 3 x 1021 and 536 flops, every chain shifts clean | make checks |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.09% (14.6 mV) at 39.6 mW | 2.08% (14.5 mV) at 34.6 mW | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | 0 DRC, LVS clean, 0 router violations | sign-off |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.8%; 93.3% and 80% | 100% and 99.8%; 93.3% and 80% | sign-off |
-| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance; hand-off SDC equal slack to the constraints | the same, against views/lms_hold/ | sign-off rebuilt, make views-check |
+| Pins | names, layers and positions of release 1.2 | | the abstract is release 1.2's byte for byte, 236 pins equal (tools/lef_pins.py) | views/README.rst |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance; hand-off SDC equal slack to the constraints | the same | sign-off rebuilt, make views-check |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
+
+## Release 2.0
+
+Revision 2.0 has the LMS hold in the RTL and gates the clock pin of each pilot history SRAM.
+Release 1.2's power was split by kind and unit first (runs/r13_power.rst, `make
+power-breakdown`). Besides the 3 mW per SRAM that sign-off adds, the SRAMs' own models drew
+11.31 mW, nearly all of it 1.345 pJ at each clock edge whether the SRAM was enabled or not. The
+symbol buffer's SRAMs are enabled at 97% of the edges, but the pilot history's only at 3.0%, so
+the plan (specification, Power) gates those two clock pins and nothing else. The equalizer's
+multipliers, the largest logic share, would have needed operand holds on paths with 3 ps of
+slack (review row G1). The plan's review (rows G6 to G11) found that the tree builder leaves a
+single-sink gated net unbuffered and the gated SRAM's clock point unset, so the tree stage now
+buffers such a pin and balances its gate like the other gated branches.
+
+| Power (mW, sign-off, typical corner, workload) | Release 1.2 (run 19) | Revision 2.0 (run 21) |
+|---|---|---|
+| power_mw | 39.57 | 34.56 |
+| internal | 20.86 | 15.89 |
+| switching | 6.18 | 6.14 |
+| leakage | 0.53 | 0.53 |
+| clock group | 3.81 | 4.03 |
+| sequential group | 4.19 | 4.19 |
+| combinational group | 8.27 | 8.22 |
+| macro group (with 12.00 added for the SRAMs) | 23.31 | 18.11 |
+
+| By kind, then by unit with the clock tree apart (mW, tools/power_breakdown.py, without the 12.00 added) | Release 1.2 (run 19) | Revision 2.0 (run 21) |
+|---|---|---|
+| SRAM models, pins | 10.79 | 5.60 |
+| SRAM models, leakage | 0.52 | 0.52 |
+| clock tree buffers | 3.75 | 3.98 |
+| register clock pins | 2.55 | 2.55 |
+| registers, besides the clock pin | 1.64 | 1.64 |
+| clock gates | 0.05 | 0.05 |
+| logic | 8.27 | 8.22 |
+| u_symbol_buffer | 5.97 | 5.97 |
+| u_pilot_history | 5.70 | 0.50 |
+| u_pol_equalizer | 4.52 | 4.47 |
+| u_freq_derotator | 2.51 | 2.48 |
+| u_phase_derotator | 1.38 | 1.38 |
+| u_timing_recovery | 1.13 | 1.13 |
+| u_snu_scaler | 0.86 | 0.86 |
+| other units and ports | 1.76 | 1.78 |
+
+The clock tree draws 0.23 mW more. It now holds five root buffers in front of each new gate and
+a buffer at each gated SRAM pin, and its other branches follow the new placement. Setup at SS is +8.1 ps (+3.0 in release 1.2). Hold at FF is
++2.6 ps (+9.5), and its worst path now ends at a gated SRAM's address pin, which has a 50 ps
+hold time. The gate path report (`make gate-paths`) lists the worst paths across gates before
+and after.
+
+Run 21 is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of 4fafd6e with
+build/ an empty cache folder, and the checkout stayed at that commit until the run had ended (1
+hour 42 minutes). Its stage hashes equal run 20's, from 1_synth.v 18c0e2742d1c to 6_final.def
+17768f104018, and its views equal the committed ones. It gave `SIGNOFF PASS qrx_dsp: 29 passed`,
+and every project check passed: scan shift, the four-state reset on the RTL and on the netlist,
+slices, SLVT share, floorplan figures, the port clock, the lock-step comparison and its
+reference. Then `signoff run signoff/qrx_dsp.toml --release` on the same build gave `SIGNOFF
+PASS qrx_dsp: 30 passed`, nothing open, `record` included.
 
 ## Release 1.2
 
@@ -219,26 +278,40 @@ design and bench in CI (coverage 100% and 99.8%, mutants 93.3% and 80% on the co
 1.2's ECO stage, views, mask-layer report and sign-off configuration, and release 1.2 (run 19,
 one `make signoff` of commit e66d743: SIGNOFF PASS for the release and the ECO, and `--release`
 passes on both); the project's checks with the list of used spares (review row
-B11); the four-state reset simulation on a netlist (`check-reset_x_netlist`).
+B11); the four-state reset simulation on a netlist (`check-reset_x_netlist`); revision 2.0: the
+LMS hold in the RTL with its flops on the scan chains, the power breakdown of release 1.2, the
+pilot history SRAM clock gates planned from it and reviewed (rows G1 to G11), the lock-step
+comparison with release 1.2's RTL in CI and `make checks`, the gated SRAM pins buffered and
+balanced in the tree stage, a register left on an inner tree net moved to a leaf, the power goal
+(34.56 mW against 35.6 mW) and the release run of commit 4fafd6e (run 21).
 
 Open:
 
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
+* Hold at FF is +2.6 ps on revision 2.0's layout (+9.5 ps in release 1.2), and its worst paths
+  end at the gated pilot history SRAMs' address and write-data pins, whose hold time is 50 ps.
+  It is met at every corner, but with less margin than before (runs/r13_power.rst).
+* The lock-step comparison is a two-state simulation with `scan_en` at 0, so it sees no unknown
+  value and no shift. The four-state reset simulation and the scan shift check cover those in
+  part. It compares with release 1.2's RTL, not its netlist.
+* Of the ECO scripts kept for a later metal-only ECO, eco/hold.tcl (release 1.2's hold fix,
+  renamed and made general) has not run since, and a later ECO needs its own wiring script.
 * The ECO router's third pass stops with DRT-1231 on an untouched flop's scan input, so each
   routing round runs two passes and leaves the rest to the round check; three rounds at most.
 * On the 163 clock nets that carry a non-default rule, the detailed router's write-back drops the
-  TAPER mark at their pins when the ECO routes. Their shapes do not change (every held net's
-  shapes are compared before and after), and sign-off's `nets_rerouted` reads 187 against the 56
-  nets that the ECO routes. The ECO router also reads these wires without the mark, so it reports
+  TAPER mark at their pins when the metal-only ECO stage routes (seen in release 1.2's ECO). Their
+  shapes do not change (every held net's shapes are compared before and after), and sign-off's
+  `nets_rerouted` read 187 against the 56 nets that release 1.2's ECO routed. The ECO router also reads these wires without the mark, so it reports
   544 spacing markers at their pins, where it checks the rule's double spacing on the tapered wire
   (tools/router_marks.py, runs/r12_lms_hold_eco.rst). Neither the round check nor sign-off finds
   them, and the DRC deck judged only the windows that it sampled.
 * The release's ECO router (flow/scripts/eco_route.py, the repair stage of `make final`) holds the
   untouched nets as special wiring, against which the detailed router skips some rules. The round
   check catches violations between a rerouted and a held net, and the sign-off routing check and
-  DRC have the last word. Revision 1.2's ECO uses its own router (eco/route.py) for that reason.
+  DRC have the last word. The metal-only ECO stage uses its own router (eco/route.py) for that
+  reason.
 
 ## What is where
 
@@ -299,8 +372,8 @@ signoff/goals_placed.toml in place of signoff/goals_routed.toml, which holds the
 | make signoff | everything from a clean checkout, then the views check, the sign-off run and the checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 
 build/ is a scratch folder. It may be a link to a cache folder outside the checkout. `make signoff
-NUM_CORES=8` took 3 hours 14 minutes from an empty build/ in run 19: the release's GDS came after
-62 minutes and its sign-off run ended after 93, the ECO's GDS came after 155 (two routing rounds of
-about 20 minutes each), and its sign-off run and checks took the rest. Detailed routing, the
-largest stage, needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly
+NUM_CORES=8` took 1 hour 42 minutes from an empty build/ in run 21: the GDS came after 64
+minutes (detailed routing took 39 of them), the sign-off run ended after 92, and the checks, the
+power breakdown and the gate path report took the rest. Detailed routing, the largest stage,
+needs about 20 GB. Keep NUM_CORES at 8 to repeat the committed layout and views exactly
 (Release 1.1.1 says on which machines that has been seen).
