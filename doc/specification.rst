@@ -1000,7 +1000,7 @@ other gated branches are (see Clocking): the macro's clock pin counts as its gat
 root buffers in front of the gate bring it to within a buffer delay (about 25 ps) of the register
 tree's mean at SS. The
 paths into the macro keep several hundred picoseconds of setup slack. The estimate for revision
-2.0 is 34.4 mW.
+2.0 was 34.4 mW, and sign-off measured 34.56 mW on its layout (run 21).
 
 Two larger shares were left alone. The symbol buffer's macros are busy at nearly every edge, and
 the equalizer's multipliers could be held between symbols only with operand registers under
@@ -1013,6 +1013,7 @@ Revisions
 Revision 1.1 is the design of releases 1.1 and 1.1.1. Revision 1.2, the design of release 1.2,
 adds the LMS hold (``CTRL.lms_hold``), made in the metal layers of release 1.1.1's layout from
 spare cells, with its three flops off the scan chains. Revision 2.0 has the same function at the
-ports and registers as revision 1.2, with the hold in the RTL and its flops on the chains. In
+ports and registers as revision 1.2, with the hold in the RTL and its flops on the chains, and
+each pilot history SRAM's clock pin behind a gate of its own (see Power). In
 revision 1.1, bit 2 of ``CTRL`` is unused, every valid pilot updates the coefficients, and every
 flop but the reset synchronizers and the spare flops is on a scan chain.
