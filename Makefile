@@ -24,6 +24,25 @@ power-breakdown:
 	openroad -no_splash -exit -python tools/power_breakdown.py $(POWER_RUN) build/power/clock_pins.tsv > build/power/breakdown.md
 	cat build/power/breakdown.md
 
+# setup endpoints of a routed layout under another SDC, by unit and path group (runs/r14_grade_measure.rst)
+PROFILE_ODB  ?= $(FLOW_BUILD)/6_final.odb
+PROFILE_SPEF ?= build/signoff/qrx_dsp/parasitics/SS.spef
+PROFILE_FAST_SPEF ?= build/signoff/qrx_dsp/parasitics/FF.spef
+PROFILE_SDC  ?= $(SDC_FUNC)
+# endpoints listed up to this setup slack
+PROFILE_LIMIT_PS ?= 100
+PROFILE_OUT  ?= build/profile
+.PHONY: slack-profile
+slack-profile:
+	@mkdir -p $(PROFILE_OUT)
+	IN_ODB=$(PROFILE_ODB) IN_SPEF=$(PROFILE_SPEF) MODE_SDC=$(PROFILE_SDC) OUT_TSV=$(PROFILE_OUT)/endpoints.tsv CORNERS=ss \
+	  SLACK_LIMIT_PS=$(PROFILE_LIMIT_PS) $(OPENROAD) tools/slack_profile.tcl > $(PROFILE_OUT)/slack_profile.log 2>&1
+	IN_ODB=$(PROFILE_ODB) IN_SPEF=$(PROFILE_FAST_SPEF) MODE_SDC=$(PROFILE_SDC) CORNERS=ff HOLD_ONLY=1 \
+	  $(OPENROAD) tools/slack_profile.tcl > $(PROFILE_OUT)/hold_ff.log 2>&1
+	python3 tools/slack_profile.py $(PROFILE_OUT)/endpoints.tsv > $(PROFILE_OUT)/slack_profile.md
+	grep -A30 hold_wns_ps $(PROFILE_OUT)/hold_ff.log >> $(PROFILE_OUT)/slack_profile.md
+	cat $(PROFILE_OUT)/slack_profile.md
+
 # whole sign-off: every stage to GDS and the views, then the sign-off command and the project's
 # checks, then the power breakdown and the paths across clock gates
 # SIGNOFF_FLAGS = --record renews runs/signoff.csv from this run.
