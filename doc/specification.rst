@@ -1007,6 +1007,84 @@ the equalizer's multipliers could be held between symbols only with operand regi
 gates, which costs 35 to 55 ps on paths that have about 3 ps of slack.
 
 
+Speed grades
+============
+
+The block is built in two speed grades from the same RTL, into the same outline and with the same
+pins, so that either drops into the same place on the chip. The 1.0 GHz part is release 2.0's
+layout. The 1.1 GHz grade pairs the block with a 1.1 GS/s ADC and runs at 550 MBaud. Its function
+is the 1.0 GHz part's at every port and host-visible register, cycle for cycle: latency 502
+cycles, timing loop 8 cycles and 0.5 symbols a cycle. Only the clock and the layout differ.
+
+=================== =============================== ================================
+Figure              1.0 GHz part                    1.1 GHz grade
+=================== =============================== ================================
+clk period          1.000 ns                        0.909 ns
+pclk, shift         10 ns                           10 ns
+ADC inputs          400 ps outside, 570 ps inside   400 ps outside, 479 ps inside
+``pi_code``         450 ps outside, 520 ps inside   450 ps outside, 429 ps inside
+symbol port         550 ps outside, 420 ps inside   550 ps outside, 329 ps inside
+each SRAM           3.0 mW                          3.3 mW
+power               at most 35.6 mW                 at most 40.0 mW
+=================== =============================== ================================
+
+The inside figures are what is left of the period after the outside delay and the 30 ps setup
+uncertainty. The budgets outside stay the same in ns, so the chip's ADC and symbol interfaces
+need no change. Inside, the symbol port keeps the least, so no hold buffer goes on its launch
+paths. Timing is met at SS (0.63 V, 100 C) with 5% OCV and hold also at FF, as in the 1.0 GHz
+part.
+
+Timing of the 1.0 GHz layout at 0.909 ns
+----------------------------------------
+
+Release 2.0's routed layout misses 0.909 ns by 82.9 ps at 831 endpoints (run 14). Every failing
+path is logic between registers, or into a clock gate's enable, mostly in the complex multipliers
+of the equalizer and the two derotators and in the shot-noise scaler. Cells give 97% of their
+delay, and four in five cells on them are RVT. No port, SRAM or crossing path fails.
+
+Threshold voltages
+------------------
+
+The speed is bought with threshold flavours, not with a new floorplan. The grade's build has its
+own flavour list and mapping target, so the 1.0 GHz build is unchanged:
+
+* Synthesis maps for 560 ps of logic between flops instead of 650, with RVT and LVT cells.
+* SLVT joins the list for the grade, but stays unused until the clock tree is built. From then
+  on, setup repair may swap a cell on a failing path to SLVT or size it up. At most 25% of the
+  cells may be SLVT.
+* Flops stay RVT. They are scan flops, which no repair step may resize, so their clock-to-Q and
+  hold times are the 1.0 GHz part's, and the grade pays no hold margin for faster flops.
+* Clock buffers stay LVT, and tie cells, taps, fill and spares RVT.
+
+Faster cells shorten short paths too. Hold at FF is +2.6 ps at the gated pilot history SRAMs'
+address pins in release 2.0, and the same hold repair must keep it met.
+
+Clock and port registers
+------------------------
+
+The clock tree is built as in the 1.0 GHz part. The port registers must stay within 5% of the
+period (45 ps) of the mean clk arrival at every corner, and that mean must stay within 10 ps of
+release 2.0's (355.7 ps at SS and 202.2 ps at FF, run 21), because the chip counts the port
+budgets from it. The project's port clock check reports both. Useful skew, where it is used, goes
+only on internal paths, never on the port registers' clocks.
+
+Power estimate
+--------------
+
+Release 2.0 draws 34.56 mW (run 21), of which 12.00 mW is the 3 mW added for each SRAM and
+0.53 mW leakage. Nearly all the rest switches once a clk cycle, so it grows with the clock, from
+22.0 to 24.2 mW. With the leakage and 13.2 mW for the SRAMs at 3.3 mW each, that gives about
+38.0 mW before the faster cells. LVT and SLVT cells draw a little more internal power and several times the leakage
+of RVT, so we expect 38 to 39 mW against the 40.0 mW goal.
+
+Crossings at 11:1
+-----------------
+
+With clk at 1.1 GHz and pclk at 100 MHz, pclk is eleven clk periods, not ten, so every crossing
+figure that counts clk edges changes. They are stated with the other crossing figures (see
+Resets). The testbench runs the grade's vector sets at clk 0.910 ns and pclk 10.01 ns, so that
+every edge falls on a whole picosecond and pclk is never faster than its constraint.
+
 Revisions
 =========
 
