@@ -334,18 +334,18 @@ class ClkDatapath:
 
 
 class QrxModel:
-    """qrx_dsp at its ports, as the testbench clocks it. clk rising edge n falls at
-    (n + 0.5) P and pclk rising edge j at (10 j + 0.75) P, so pclk edge j comes a quarter
-    period after clk edge 10 j. Each edge captures the inputs driven at the falling edge before
-    it, and a synchronizer flop samples the other domain as it stands after that domain's last
-    edge."""
+    """qrx_dsp at its ports, as the testbench clocks it. With pclk_ratio R, clk rising edge n
+    falls at (n + 0.5) P and pclk rising edge j at (R j + 0.75) P, so pclk edge j comes a
+    quarter period after clk edge R j. Each edge captures the inputs driven at the falling edge
+    before it, and a synchronizer flop samples the other domain as it stands after that domain's
+    last edge. The 1.0 GHz part runs at R = 10 and the 1.1 GHz grade at R = 11."""
 
-    PCLK_RATIO = 10
     CLK_FIRST_EDGE = 0.5
     PCLK_FIRST_EDGE = 0.75
 
-    def __init__(self, eq_taps=2):
+    def __init__(self, eq_taps=2, pclk_ratio=10):
         self.eq_taps = eq_taps
+        self.pclk_ratio = pclk_ratio
         self.clk_reset = ResetSync()
         self.pclk_reset = ResetSync()
         self.cfg_sync = CfgSync(eq_taps)
@@ -362,7 +362,7 @@ class QrxModel:
         self.clk_edge(*clk_inputs)
         next_clk = self.clk_edges + self.CLK_FIRST_EDGE
         taken = 0
-        while self.PCLK_RATIO * self.pclk_edges + self.PCLK_FIRST_EDGE < next_clk:
+        while self.pclk_ratio * self.pclk_edges + self.PCLK_FIRST_EDGE < next_clk:
             self.pclk_edge(*pclk_inputs)
             taken += 1
         return taken
