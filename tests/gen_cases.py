@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generates tests/cases/NAME.clk.hex, NAME.pclk.hex and NAME.len for every bench run of qrx_dsp
-from the reference model in model/ and the channel in tests/channel.py."""
+from the reference model in model/ and the channel in tests/channel.py, at a pclk-to-clk ratio of
+10 (the 1.0 GHz part) or, into tests/cases/ratio_R/, at another ratio R."""
 
 import argparse
 import cmath
@@ -27,6 +28,9 @@ from channel import Channel, ChannelConfig  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
 
+# Ratios whose vector sets are kept, 10 in tests/cases and the others in tests/cases/ratio_R
+RATIOS = (10, 11)
+
 
 # The block's setting, which the default of EQ_TAPS in rtl/qrx_dsp.sv must equal
 EQ_TAPS = 1
@@ -43,6 +47,10 @@ ALIGN_STATE = 0x01C
 ALIGN_INDEX = 0x020
 COEF_BASE = 0x040
 HIST_BASE = 0x1000
+
+# Minimum length of rst_n. It covers the interpolator's 32 cycles and three pclk edges, which
+# take up to 33 clk cycles at 11:1, so it is the same at both ratios.
+CLK_RESET_MINIMUM = 40
 
 FREQ_LSB_HZ = 1e9 / 2 ** 24
 HOLD_LANES = (200, 200, 200, 200)
@@ -75,9 +83,12 @@ def align_state_word(state, offset):
 class Harness:
     """Drives the model line by line, plays the APB host and the ADC, and records the vectors."""
 
-    def __init__(self, name, channel_config=None):
+    def __init__(self, name, channel_config=None, ratio=10):
         self.name = name
-        self.model = QrxModel(EQ_TAPS)
+        self.ratio = ratio
+        self.model = QrxModel(EQ_TAPS, ratio)
+        # The refresh loads the transfer register at every third pclk edge
+        self.refresh = 3 * ratio
         self.clk_lines = []
         self.pclk_lines = []
         self.line = 0
@@ -143,11 +154,11 @@ class Harness:
     def pclk_reset(self, pclk_lines=4):
         """presetn low for pclk_lines pclk cycles, starting at the next pclk line."""
         self.snapshot()
-        self.run_until(lambda: self.line % 10 == 0)
-        self.presetn_low_until = self.line // 10 + pclk_lines
+        self.run_until(lambda: self.line % self.ratio == 0)
+        self.presetn_low_until = self.line // self.ratio + pclk_lines
         self.note("presetn low for %d pclk cycles" % pclk_lines)
 
-    def clk_reset(self, lines=40, quiet=False):
+    def clk_reset(self, lines=CLK_RESET_MINIMUM, quiet=False):
         self.snapshot()
         if not quiet:
             self.note("rst_n low for %d clk cycles" % lines)
@@ -187,7 +198,7 @@ class Harness:
     def add_gap(self, start, length):
         self.gaps.append((start, start + length))
 
-    # One clk line (and one pclk line every ten)
+    # One clk line (and one pclk line every ratio lines)
 
     def step(self):
         model = self.model
@@ -253,12 +264,12 @@ class Harness:
         chk = 1 if known else 0
         if self.apb_phase == "access" and pready:
             kind, address, value = self.apb_op
-            self.reads.append({"line": 10 * j, "kind": kind, "address": address,
+            self.reads.append({"line": self.ratio * j, "kind": kind, "address": address,
                                "data": prdata if kind == "read" else value,
                                "error": pslverr, "tag": value if kind == "read" else None,
                                "known": known})
             if kind == "write" and address in (CTRL, PILOT) and not pslverr:
-                self.last_start_write = 10 * j
+                self.last_start_write = self.ratio * j
             self.apb_phase = "idle"
 
         line = (chk << 95) | (self.presetn << 94) | (psel << 93) | (penable << 92) | (pwrite << 91)
@@ -270,7 +281,7 @@ class Harness:
     def finish(self, lines=None):
         if lines is not None:
             self.run_until(lambda: self.line >= lines)
-        while self.line % 10:
+        while self.line % self.ratio:
             self.step()
         self.snapshot()
         self._alignment_segments()
@@ -406,11 +417,10 @@ SNU_DEFAULT = 1365       # 1/256 shot-noise unit per LSB with 12 ADC LSB of shot
 
 
 def bring_up(h, writes):
-    """Both resets from line 0 (rst_n for 50 clk cycles, presetn for 5 pclk cycles), then the
-    host writes the settings."""
+    """Both resets from line 0 for 5 pclk cycles, then the host writes the settings."""
     h.presetn_low_until = 5
     h.rst_n = 0
-    h.run(50)
+    h.run(5 * h.ratio)
     h.rst_n = 1
     for address, data in writes:
         h.apb_write(address, data)
@@ -427,10 +437,10 @@ def configure(offset, seed=0xACE1, loop=LOOP_DEFAULT, amplitude=1024, snu=SNU_DE
     return writes
 
 
-def run_workload():
+def run_workload(ratio=10):
     config = ChannelConfig(seed=101, freq_offset_hz=120e3, linewidth_hz=2e3, timing_offset=0.53,
                            pol_angle=0.15, pol_phase=0.3)
-    h = Harness("workload", config)
+    h = Harness("workload", config, ratio)
     bring_up(h, configure(offset=24, seed=0x3C5A))
     # The first sample after the hold is slot 20's strobe, which moves the Gardner error at once
     h.start_traffic(offset=24, seed=0x3C5A, hold=41)
@@ -439,9 +449,9 @@ def run_workload():
     return h
 
 
-def run_gaps():
+def run_gaps(ratio=10):
     config = ChannelConfig(seed=202, freq_offset_hz=-80e3, linewidth_hz=2e3, timing_offset=0.55)
-    h = Harness("gaps", config)
+    h = Harness("gaps", config, ratio)
     bring_up(h, configure(offset=3, seed=0x1234))
     start = h.start_traffic(offset=3, seed=0x1234)
 
@@ -466,9 +476,9 @@ def run_gaps():
     return h
 
 
-def run_offset():
+def run_offset(ratio=10):
     config = ChannelConfig(seed=303, freq_offset_hz=60e3, linewidth_hz=2e3, timing_offset=0.51)
-    h = Harness("offset", config)
+    h = Harness("offset", config, ratio)
     bring_up(h, configure(offset=21, seed=0xBEEF))
     h.start_traffic(offset=21, seed=0xBEEF)
     h.run(9300)
@@ -501,10 +511,10 @@ def run_offset():
     return h
 
 
-def run_saturate():
+def run_saturate(ratio=10):
     config = ChannelConfig(seed=404, pilot_amplitude=256, data_sigma=150.0, shot_sigma=40.0,
                            gain=3.0, freq_offset_hz=1.5e6, timing_offset=0.5)
-    h = Harness("saturate", config)
+    h = Harness("saturate", config, ratio)
     coefficients = [(0, 0, 2047, -500), (1, 0, -2048, 300), (2, 0, 2047, -2048),
                     (3, 0, 2047, 0)]
     bring_up(h, configure(offset=2, seed=0xFFFF, loop=loop_word(0, 0, 0), amplitude=4095,
@@ -515,12 +525,12 @@ def run_saturate():
     return h
 
 
-def run_rails():
+def run_rails(ratio=10):
     drift = 1 / 8000.0
     schedule = ((0, drift), (6000, 0.0), (7500, -drift), (19900, 0.0), (21400, drift),
                 (27800, 0.0))
     config = ChannelConfig(seed=505, data_sigma=80.0, timing_offset=0.5)
-    h = Harness("rails", config)
+    h = Harness("rails", config, ratio)
     bring_up(h, configure(offset=0))
     start = h.start_traffic(offset=0)
     h.channel.drift_from(start, schedule)
@@ -553,11 +563,11 @@ def run_rails():
     return h
 
 
-def run_apb_map():
-    h = Harness("apb_map")
+def run_apb_map(ratio=10):
+    h = Harness("apb_map", ratio=ratio)
     h.presetn_low_until = 5
     h.rst_n = 0
-    h.run(50)
+    h.run(5 * h.ratio)
     h.rst_n = 1
 
     # Reset values, from the first cycle after presetn has been released
@@ -632,9 +642,9 @@ def run_apb_map():
     return h
 
 
-def run_history_sweep():
+def run_history_sweep(ratio=10):
     config = ChannelConfig(seed=707, freq_offset_hz=90e3, linewidth_hz=2e3, timing_offset=0.52)
-    h = Harness("history_sweep", config)
+    h = Harness("history_sweep", config, ratio)
     bring_up(h, configure(offset=0, seed=0x7777))
     start = h.start_traffic(offset=0, seed=0x7777)
     h.run_until(lambda: h.line >= start + 64 * 256 + 200)
@@ -649,7 +659,7 @@ def run_history_sweep():
     # A clk-only reset while a history read waits
     h.apb_read(hist_address(0, 17, 0), ("entry", 0, 17))
     h.run_until(lambda: h.apb_phase == "access")
-    h.clk_reset(40)
+    h.clk_reset()
     h.stop_traffic()
     h.apb_drain()
     h.run(100)
@@ -662,9 +672,9 @@ def run_history_sweep():
     return h
 
 
-def run_reset_clk():
+def run_reset_clk(ratio=10):
     config = ChannelConfig(seed=808, freq_offset_hz=-150e3, linewidth_hz=2e3, timing_offset=0.54)
-    h = Harness("reset_clk", config)
+    h = Harness("reset_clk", config, ratio)
     bring_up(h, configure(offset=12, seed=0x2468))
     h.start_traffic(offset=12, seed=0x2468)
     h.run(4001)
@@ -672,7 +682,7 @@ def run_reset_clk():
     # rst_n low for the minimum length in mid-traffic; the host reads across it
     h.apb_read(STATUS)
     h.apb_read(hist_address(1, 30, 0))
-    h.clk_reset(40)
+    h.clk_reset()
     release = h.line
     h.stop_traffic()
     for _ in range(6):
@@ -686,13 +696,14 @@ def run_reset_clk():
     h.run(3000)
     clear_on_valid_samples(h, offset=12, seed=0x2468)
     h.run(1500)
+
     h.finish()
     return h
 
 
-def run_reset_pclk():
+def run_reset_pclk(ratio=10):
     config = ChannelConfig(seed=909, freq_offset_hz=40e3, linewidth_hz=2e3, timing_offset=0.47)
-    h = Harness("reset_pclk", config)
+    h = Harness("reset_pclk", config, ratio)
     bring_up(h, configure(offset=30, seed=0x0F0F))
     h.start_traffic(offset=30, seed=0x0F0F)
     h.run(4003)
@@ -713,18 +724,18 @@ def run_reset_pclk():
     return h
 
 
-def run_reset_both():
+def run_reset_both(ratio=10):
     config = ChannelConfig(seed=1010, freq_offset_hz=70e3, linewidth_hz=2e3, timing_offset=0.5)
-    h = Harness("reset_both", config)
+    h = Harness("reset_both", config, ratio)
     bring_up(h, configure(offset=7, seed=0x5555))
     h.start_traffic(offset=7, seed=0x5555)
     h.run(3000)
 
     # Both resets together at their minimum lengths
-    h.run_until(lambda: h.line % 10 == 9)
+    h.run_until(lambda: h.line % h.ratio == h.ratio - 1)
     h.note("rst_n and presetn low together")
-    h.presetn_low_until = (h.line + 1) // 10 + 4
-    h.clk_reset(41)
+    h.presetn_low_until = (h.line + 1) // h.ratio + 4
+    h.clk_reset(CLK_RESET_MINIMUM + 1)
     h.stop_traffic()
     for address, data in configure(offset=7, seed=0x5555):
         h.apb_write(address, data)
@@ -740,14 +751,15 @@ def run_reset_both():
             toggles.append(h.line)
             last = cfg.req
     period = toggles[2] - toggles[1]
-    h.note("settings refresh period %d clk cycles, rst_n low for 40 cycles %d times, "
-           "0 to %d cycles after a request toggle" % (period, period, period - 1))
+    h.note("settings refresh period %d clk cycles, rst_n low for %d cycles %d times, "
+           "0 to %d cycles after a request toggle"
+           % (period, CLK_RESET_MINIMUM, period, period - 1))
     scale = 1000
     for delay in range(period):
         last = cfg.req
         h.run_until(lambda: cfg.req != last)
         h.run(delay)
-        h.clk_reset(40, quiet=True)
+        h.clk_reset(quiet=True)
         scale += 7
         h.apb_write(SNU_SCALE, scale)
         h.run(60)
@@ -760,10 +772,10 @@ def run_reset_both():
     return h
 
 
-def run_freq():
+def run_freq(ratio=10):
     coarse = int(round(2.0e6 / FREQ_LSB_HZ))
     config = ChannelConfig(seed=1111, freq_offset_hz=2.27e6, linewidth_hz=1e3, timing_offset=0.53)
-    h = Harness("freq", config)
+    h = Harness("freq", config, ratio)
     bring_up(h, configure(offset=16, seed=0xC0DE, coarse=coarse))
     h.start_traffic(offset=16, seed=0xC0DE)
     h.run(14000)
@@ -774,10 +786,10 @@ def run_freq():
     return h
 
 
-def run_polswap():
+def run_polswap(ratio=10):
     config = ChannelConfig(seed=1212, freq_offset_hz=-60e3, linewidth_hz=2e3, timing_offset=0.56,
                            pol_angle=math.pi / 2 + 0.08, pol_phase=0.1)
-    h = Harness("polswap", config)
+    h = Harness("polswap", config, ratio)
     # The inverse of a 90 degree rotation: both outputs then carry a common carrier phase, which
     # the joint-phase LMS reference needs
     coefficients = [(0, 0, 0, 0), (1, 0, 1024, 0), (2, 0, -1024, 0), (3, 0, 0, 0)]
@@ -812,7 +824,7 @@ def align(h, state, offset, index):
     h.apb_write(ALIGN_STATE, align_state_word(state, offset))
     h.apb_write(ALIGN_INDEX, index & 255)
     h.apb_drain()
-    h.run(60)
+    h.run(6 * h.ratio)
     return h.read_status()
 
 
@@ -830,8 +842,9 @@ def placed_command(h, offset, distance=None, window=None, state=None, index=None
     """Issues ALIGN_STATE (when state, a function of the index, is given) and ALIGN_INDEX so
     that the command is taken at a load edge e whose slot k_e gives D = distance for the
     offset, or lies in window = (first, last) slot with the given index. Returns (index, k_e,
-    e) with the index as a full pilot count. The settings refresh has a period of exactly 30 cycles, so writes issued
-    30 cycles later are taken 30 cycles later, whatever their values."""
+    e) with the index as a full pilot count. The settings refresh has a period of exactly three
+    pclk cycles, so writes issued one period later are taken one period later, whatever their
+    values."""
     def issue(target, index):
         if state is not None:
             target.apb_write(ALIGN_STATE, align_state_word(state(index), offset))
@@ -839,7 +852,7 @@ def placed_command(h, offset, distance=None, window=None, state=None, index=None
 
     s0 = h.model.datapath.s0
     first = index_load(h.probe(lambda trial: issue(trial, 0), 0))
-    for wait in range(0, 2000, 30):
+    for wait in range(0, 2000, h.refresh):
         slot = (first + wait - s0) >> 1
         if distance is not None and (slot + distance - offset) % 32 == 0:
             break
@@ -864,10 +877,10 @@ PILOT_MAGNITUDE = 400        # an equalized pilot reads about 843, data about 50
 STEADY_PHASE = 400           # 2^-12 turn between pilots of a correctly aligned pattern
 
 
-def run_align():
+def run_align(ratio=10):
     config = ChannelConfig(seed=1313, freq_offset_hz=150e3, linewidth_hz=2e3, timing_offset=0.52,
                            pol_angle=0.12, pol_phase=0.2)
-    h = Harness("align", config)
+    h = Harness("align", config, ratio)
     bring_up(h, configure(offset=0))
     slot0 = h.start_traffic(offset=0, realign=False)
 
@@ -934,17 +947,18 @@ def run_align():
     return h
 
 
-def run_align_passed():
+def run_align_passed(ratio=10):
     config = ChannelConfig(seed=1414, freq_offset_hz=-50e3, linewidth_hz=2e3, timing_offset=0.49)
     seed = 0x6B6B
-    h = Harness("align_passed", config)
+    h = Harness("align_passed", config, ratio)
     bring_up(h, configure(offset=13, seed=seed))
     h.start_traffic(offset=13, seed=seed)
     h.run(3500)
     datapath = h.model.datapath
 
+    # The levels reach STATUS through two pclk flops
     def status_after(load):
-        h.run_until(lambda: h.line >= load + 25)
+        h.run_until(lambda: h.line >= load + 2 * h.ratio + 5)
         return h.read_status() & 0x30
 
     # An index that has passed, and one 128 pilots ahead: both dropped
@@ -993,10 +1007,10 @@ def run_align_passed():
     return h
 
 
-def run_align_reset():
+def run_align_reset(ratio=10):
     config = ChannelConfig(seed=1515, freq_offset_hz=80e3, linewidth_hz=2e3, timing_offset=0.5)
     seed = 0x3D3D
-    h = Harness("align_reset", config)
+    h = Harness("align_reset", config, ratio)
     bring_up(h, configure(offset=6, seed=seed))
     h.start_traffic(offset=6, seed=seed)
     h.run(3000)
@@ -1020,12 +1034,12 @@ def run_align_reset():
     p, offset = receiver_pilot(h)
     h.apb_write(ALIGN_STATE, align_state_word(pattern_state(seed, p + 25), offset))
     h.apb_drain()
-    for wait in (0, 10, 20):
+    for wait in range(0, h.refresh, h.ratio):
         def pair(trial, wait=wait):
             trial.run(wait)
             trial.apb_write(ALIGN_INDEX, p + 15)
             trial.apb_write(ALIGN_INDEX, p + 25)
-        trial = h.probe(pair, 120 + wait)
+        trial = h.probe(pair, 4 * h.refresh + wait)
         count = (h.model.cfg_sync.shadow.align_count + 2) % 4
         command = trial.model.datapath.align_command
         if trial.model.cfg_sync.shadow.align_count == count \
@@ -1060,7 +1074,7 @@ def run_align_reset():
     # An armed command meets rst_n
     p, offset = receiver_pilot(h)
     assert align(h, 0x7777, 9, p + 60) & 0x30 == 0x10
-    h.clk_reset(40)
+    h.clk_reset()
     release = h.line
     h.stop_traffic()
     h.apb_drain()
@@ -1079,7 +1093,7 @@ def run_align_reset():
     h.clk_reset(10, quiet=True)
     assert h.model.cfg_sync.shadow.align_count == 0 != count
     h.apb_write(ALIGN_INDEX, (p + 40) & 255)
-    h.clk_reset(30, quiet=True)
+    h.clk_reset(CLK_RESET_MINIMUM - 10, quiet=True)
     assert not h.apb_queue and h.apb_phase == "idle"
     release = h.line
     h.stop_traffic()
@@ -1093,11 +1107,11 @@ def run_align_reset():
     return h
 
 
-def run_live():
+def run_live(ratio=10):
     config = ChannelConfig(seed=1616, freq_offset_hz=100e3, linewidth_hz=2e3, timing_offset=0.57,
                            pol_angle=0.1, pol_phase=0.2)
     coarse = int(round(100e3 / FREQ_LSB_HZ))
-    h = Harness("live", config)
+    h = Harness("live", config, ratio)
     bring_up(h, configure(offset=17, seed=0x4E4E))
     h.start_traffic(offset=17, seed=0x4E4E)
     h.run(4000)
@@ -1166,12 +1180,12 @@ def place_strobes(channel, first):
 
 
 def restart_on_valid_samples(h, offset, seed, reset=None):
-    """rst_n low for 40 cycles while adc_valid stays high across the release, so the datapath
+    """rst_n low for its minimum length while adc_valid stays high across the release, so the datapath
     starts again on the first sample after the settings arrive. reset(harness) may replace the
     plain reset, to add host accesses around it."""
     if reset is None:
         def reset(harness):
-            harness.clk_reset(40)
+            harness.clk_reset()
 
     # Settings arrive on a fixed phase of pclk, so slot 0 may fall on an odd line. The channel
     # then moves its symbols by one sample at the release to keep the strobes on the slots.
@@ -1263,11 +1277,11 @@ def write_control(h, control):
 
 def hold_at(h, control, edge):
     """Writes CTRL = control so that its hold reaches the shadows at the given edge, which must
-    be a load edge of the refresh (every 30 cycles)."""
+    be a load edge of the refresh (every three pclk cycles)."""
     hold = control >> 2 & 1
     first = hold_load(h.probe(lambda trial: trial.apb_write(CTRL, control), 0), hold)
     wait = edge - first
-    if wait < 0 or wait % 30:
+    if wait < 0 or wait % h.refresh:
         raise RuntimeError("%s: edge %d is not a load edge after %d" % (h.name, edge, first))
     h.run(wait)
     h.apb_write(CTRL, control)
@@ -1288,10 +1302,11 @@ def hold_on_decision(h, control):
     first = hold_load(h.probe(lambda trial: trial.apb_write(CTRL, control), 0), hold)
     offset = h.model.datapath.grid.offset
     pilot = (first - pilot_edge(h, offset)) // (2 * PILOT_SPACING)
-    for p in range(pilot, pilot + 16):
+    pilots = h.refresh // math.gcd(2 * PILOT_SPACING, h.refresh) + 1
+    for p in range(pilot, pilot + pilots):
         c = pilot_edge(h, PILOT_SPACING * p + offset)
         edge = c + LMS_SHIFT_EDGE
-        if edge >= first and (edge - first) % 30 == 0:
+        if edge >= first and (edge - first) % h.refresh == 0:
             hold_at(h, control, edge)
             return c
     raise RuntimeError("%s: no decision edge is a load edge" % h.name)
@@ -1325,7 +1340,7 @@ def command_on_decision(h, seed, control=None, lead=100):
     load = index_load(h.probe(lambda trial: issue(trial, 0), 0))
     slot = (load - datapath.s0) >> 1
     index = (slot + lead - offset) // PILOT_SPACING
-    while (pilot_edge(h, PILOT_SPACING * index + offset) + LMS_SHIFT_EDGE - load) % 30:
+    while (pilot_edge(h, PILOT_SPACING * index + offset) + LMS_SHIFT_EDGE - load) % h.refresh:
         index += 1
     fire = PILOT_SPACING * index + offset
     issue(h, index)
@@ -1344,11 +1359,11 @@ def command_on_decision(h, seed, control=None, lead=100):
     return c
 
 
-def run_lms_hold_edge():
+def run_lms_hold_edge(ratio=10):
     config = ChannelConfig(seed=1717, freq_offset_hz=110e3, linewidth_hz=2e3, timing_offset=0.52,
                            pol_angle=0.2, pol_phase=0.25)
     seed = 0x4D4D
-    h = Harness("lms_hold_edge", config)
+    h = Harness("lms_hold_edge", config, ratio)
     bring_up(h, configure(offset=9, seed=seed))
     h.start_traffic(offset=9, seed=seed, odd=True)
     h.run(64 * 150)
@@ -1379,12 +1394,12 @@ def run_lms_hold_edge():
     return h
 
 
-def run_lms_hold_start():
+def run_lms_hold_start(ratio=10):
     config = ChannelConfig(seed=1818, freq_offset_hz=-70e3, linewidth_hz=2e3, timing_offset=0.5,
                            pol_angle=0.25, pol_phase=0.2)
     seed = 0x2B2B
     coefficients = [(0, 0, 960, -50), (1, 0, 60, 30), (2, 0, -60, 30), (3, 0, 960, 50)]
-    h = Harness("lms_hold_start", config)
+    h = Harness("lms_hold_start", config, ratio)
     writes = configure(offset=4, seed=seed, coefficients=coefficients)
     writes[-1] = (CTRL, 5)
     bring_up(h, writes)
@@ -1452,11 +1467,11 @@ def refresh_toggle(h):
     h.run_until(lambda: cfg.req != last)
 
 
-def run_lms_hold_clk_reset():
+def run_lms_hold_clk_reset(ratio=10):
     config = ChannelConfig(seed=1919, freq_offset_hz=50e3, linewidth_hz=2e3, timing_offset=0.48,
                            pol_angle=0.2, pol_phase=0.3)
     seed = 0x6161
-    h = Harness("lms_hold_clk_reset", config)
+    h = Harness("lms_hold_clk_reset", config, ratio)
     bring_up(h, configure(offset=14, seed=seed))
     h.start_traffic(offset=14, seed=seed)
     h.run(64 * 60)
@@ -1470,7 +1485,7 @@ def run_lms_hold_clk_reset():
         harness.apb_read(STATUS)
         harness.apb_write(CTRL, 5)
         harness.apb_read(CTRL)
-        harness.run(30)
+        harness.run(CLK_RESET_MINIMUM - 10)
         harness.rst_n = 1
 
     write_control(h, 5)
@@ -1487,13 +1502,13 @@ def run_lms_hold_clk_reset():
 
     # The same with rst_n falling in each cycle of a settings refresh. Each restart runs long
     # enough for the symbols of its first adapted slots to leave the block.
-    h.note("rst_n with the hold set, 0 to 29 cycles after a refresh request")
-    for delay in range(30):
+    h.note("rst_n with the hold set, 0 to %d cycles after a refresh request" % (h.refresh - 1))
+    for delay in range(h.refresh):
         write_control(h, 5)
         refresh_toggle(h)
         h.run(delay)
         restart_on_valid_samples(h, offset=14, seed=seed,
-                                 reset=lambda harness: harness.clk_reset(40, quiet=True))
+                                 reset=lambda harness: harness.clk_reset(quiet=True))
         release = h.line
         h.apb_read(CTRL)
         while h.line < release + 720:
@@ -1508,7 +1523,7 @@ def run_lms_hold_clk_reset():
     return h
 
 
-def reset_with_write(h, delay, lines=40):
+def reset_with_write(h, delay, lines=CLK_RESET_MINIMUM):
     """rst_n low for lines cycles, with a CTRL write of run and the hold, then a CTRL read,
     issued delay cycles after rst_n falls."""
     for i in range(max(lines, delay + 1)):
@@ -1528,18 +1543,20 @@ def reset_edge_delays(h):
         trial.apb_drain()
         return trial.model.apb.lms_hold
 
-    # From 30 cycles into the reset the pclk side sees it, so a lost write is lost to the clear
-    first = next(delay for delay in range(30, 150, 10) if kept(delay))
-    if first == 30:
-        raise RuntimeError("%s: a write 30 cycles into the reset was kept" % h.name)
-    return first - 10, first
+    # From 3 pclk cycles into the reset the pclk side sees it, so a lost write is lost to the
+    # clear
+    ratio = h.ratio
+    first = next(delay for delay in range(3 * ratio, 15 * ratio, ratio) if kept(delay))
+    if first == 3 * ratio:
+        raise RuntimeError("%s: a write %d cycles into the reset was kept" % (h.name, first))
+    return first - ratio, first
 
 
-def run_lms_hold_in_reset():
+def run_lms_hold_in_reset(ratio=10):
     config = ChannelConfig(seed=2020, freq_offset_hz=-90e3, linewidth_hz=2e3, timing_offset=0.51,
                            pol_angle=0.15, pol_phase=0.35)
     seed = 0x7171
-    h = Harness("lms_hold_in_reset", config)
+    h = Harness("lms_hold_in_reset", config, ratio)
     bring_up(h, configure(offset=20, seed=seed))
     h.start_traffic(offset=20, seed=seed)
     h.run(64 * 40)
@@ -1591,10 +1608,10 @@ def run_lms_hold_in_reset():
     # Both resets together with the hold set
     write_control(h, 5)
     h.run(64 * 5)
-    h.run_until(lambda: h.line % 10 == 9)
+    h.run_until(lambda: h.line % h.ratio == h.ratio - 1)
     h.note("rst_n and presetn low together with the hold set")
-    h.presetn_low_until = (h.line + 1) // 10 + 4
-    h.clk_reset(41)
+    h.presetn_low_until = (h.line + 1) // h.ratio + 4
+    h.clk_reset(CLK_RESET_MINIMUM + 1)
     release = h.line
     h.stop_traffic()
     h.apb_read(CTRL)
@@ -1694,10 +1711,14 @@ def wrap24(value):
     return value - (1 << 24) if value >> 23 else value
 
 
-def generate(folder, names, quiet=False):
+def cases_folder(ratio):
+    return CASES if ratio == 10 else os.path.join(CASES, "ratio_%d" % ratio)
+
+
+def generate(folder, names, ratio, quiet=False):
     for name in names:
         began = time.time()
-        harness = RUNS[name]()
+        harness = RUNS[name](ratio)
         harness.write(folder)
         if not quiet:
             print(summarize(harness))
@@ -1707,33 +1728,45 @@ def generate(folder, names, quiet=False):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare with tests/cases")
+                        help="regenerate into a temporary folder and compare with the kept files")
+    parser.add_argument("--ratio", type=int,
+                        help="pclk-to-clk ratio (default 10; --check takes every kept ratio)")
     parser.add_argument("names", nargs="*", help="runs to generate (default: all)")
     arguments = parser.parse_args()
     names = arguments.names or list(RUNS)
     for name in names:
         if name not in RUNS:
             parser.error("unknown run %s" % name)
+    if arguments.ratio is not None and arguments.ratio < 4:
+        parser.error("the settings refresh needs a ratio of at least 4")
 
     if not arguments.check:
-        os.makedirs(CASES, exist_ok=True)
-        generate(CASES, names)
+        ratio = arguments.ratio or 10
+        folder = cases_folder(ratio)
+        os.makedirs(folder, exist_ok=True)
+        generate(folder, names, ratio)
         return 0
 
-    different = []
-    with tempfile.TemporaryDirectory() as folder:
-        generate(folder, names, quiet=True)
-        for name in names:
-            for suffix in (".clk.hex", ".pclk.hex", ".len"):
-                fresh = os.path.join(folder, name + suffix)
-                kept = os.path.join(CASES, name + suffix)
-                if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
-                    different.append(name + suffix)
-    if different:
-        print("tests/cases differs from the generator: %s" % " ".join(different))
-        return 1
-    print("tests/cases matches the generator (%d runs)" % len(names))
-    return 0
+    failed = False
+    ratios = RATIOS if arguments.ratio is None else (arguments.ratio,)
+    for ratio in ratios:
+        kept_folder = cases_folder(ratio)
+        shown = os.path.relpath(kept_folder, ROOT)
+        different = []
+        with tempfile.TemporaryDirectory() as folder:
+            generate(folder, names, ratio, quiet=True)
+            for name in names:
+                for suffix in (".clk.hex", ".pclk.hex", ".len"):
+                    fresh = os.path.join(folder, name + suffix)
+                    kept = os.path.join(kept_folder, name + suffix)
+                    if not os.path.exists(kept) or not filecmp.cmp(fresh, kept, shallow=False):
+                        different.append(name + suffix)
+        if different:
+            print("%s differs from the generator: %s" % (shown, " ".join(different)))
+            failed = True
+        else:
+            print("%s matches the generator (%d runs at %d:1)" % (shown, len(names), ratio))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
