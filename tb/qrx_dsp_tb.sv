@@ -101,6 +101,7 @@ module qrx_dsp_tb;
   logic [95:0] pclk_lines [MAX_PCLK_LINES];
   string test_name = "";
   real period = 1.0;
+  int ratio = 10;
   int clk_count = 0;
   int pclk_count = 0;
 
@@ -189,7 +190,7 @@ module qrx_dsp_tb;
 
   task automatic run_pclk();
     #(0.75 * period) pclk = 1'b1;
-    forever #(5.0 * period) pclk = ~pclk;
+    forever #(ratio / 2.0 * period) pclk = ~pclk;
   endtask
 
   // Vector files
@@ -200,6 +201,8 @@ module qrx_dsp_tb;
     int lines;
 
     base = {"tests/cases/", name};
+    if (ratio != 10)
+      base = $sformatf("tests/cases/ratio_%0d/%s", ratio, name);
     if (segments == MAX_SEGMENTS) begin
       $display("error: more than %0d vector sets in one run", MAX_SEGMENTS);
       setup_failed = 1'b1;
@@ -213,9 +216,10 @@ module qrx_dsp_tb;
     end
     scanned = $fscanf(file, "%d", lines);
     $fclose(file);
-    if (scanned != 1 || lines < 10 || lines % 10 != 0 || clk_count + lines > MAX_CLK_LINES) begin
-      $display("error: %s.len gives no line count that is a multiple of 10 between 10 and %0d",
-               base, MAX_CLK_LINES - clk_count);
+    if (scanned != 1 || lines < ratio || lines % ratio != 0 || clk_count + lines > MAX_CLK_LINES
+        || pclk_count + lines / ratio > MAX_PCLK_LINES) begin
+      $display("error: %s.len gives no line count that is a multiple of %0d between %0d and %0d",
+               base, ratio, ratio, MAX_CLK_LINES - clk_count);
       setup_failed = 1'b1;
       return;
     end
@@ -232,7 +236,7 @@ module qrx_dsp_tb;
         return;
       end
     end
-    for (int j = pclk_count; j < pclk_count + lines / 10; j++) begin
+    for (int j = pclk_count; j < pclk_count + lines / ratio; j++) begin
       if (pclk_lines[j][11:0] != 12'd0) begin
         $display("error: %s.pclk.hex has no valid line %0d", base, j - pclk_count);
         setup_failed = 1'b1;
@@ -240,7 +244,7 @@ module qrx_dsp_tb;
       end
     end
     clk_count += lines;
-    pclk_count += lines / 10;
+    pclk_count += lines / ratio;
   endfunction
 
   function automatic void load_vectors();
@@ -514,17 +518,17 @@ module qrx_dsp_tb;
       if (apb_paddr[12:2] == CTRL_WORD) begin
         if (apb_pwdata[0] && !run_written) begin
           armed = 1'b1;
-          arm_time = $realtime + 5.0 * period;
+          arm_time = $realtime + ratio / 2.0 * period;
         end
         if (!apb_pwdata[0])
           armed = 1'b0;
         run_written = apb_pwdata[0];
         parity_written = apb_pwdata[1];
-        settings_time = $realtime + 5.0 * period;
+        settings_time = $realtime + ratio / 2.0 * period;
       end
       if (apb_paddr[12:2] == PILOT_WORD) begin
         offset_written = apb_pwdata[4:0];
-        settings_time = $realtime + 5.0 * period;
+        settings_time = $realtime + ratio / 2.0 * period;
       end
       if (apb_paddr[12:2] == ALIGN_STATE_WORD)
         align_offsets[apb_pwdata[20:16]] = 1'b1;
@@ -591,9 +595,16 @@ module qrx_dsp_tb;
   bit loaded = 1'b0;
 
   initial begin
+    // The first +period_ns counts, so a run's own period wins over the one that sign-off
+    // appends at the end
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
-    if (!$value$plusargs("test=%s", test_name)) begin
+    if (!$value$plusargs("ratio=%d", ratio))
+      ratio = 10;
+    if (ratio < 1) begin
+      $display("error: +ratio=%0d is not a pclk-to-clk ratio", ratio);
+      setup_failed = 1'b1;
+    end else if (!$value$plusargs("test=%s", test_name)) begin
       $display("error: no +test=NAME");
       setup_failed = 1'b1;
     end else begin
