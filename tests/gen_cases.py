@@ -697,8 +697,50 @@ def run_reset_clk(ratio=10):
     clear_on_valid_samples(h, offset=12, seed=0x2468)
     h.run(1500)
 
+    # Where rst_n's minimum is shorter than 4 pclk cycles, the pclk side may see it at only
+    # three edges, so it is taken in each phase of pclk with a history read waiting
+    if CLK_RESET_MINIMUM < 4 * ratio:
+        h.note("rst_n low for %d cycles with a history read waiting, in each of the %d clk "
+               "cycles of a pclk cycle" % (CLK_RESET_MINIMUM, ratio))
+        for phase in range(ratio):
+            reset_under_history_read(h, phase, offset=12, seed=0x2468)
+            h.run(64 * 6)
     h.finish()
     return h
+
+
+def reset_under_history_read(h, phase, offset, seed):
+    """rst_n at its minimum length, falling at the given clk cycle of a pclk cycle while a
+    history fetch waits and released with adc_valid high, then a history read whose setup
+    cycle ends at the first pclk edge that no longer sees the reset."""
+    newest = h.model.datapath.pilot_log[-1][0]
+    met_row = (newest - 1) & 255
+    row = (newest - 2) & 255
+
+    def reset(harness):
+        harness.apb_read(hist_address(1, met_row, 0), ("entry", 1, met_row))
+        harness.run_until(lambda: harness.apb_phase == "access")
+        harness.run_until(lambda: harness.line % harness.ratio == phase)
+        harness.clk_reset(quiet=True)
+
+    restart_on_valid_samples(h, offset, seed, reset=reset)
+    h.apb_drain()
+
+    # One pclk cycle earlier the read must still meet the reset
+    def fails(delay):
+        trial = h.probe(lambda trial: trial.run(delay), 0)
+        trial.apb_read(hist_address(1, row, 0))
+        trial.apb_drain()
+        return trial.reads[-1]["error"]
+
+    if not fails(0):
+        raise RuntimeError("%s: the pclk side saw the reset end before the host was idle"
+                           % h.name)
+    delay = next(delay for delay in range(h.ratio, 20 * h.ratio, h.ratio) if not fails(delay))
+    h.run(delay)
+    h.apb_read(hist_address(1, row, 0), ("entry", 1, row))
+    h.apb_read(hist_address(1, row, 1), ("entry", 1, row))
+    h.apb_drain()
 
 
 def run_reset_pclk(ratio=10):
