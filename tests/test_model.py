@@ -997,3 +997,188 @@ def test_hold_written_while_the_clk_reset_is_seen_is_lost():
     harness.rst_n = 1
     harness.run(60)
     assert ctrl_value(harness) == 1
+
+
+# Crossing figures at both pclk-to-clk ratios: 10 for the 1.0 GHz part, 11 for the 1.1 GHz grade
+
+RATIOS = [10, 11]
+
+
+def idle_harness(name, ratio):
+    harness = gen_cases.Harness(name, ratio=ratio)
+    gen_cases.bring_up(harness, [])
+    harness.run(200)
+    return harness
+
+
+def running_harness(name, ratio):
+    harness = gen_cases.Harness(name, ratio=ratio)
+    gen_cases.bring_up(harness, gen_cases.configure(offset=0))
+    harness.start_traffic(offset=0)
+    harness.run(1500)
+    return harness
+
+
+def completing_edge(harness):
+    """pclk edge at which the last transfer completed. The host records a transfer after the
+    pclk edge that shows pready in its access cycle, and it completes at the next edge."""
+    return harness.reads[-1]["line"] // harness.ratio + 1
+
+
+def phases(harness):
+    """Copies of harness moved on by each number of clk cycles in one settings refresh (three
+    pclk cycles), so that the next host transfer meets the refresh in each of its phases."""
+    return [harness.probe(lambda trial: trial.run(delay), 0)
+            for delay in range(3 * harness.ratio)]
+
+
+@pytest.mark.parametrize("ratio, period", [(10, 30), (11, 33)])
+def test_refresh_period_is_three_pclk_cycles(ratio, period):
+    harness = idle_harness("refresh_period", ratio)
+    cfg = harness.model.cfg_sync
+    toggles = []
+    last = cfg.req
+    while len(toggles) < 6:
+        harness.step()
+        if cfg.req != last:
+            toggles.append(harness.line - 1)
+            last = cfg.req
+    assert {b - a for a, b in zip(toggles, toggles[1:])} == {period}
+
+
+@pytest.mark.parametrize("ratio, first, last", [(10, 13, 33), (11, 14, 36)])
+def test_a_write_reaches_the_shadows(ratio, first, last):
+    """Counted in clk edges after the pclk edge that completes the write, for SNU_SCALE and
+    for the LMS hold."""
+    landings = set()
+    for trial in phases(idle_harness("landing", ratio)):
+        for address, value, field, expected in ((gen_cases.SNU_SCALE, 777, "snu_scale", 777),
+                                                (gen_cases.CTRL, 4, "lms_hold", 1)):
+            attempt = trial.probe(lambda attempt: None, 0)
+            attempt.apb_write(address, value)
+            attempt.apb_drain()
+            write_edge = completing_edge(attempt)
+            load = shadow_load_line(attempt, field, expected)
+            landings.add(load - ratio * write_edge)
+    assert min(landings) == first and max(landings) == last
+
+
+@pytest.mark.parametrize("ratio", RATIOS)
+def test_status_shows_a_command_six_pclk_edges_after_its_write(ratio):
+    """A STATUS read whose setup cycle ends 6 pclk edges after the ALIGN_INDEX write completes
+    sees the command armed in every phase of the refresh, and one that ends 5 edges after it
+    misses it in some phase."""
+    seen = {5: [], 6: []}
+    base = running_harness("status_after_index", ratio)
+    pilot = (base.line - base.model.datapath.s0) // 64
+    for trial in phases(base):
+        for edges in seen:
+            attempt = trial.probe(lambda attempt: None, 0)
+            attempt.apb_write(gen_cases.ALIGN_INDEX, (pilot + 20) & 255)
+            attempt.apb_drain()
+            write_edge = completing_edge(attempt)
+            attempt.run((edges - 1) * ratio)
+            attempt.apb_read(gen_cases.STATUS)
+            attempt.apb_drain()
+            assert completing_edge(attempt) - 1 == write_edge + edges
+            seen[edges].append(attempt.reads[-1]["data"] & 0x30 == 0x10)
+    assert all(seen[6]) and not all(seen[5])
+
+
+@pytest.mark.parametrize("ratio", RATIOS)
+def test_history_fetch_takes_five_pclk_cycles(ratio):
+    """Back-to-back fetches while pilots reserve the macros: each takes a setup cycle, three
+    waiting cycles and the completing one, and the clk side toggles its acknowledge within
+    7 clk edges of the request."""
+    harness = running_harness("fetch", ratio)
+    apb = harness.model.apb
+    history = harness.model.history
+    for row in range(60):
+        harness.apb_read(gen_cases.hist_address(row % 2, row, 0))
+    requests = []
+    answers = []
+    request, ack = apb.host_request, history.ack
+    while harness.apb_queue or harness.apb_phase != "idle":
+        harness.step()
+        if apb.host_request != request:
+            requests.append(ratio * (harness.model.pclk_edges - 1))
+            request = apb.host_request
+        if history.ack != ack:
+            answers.append(harness.line - 1)
+            ack = history.ack
+    reads = harness.reads[-60:]
+    assert not any(read["error"] for read in reads)
+    assert {b["line"] - a["line"] for a, b in zip(reads, reads[1:])} == {5 * ratio}
+    assert len(requests) == len(answers) == 60
+    delays = [answer - request for request, answer in zip(requests, answers)]
+    assert 6 <= min(delays) and max(delays) <= 7
+
+
+@pytest.mark.parametrize("ratio, first, last", [(10, 26, 35), (11, 28, 38)])
+def test_settings_return_after_a_clk_reset(ratio, first, last):
+    """rst_n low for its minimum length in each cycle of a refresh: the host's settings reach
+    the shadows at these clk edges after rst_n rises."""
+    arrivals = set()
+    for trial in phases(running_harness("after_clk_reset", ratio)):
+        trial.stop_traffic()
+        trial.clk_reset(gen_cases.CLK_RESET_MINIMUM)
+        rise = trial.line
+        arrivals.add(shadow_load_line(trial, "run", 1) - rise)
+    assert min(arrivals) == first and max(arrivals) == last
+
+
+def synchronizer_edges(harness, lines):
+    """rst_n low for lines clk cycles from the next line. Returns the clk lines of the fall and
+    of the edge at which the clk synchronizer releases, and the pclk edges at which the pclk
+    synchronizer's output rises and falls again."""
+    apb = harness.model.apb
+    fall = harness.line
+    harness.rst_n = 0
+    rise = drop = release = None
+    for index in range(lines + 6 * harness.ratio):
+        if index == lines:
+            harness.rst_n = 1
+        edges = harness.model.pclk_edges
+        harness.step()
+        if harness.model.pclk_edges != edges:
+            if rise is None and apb.clk_reset:
+                rise = edges
+            if rise is not None and drop is None and not apb.clk_reset:
+                drop = edges
+        if release is None and index >= lines and not harness.model.clk_reset.level():
+            release = harness.line - 1
+    return fall, release, rise, drop
+
+
+@pytest.mark.parametrize("ratio, seen", [(10, {4, 5}), (11, {3, 4})])
+def test_pclk_side_view_of_a_minimum_clk_reset(ratio, seen):
+    """In every phase of pclk, the pclk side sees rst_n at its minimum length from the second
+    pclk edge after rst_n falls to the second after the clk synchronizer releases. That is at
+    least three edges, as the minimum needs, at 11:1 too."""
+    base = idle_harness("clk_reset_view", ratio)
+    counts = set()
+    for phase in range(ratio):
+        trial = base.probe(lambda trial: trial.run(phase), 0)
+        fall, release, rise, drop = synchronizer_edges(trial, gen_cases.CLK_RESET_MINIMUM)
+
+        # Line fall drives rst_n low at the falling clk edge that ends its cycle, and pclk edge
+        # j comes just after clk edge ratio * j
+        first_after_fall = fall // ratio + 1
+        first_after_release = -(-release // ratio)
+        assert rise - first_after_fall == 1 and drop - first_after_release == 1
+        counts.add(drop - rise)
+    assert counts == seen
+
+
+@pytest.mark.parametrize("ratio", RATIOS)
+def test_reset_values_after_presetn(ratio):
+    """presetn low for its minimum of 4 pclk cycles in each phase of the refresh: the clk side
+    loads the reset values, run = 0 included, at the third clk edge after the third pclk edge
+    that follows the rise of presetn."""
+    base = running_harness("after_presetn", ratio)
+    for delay in range(0, 3 * ratio, ratio):
+        trial = base.probe(lambda trial: trial.run(delay), 0)
+        trial.pclk_reset(4)
+        rise = trial.presetn_low_until
+        load = shadow_load_line(trial, "run", 0, limit=20 * ratio)
+        assert load == ratio * (rise + 3) + 3
