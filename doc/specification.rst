@@ -727,6 +727,52 @@ presetn     4 pclk cycles (40 clk cycles)  The pclk logic needs one edge with it
 Both clocks must run during their resets, because the registers are cleared synchronously. The two
 resets can be applied in either order or together.
 
+Crossing figures of the 1.1 GHz grade
+-------------------------------------
+
+In the 1.1 GHz grade pclk is 11 clk periods long instead of 10. The synchronizers and handshakes
+are the same, so a figure counted in pclk edges stays as it is, while a figure counted in clk edges
+across a pclk wait grows with the ratio. The table gives both grades' figures for the crossings
+described above and in the interface description. They were measured on the reference model run at
+each ratio, with pclk edge j a quarter clk period after clk edge 10j or 11j, over every phase of
+pclk against clk and of the settings refresh, and the model's tests check them at both ratios.
+The level figures follow from the stretch of 31 clk edges and the hold of 33 slots in the RTL,
+and from the refresh period.
+
+================================ ================================ ================================
+Figure                           1.0 GHz part (10:1)              1.1 GHz grade (11:1)
+================================ ================================ ================================
+settings refresh period          30 clk cycles (3 pclk cycles)    33 clk cycles (3 pclk cycles)
+write in the shadows             13th to 33rd clk edge after the  14th to 36th clk edge after the
+                                 pclk edge that completes it      pclk edge that completes it
+                                 (``CTRL.lms_hold`` too)          (``CTRL.lms_hold`` too)
+``STATUS`` after a command       sees it from a setup cycle       the same
+                                 ending 6 pclk edges after the
+                                 ``ALIGN_INDEX`` write
+alignment levels                 held 33 slots or until the next  held 33 slots or until the next
+                                 command, 30 clk edges or more    command, 33 clk edges or more
+rail levels                      held 31 clk edges, seen at 3 or  held 31 clk edges, seen at 2 or
+                                 more pclk edges                  more pclk edges
+history fetch                    acknowledge 6 or 7 clk edges     the same
+                                 after the request, read done in
+                                 5 pclk cycles
+clk reset seen from pclk         from the 2nd pclk edge after     the same
+                                 rst_n falls to the 2nd after
+                                 the clk synchronizer releases
+settings after rst_n rises       26th to 35th clk edge            28th to 38th clk edge
+reset values after presetn       3rd clk edge after the 3rd pclk  the same
+                                 edge after presetn rises
+rst_n minimum                    40 clk cycles (4 pclk cycles),   40 clk cycles (3.6 pclk cycles),
+                                 seen at 4 or 5 pclk edges        seen at 3 or 4 pclk edges
+presetn minimum                  4 pclk cycles (40 clk cycles)    4 pclk cycles (44 clk cycles)
+================================ ================================ ================================
+
+rst_n keeps its minimum of 40 clk cycles in the 1.1 GHz grade. It must cover the interpolator's
+32 cycles and the three pclk edges that the pclk side needs, which take up to 33 clk cycles at
+11:1, and the pclk side still sees a 40-cycle reset at three edges or more in every phase. The
+clk side answers a history fetch within 7 clk edges, inside one pclk cycle at either ratio, so
+presetn's minimum and the fetch keep their length in pclk cycles.
+
 
 Floorplan
 =========
