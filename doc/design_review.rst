@@ -17,7 +17,9 @@ the LMS hold into the RTL and gates the pilot history SRAM clocks to save power.
 are faults found in the general approach of gating more of the design, and rows G6 to G11 the
 findings of a review of the power plan (specification, Power) before its RTL change, which
 worked the plan through a trial clock tree on release 1.2's placement and through the lock-step
-comparison.
+comparison. The plan of the 1.1 GHz speed grade (specification, Speed grades) was read the same
+way before its flow changes, from the requirements, the specification and the timing record of
+release 2.0's layout at 0.909 ns. Its findings are rows H1 to H5.
 
 Runs named in the last column are testbench runs (``+test=NAME``) unless the column says otherwise.
 
@@ -641,3 +643,63 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
      - The integration notes (Scan) list these faults, with a pilot history read as the functional
        check for the stuck-at-0.
      - review only, and history_sweep
+   * - H1
+     - The testbench made pclk ten clk periods, and the model fixed that ratio. At
+       ``+period_ns=0.909`` pclk would run at 9.09 ns, faster than the 10 ns of its SDC, and
+       sign-off's power run allows no clock faster than its SDC, so ``power_mw``, the 40 mW goal
+       and the IR drop would go unjudged. A 454.5 ps half period also drifts at the bench's 1 ps
+       precision, and the chip's 11:1 ratio was never simulated (at 11:1 a write reaches the
+       shadows 14 to 36 clk edges after it, not 13 to 33).
+     - serious
+     - fixed
+     - The model takes the ratio as a setting and the testbench as ``+ratio`` (default 10). The
+       grade's vector sets are written at 11:1 and run at clk 0.910 ns and pclk 10.01 ns, and the
+       specification (Resets) gives the crossing figures at 11:1.
+     - the grade's twelve bench runs and its power run in sign-off; every 10:1 run unchanged
+   * - H2
+     - Inside the block only 479, 429 and 329 ps are left behind the ADC, ``pi_code`` and symbol
+       ports after the 30 ps uncertainty, and every port slack of release 2.0 shrinks by the
+       91 ps of the period. The tightest port at 0.909 ns is ``sym_count[0]`` at +73.8 ps.
+     - minor
+     - fixed
+     - The symbol port keeps the least, so no hold buffer goes on its launch paths.
+     - the grade's port budgets in sign-off
+   * - H3
+     - The port budgets and the port-register skew count from the mean arrival of the 7,145 clk
+       registers that the port clock report of run 21 counts (the 7,744 registers of the Power
+       table include those on pclk). At FF the port registers sit up to 27.4 ps after that mean (27.1 ps for the symbol port).
+       Advancing 3,000 registers by 39 ps moves the mean 16.4 ps, to 43.8 ps of the 45.45 ps
+       limit, and a move of 18.1 ps breaks it. The same move takes 16.4 ps from the symbol
+       port's slack.
+     - minor
+     - fixed
+     - The mean stays within 10 ps of release 2.0's at SS and FF (355.7 and 202.2 ps), which
+       keeps the port registers within 37.4 ps of it, and the port figures are read again after
+       each skew step.
+     - the port clock check (``CLK_MEAN_REFERENCE``) and the grade's port budgets
+   * - H4
+     - Both RVT and LVT are already offered to every stage, and release 2.0 is 7.6% LVT (4,729 of
+       62,540 cells). Flops, ties and taps are RVT, clock buffers LVT, and SLVT is not in the
+       flow, so adding it to the shared Vt list would change the 1.0 GHz build. The SLVT lever was
+       not sized. On release 2.0's layout at 0.909 ns, moving only the cells on failing paths to
+       their LVT twins (5,632 cells in four rounds, same sizes and places) gives +0.2 ps at SS
+       with no SLVT, and moving them to SLVT takes 5,987 cells (9.6%) for +0.1 ps. Hold at FF
+       stays +2.6 ps either way. Mapping at 560 ps alone gives 9,632 LVT cells of 57,379 against
+       5,448 at 650 ps, with the same cell count.
+     - minor
+     - open
+     - The grade has a Vt list of its own (flow settings), and the specification records the flop
+       decision. It should also state the lever as sized here: LVT closes the layout on its own,
+       so SLVT is a reserve for what routing adds, not the main means.
+     - the grade's timing record before and after repair, and its Vt counts; the 1.0 GHz stage
+       hashes equal to release 2.0's
+   * - H5
+     - The plan keeps fill RVT, but the flow lists every flavour's fillers. Release 2.0's layout
+       has 14,118 LVT fillers beside 217,877 RVT ones, and the grade's list adds the SLVT
+       fillers.
+     - minor
+     - open
+     - Either the grade fills with the RVT fillers only, or the specification says that fill
+       takes any flavour in the list. Fillers have no function, so the SLVT count leaves them
+       out either way.
+     - the grade's DRC and its Vt counts
