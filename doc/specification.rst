@@ -1083,7 +1083,8 @@ part.
 Timing of the 1.0 GHz layout at 0.909 ns
 ----------------------------------------
 
-Release 2.0's routed layout misses 0.909 ns by 82.9 ps at 831 endpoints (run 14). Every failing
+Release 2.0's routed layout (run 21) misses 0.909 ns by 82.9 ps at 831 endpoints
+(runs/r14_grade_measure.rst). Every failing
 path is logic between registers, or into a clock gate's enable, mostly in the complex multipliers
 of the equalizer and the two derotators and in the shot-noise scaler. Cells give 97% of their
 delay, and four in five cells on them are RVT. No port, SRAM or crossing path fails.
@@ -1100,7 +1101,8 @@ own flavour list and mapping target, so the 1.0 GHz build is unchanged:
   cells may be SLVT.
 * Flops stay RVT. They are scan flops, which no repair step may resize, so their clock-to-Q and
   hold times are the 1.0 GHz part's, and the grade pays no hold margin for faster flops.
-* Clock buffers stay LVT, and tie cells, taps, fill and spares RVT.
+* Clock buffers stay LVT, and tie cells, taps and spares RVT. Fill comes in every flavour of
+  the grade's list, as it does in the 1.0 GHz part's.
 
 Faster cells shorten short paths too. Hold at FF is +2.6 ps at the gated pilot history SRAMs'
 address pins in release 2.0, and the same hold repair must keep it met.
