@@ -1,22 +1,22 @@
 # Project checks beside sign-off: make checks, make checks-selftest
 
-CHECKS_BUILD   := build/checks
+CHECKS_BUILD   := build/checks$(GRADE_SUFFIX)
 CHECKS_THREADS := 4
 CHECK_NAMES    := scan_shift reset_x reset_x_netlist slices vt_share floorplan_figures port_clock \
                   lockstep lockstep_reference
 
 # The newest database of the flow, the routed one once it exists. CHECKS_ODB on the command
 # line picks another.
-CHECKS_ODB  ?= $(firstword $(wildcard build/flow/6_final.odb build/flow/5_2_route.odb build/flow/4_cts.odb) \
-                 build/flow/3_place_dp.odb)
+CHECKS_ODB  ?= $(firstword $(wildcard $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/4_cts.odb) \
+                 $(FLOW_BUILD)/3_place_dp.odb)
 # The final layout is read with its extracted parasitics, which must exist.
 CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_ODB)),$(dir $(CHECKS_ODB))views/$(DESIGN)_ss.spef)
-SYNTH_ODB   ?= build/flow/2_1_init.odb
-CHAIN_REPORT ?= build/flow/reports/scan_chains.tsv
+SYNTH_ODB   ?= $(FLOW_BUILD)/2_1_init.odb
+CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.tsv
 USED_SPARES ?=
-SLOT_REPORT ?= build/flow/reports/slice_slots.tsv
-SLICE_REGISTERS ?= build/flow/reports/slice_registers.tsv
-RTL_REGISTERS ?= build/flow/objects/rtl_registers.txt
+SLOT_REPORT ?= $(FLOW_BUILD)/reports/slice_slots.tsv
+SLICE_REGISTERS ?= $(FLOW_BUILD)/reports/slice_registers.tsv
+RTL_REGISTERS ?= $(FLOW_BUILD)/objects/rtl_registers.txt
 SLICE_RULES ?= flow/slice_rules.tsv
 CHECK_CASES := tests/cases/checks
 
@@ -108,9 +108,14 @@ check-vt_share:
 check-floorplan_figures:
 	$(ODB_CHECK) checks/floorplan_figures.py $(CHECKS_ODB) $(SYNTH_ODB)
 
+# The grade's chip counts the port budgets from the mean clk arrival, which must stay within
+# 10 ps of release 2.0's (run 21).
+ifeq ($(GRADE),1100mhz)
+CLK_MEAN_ENV := CLK_MEAN_REFERENCE="ss 355.7 ff 202.2" CLK_MEAN_TOLERANCE_PS=10
+endif
 check-port_clock:
 	mkdir -p $(CHECKS_BUILD)
-	IN_ODB=$(CHECKS_ODB) IN_SPEF=$(CHECKS_SPEF) OUT_REPORT=$(CHECKS_BUILD)/port_clock.txt \
+	IN_ODB=$(CHECKS_ODB) IN_SPEF=$(CHECKS_SPEF) OUT_REPORT=$(CHECKS_BUILD)/port_clock.txt $(CLK_MEAN_ENV) \
 	  $(STA_CHECK) checks/port_clock.tcl
 
 # Each check must fail on its bad input, for the reason that the input was made for.
@@ -190,9 +195,18 @@ selftest-floorplan_figures:
 	@$(call expect_failure,$(ODB_CHECK) checks/floorplan_figures.py $(CHECK_CASES)/floorplan_bad.def \
 	  $(CHECK_CASES)/floorplan_bad.def,$(CHECKS_BUILD)/selftest/floorplan_figures.out,'^7 floorplan targets missed')
 
-# The placed database has no clock tree to measure.
-selftest-port_clock:
-	@$(call expect_failure,env IN_ODB=build/flow/3_place_dp.odb OUT_REPORT=$(CHECKS_BUILD)/selftest/port_clock.txt \
+# The placed database has no clock tree to measure, and release 2.0's routed layout is 30 ps
+# away from a reference 30 ps early.
+selftest-port_clock: selftest-port_clock_mean selftest-port_clock_tree
+
+selftest-port_clock_mean:
+	@test -f build/flow/6_final.odb || { echo "build/flow/6_final.odb is missing: the 1.0 GHz layout is the bad input"; exit 1; }
+	@$(call expect_failure,env IN_ODB=build/flow/6_final.odb IN_SPEF=build/flow/views/$(DESIGN)_ss.spef \
+	  OUT_REPORT=$(CHECKS_BUILD)/selftest/port_clock_mean.txt CLK_MEAN_REFERENCE="ss 325.7 ff 202.2" CLK_MEAN_TOLERANCE_PS=10 \
+	  $(STA_CHECK) checks/port_clock.tcl,$(CHECKS_BUILD)/selftest/port_clock_mean.out,'moved beyond the tolerance at ss$$')
+
+selftest-port_clock_tree:
+	@$(call expect_failure,env IN_ODB=$(FLOW_BUILD)/3_place_dp.odb OUT_REPORT=$(CHECKS_BUILD)/selftest/port_clock.txt \
 	  $(STA_CHECK) checks/port_clock.tcl,$(CHECKS_BUILD)/selftest/port_clock.out,'has no clock tree')
 
 # lock-step comparison with release 1.2's RTL, and its bad inputs

@@ -113,9 +113,25 @@ foreach inst [lsort [dict keys $latency]] {
     [expr {[dict get $latency $inst ss] * 1e12}] [expr {[dict get $latency $inst ff] * 1e12}] [join $ports ,]]
 }
 
+# Mean clk arrival against a reference layout's, for a grade whose chip counts the port budgets
+# from the same point. CLK_MEAN_REFERENCE lists corner and picoseconds.
+set shifted {}
+if {[info exists ::env(CLK_MEAN_REFERENCE)]} {
+  foreach {corner reference} $::env(CLK_MEAN_REFERENCE) {
+    set shift [expr {[dict get $means $corner] * 1e12 - $reference}]
+    lappend lines [format "%s clk_mean_shift_ps %.1f from %.1f, tolerance %.1f" $corner $shift $reference $::env(CLK_MEAN_TOLERANCE_PS)]
+    if {abs($shift) > $::env(CLK_MEAN_TOLERANCE_PS)} {
+      lappend shifted $corner
+    }
+  }
+}
+
 set file [open $::env(OUT_REPORT) w]
 foreach line $lines {
   puts $line
   puts $file $line
 }
 close $file
+if {[llength $shifted]} {
+  error "the mean clk arrival moved beyond the tolerance at $shifted"
+}

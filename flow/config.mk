@@ -1,10 +1,35 @@
 # qrx_dsp flow settings, by stage
 
+# speed grade
+# 1000mhz is release 2.0's part. 1100mhz closes the same RTL, outline and pins at 0.909 ns, in
+# build folders of its own. Its mapping target is 91 ps shorter, and SLVT is added to its
+# flavours but withheld until the clock tree is built, so that only setup repair places it.
+GRADE         ?= 1000mhz
+ifeq ($(GRADE),1000mhz)
+SDC_DIR       := constraints
+GRADE_SUFFIX  :=
+VT_LIST       := RVT LVT
+EARLY_DONT_USE :=
+ABC_DELAY_PS  := 650
+SIGNOFF_NAME  := qrx_dsp
+VIEWS_COMMITTED := views
+else ifeq ($(GRADE),1100mhz)
+SDC_DIR       := constraints/1100mhz
+GRADE_SUFFIX  := _1100mhz
+VT_LIST       := RVT LVT SLVT
+EARLY_DONT_USE := *_ASAP7_75t_SL
+ABC_DELAY_PS  := 560
+SIGNOFF_NAME  := qrx_dsp_1100mhz
+VIEWS_COMMITTED := views/1100mhz
+else
+$(error GRADE is 1000mhz or 1100mhz, not $(GRADE))
+endif
+
 # design
 DESIGN        := qrx_dsp
 DESIGN_JSON   := design.json
-SDC_FUNC      := constraints/func.sdc
-SDC_SHIFT     := constraints/shift.sdc
+SDC_FUNC      := $(SDC_DIR)/func.sdc
+SDC_SHIFT     := $(SDC_DIR)/shift.sdc
 
 # every tool runs on a fixed thread count so that placement repeats
 NUM_CORES     ?= 8
@@ -14,8 +39,7 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       := $(PLATFORM_DIR)/lef
 TECH_LEF      := $(LEF_DIR)/asap7_tech_1x_201209.lef
-# The first flavour gives the flops, tie cells, taps and clock buffers.
-VT_LIST       := RVT LVT
+# The first flavour gives the flops, tie cells and taps.
 VT_TAGS       := $(patsubst %VT,%,$(VT_LIST))
 PRIMARY_TAG   := $(firstword $(VT_TAGS))
 SC_LEFS       := $(foreach t,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(t)_1x_220121a.lef)
@@ -37,9 +61,10 @@ MACRO_LIBS    := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 # DFFHQx4 has no scan twin, and the SDFH and ICG cells are placed by the flow and the
 # clock gate wrapper only. The xp and x1p cells are the kit's weak sizes.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-# ABC's delay target covers the logic between flops only. At SS the cycle also pays
-# clock-to-Q, setup, uncertainty and derates, about 300 ps of the 1000.
-ABC_DELAY_PS  := 650
+# until the clock tree stage
+PLACE_DONT_USE := $(DONT_USE) $(EARLY_DONT_USE)
+# ABC_DELAY_PS, the grade's, covers the logic between flops only. At SS the cycle also pays
+# clock-to-Q, setup, uncertainty and derates, about 350 ps.
 ABC_DRIVER    := BUFx2_ASAP7_75t_$(PRIMARY_TAG)
 ABC_LOAD_FF   := 3.898
 TIE_HI        := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H

@@ -1,7 +1,7 @@
 # qrx_dsp implementation flow: make synth, floorplan, place, flow-ci
 include flow/config.mk
 
-FLOW_BUILD := build/flow
+FLOW_BUILD := build/flow$(GRADE_SUFFIX)
 REPORTS    := $(FLOW_BUILD)/reports
 LOGS       := $(FLOW_BUILD)/logs
 STAMPS     := $(FLOW_BUILD)/stamps
@@ -19,7 +19,7 @@ export DIE_SIZE START_UTILIZATION_MAX UTILIZATION_CEILING CORE_MARGIN SITE PIN_L
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_CHANNEL MACRO_HALO CHANNEL_DENSITY TAP_CELL TAP_DISTANCE
 export PLACE_DENSITY SLICE_TABLE SLICE_BITS SLICE_ROW_PITCH SLICE_ROW_SPAN DPL_MAX_DISPLACEMENT SCAN_CHAINS SCAN_PCLK_CHAIN
 export SPARE_PREFIX SPARE_CELLS SPARE_TIED_HIGH SPARE_GRID SPARE_EDGE_CLEARANCE
-export SDC_FUNC SDC_SHIFT ASYNC_INPUTS
+export SDC_FUNC SDC_SHIFT ASYNC_INPUTS GRADE
 export REPORTS_DIR := $(REPORTS)
 export FLOW_SCRIPTS := $(SCRIPTS)
 
@@ -45,11 +45,11 @@ timing: $(REPORTS)/timing_ss_func.txt
 # synthesis
 $(STAMPS)/1_synth: FORCE
 	@test -n "$(strip $(RTL_FILES))" || { echo "no RTL files: $(DESIGN_JSON) is missing or lists none" >&2; exit 1; }
-	$(call stamp,$(LIB_SETTINGS) $(DONT_USE) $(ABC_DELAY_PS) $(SYNTH_PARAMS) $(ABC_DRIVER) $(ABC_LOAD_FF),\
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DONT_USE) $(ABC_DELAY_PS) $(SYNTH_PARAMS) $(ABC_DRIVER) $(ABC_LOAD_FF),\
 	  $(RTL_FILES) $(SCRIPTS)/synth.tcl)
 $(FLOW_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(FLOW_BUILD)/objects
-	OUT_NETLIST=$@ OBJ_DIR=$(FLOW_BUILD)/objects $(call run,1_synth) yosys -c $(SCRIPTS)/synth.tcl
+	DONT_USE='$(PLACE_DONT_USE)' OUT_NETLIST=$@ OBJ_DIR=$(FLOW_BUILD)/objects $(call run,1_synth) yosys -c $(SCRIPTS)/synth.tcl
 	python3 $(SCRIPTS)/synth_units.py $(REPORTS)/synth_units.json $(DESIGN) > $(REPORTS)/synth_units.tsv
 
 # floorplan: outline, rows and tracks
@@ -57,28 +57,28 @@ $(STAMPS)/2_1_init: $(FLOW_BUILD)/1_synth.v FORCE
 	$(call stamp,$(LIB_SETTINGS) $(DIE_SIZE) $(START_UTILIZATION_MAX) $(CORE_MARGIN) $(SITE) $(TAP_DISTANCE),\
 	  $< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/floorplan.tcl)
 $(FLOW_BUILD)/2_1_init.odb: $(STAMPS)/2_1_init
-	IN_NETLIST=$(FLOW_BUILD)/1_synth.v OUT_ODB=$@ $(call run,2_1_init) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_NETLIST=$(FLOW_BUILD)/1_synth.v OUT_ODB=$@ $(call run,2_1_init) $(OPENROAD) $(SCRIPTS)/floorplan.tcl
 
 # floorplan: pins by edge and bit
 $(STAMPS)/2_2_pins: $(FLOW_BUILD)/2_1_init.odb FORCE
 	$(call stamp,$(SITE) $(MACROS) $(PIN_LAYER_H) $(PIN_LAYER_V) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(SLICE_ROW_SPAN) $(MACRO_CHANNEL) $(MACRO_HALO),\
 	  $< $(SCRIPTS)/pins.py $(SCRIPTS)/plan.py)
 $(FLOW_BUILD)/2_2_pins.odb: $(STAMPS)/2_2_pins
-	IN_ODB=$(FLOW_BUILD)/2_1_init.odb OUT_ODB=$@ $(call run,2_2_pins) $(ODB_PY) $(SCRIPTS)/pins.py
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/2_1_init.odb OUT_ODB=$@ $(call run,2_2_pins) $(ODB_PY) $(SCRIPTS)/pins.py
 
 # floorplan: macros, halos and channels
 $(STAMPS)/2_3_macros: $(FLOW_BUILD)/2_2_pins.odb FORCE
 	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(CHANNEL_DENSITY),\
 	  $< $(SCRIPTS)/macros.py $(SCRIPTS)/plan.py)
 $(FLOW_BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros
-	IN_ODB=$(FLOW_BUILD)/2_2_pins.odb OUT_ODB=$@ $(call run,2_3_macros) $(ODB_PY) $(SCRIPTS)/macros.py
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/2_2_pins.odb OUT_ODB=$@ $(call run,2_3_macros) $(ODB_PY) $(SCRIPTS)/macros.py
 
 # floorplan: taps and power grid
 $(STAMPS)/2_floorplan: $(FLOW_BUILD)/2_3_macros.odb FORCE
 	$(call stamp,$(MACROS) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_HALO),\
 	  $< $(COMMON_TCL) $(SCRIPTS)/pdn.tcl)
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
-	IN_ODB=$(FLOW_BUILD)/2_3_macros.odb OUT_ODB=$@ $(call run,2_4_pdn) $(OPENROAD) $(SCRIPTS)/pdn.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/2_3_macros.odb OUT_ODB=$@ $(call run,2_4_pdn) $(OPENROAD) $(SCRIPTS)/pdn.tcl
 
 # spare cell groups, fixed before placement
 $(STAMPS)/2_5_spares: $(FLOW_BUILD)/2_floorplan.odb FORCE
@@ -86,15 +86,15 @@ $(STAMPS)/2_5_spares: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	  $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIED_HIGH) $(SPARE_GRID) $(SPARE_EDGE_CLEARANCE),\
 	  $< $(SCRIPTS)/spares.py $(SCRIPTS)/plan.py)
 $(FLOW_BUILD)/2_5_spares.odb: $(STAMPS)/2_5_spares
-	IN_ODB=$(FLOW_BUILD)/2_floorplan.odb OUT_ODB=$@ SPARES_OUT=$(REPORTS)/spares.tsv \
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/2_floorplan.odb OUT_ODB=$@ SPARES_OUT=$(REPORTS)/spares.tsv \
 	  $(call run,2_5_spares) $(ODB_PY) $(SCRIPTS)/spares.py
 
 # global placement
 $(STAMPS)/3_place_gp: $(FLOW_BUILD)/2_5_spares.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),\
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),\
 	  $< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_gp.tcl)
 $(FLOW_BUILD)/3_place_gp.odb: $(STAMPS)/3_place_gp
-	IN_ODB=$(FLOW_BUILD)/2_5_spares.odb OUT_ODB=$@ $(call run,3_1_place_gp) $(OPENROAD) $(SCRIPTS)/place_gp.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/2_5_spares.odb OUT_ODB=$@ $(call run,3_1_place_gp) $(OPENROAD) $(SCRIPTS)/place_gp.tcl
 
 # sliced register bits as the RTL declares them, for the slot stage and the slice check
 $(STAMPS)/slice_registers: FORCE
@@ -109,27 +109,27 @@ $(REPORTS)/slice_registers.tsv: $(STAMPS)/slice_registers
 $(STAMPS)/3_place_slots: $(FLOW_BUILD)/3_place_gp.odb $(REPORTS)/slice_registers.tsv FORCE
 	$(call stamp,$(SITE) $(MACROS) $(MACRO_CHANNEL) $(MACRO_HALO) $(SLICE_BITS) $(SLICE_ROW_PITCH) $(SLICE_ROW_SPAN),$< $(SCRIPTS)/slices.py $(SCRIPTS)/slice_table.py $(SCRIPTS)/plan.py $(SLICE_TABLE) $(REPORTS)/slice_registers.tsv)
 $(FLOW_BUILD)/3_place_slots.odb: $(STAMPS)/3_place_slots
-	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv SLICE_REGISTERS=$(REPORTS)/slice_registers.tsv \
-	  $(call run,3_2_place_slots) $(ODB_PY) $(SCRIPTS)/slices.py
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ SLOTS_OUT=$(REPORTS)/slice_slots.tsv \
+	  SLICE_REGISTERS=$(REPORTS)/slice_registers.tsv $(call run,3_2_place_slots) $(ODB_PY) $(SCRIPTS)/slices.py
 $(REPORTS)/slice_slots.tsv: $(FLOW_BUILD)/3_place_slots.odb
 	@test -f $@ || { echo "$@ missing after the slot stage" >&2; exit 1; }
 
 $(STAMPS)/3_place_slices: $(FLOW_BUILD)/3_place_slots.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_rest.tcl)
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DENSITY) $(PLACE_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_rest.tcl)
 $(FLOW_BUILD)/3_place_slices.odb: $(STAMPS)/3_place_slices
-	IN_ODB=$(FLOW_BUILD)/3_place_slots.odb OUT_ODB=$@ $(call run,3_3_place_rest) $(OPENROAD) $(SCRIPTS)/place_rest.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_slots.odb OUT_ODB=$@ $(call run,3_3_place_rest) $(OPENROAD) $(SCRIPTS)/place_rest.tcl
 
 # scan flops and chains
 $(STAMPS)/3_place_scan: $(FLOW_BUILD)/3_place_slices.odb FORCE
 	$(call stamp,$(SITE) $(MACROS) $(SCAN_CHAINS) $(SCAN_PCLK_CHAIN) $(SPARE_PREFIX),$< $(SCRIPTS)/scan.py)
 $(FLOW_BUILD)/3_place_scan.odb: $(STAMPS)/3_place_scan
-	IN_ODB=$(FLOW_BUILD)/3_place_slices.odb OUT_ODB=$@ CHAINS_OUT=$(REPORTS)/scan_chains.tsv $(call run,3_4_scan) $(ODB_PY) $(SCRIPTS)/scan.py
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_slices.odb OUT_ODB=$@ CHAINS_OUT=$(REPORTS)/scan_chains.tsv $(call run,3_4_scan) $(ODB_PY) $(SCRIPTS)/scan.py
 
 # detailed placement and timing at SS
 $(STAMPS)/3_place_dp: $(FLOW_BUILD)/3_place_scan.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(DONT_USE) $(TIE_HI) $(TIE_LO) $(DPL_MAX_DISPLACEMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_dp.tcl $(SCRIPTS)/mirror.tcl)
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DONT_USE) $(TIE_HI) $(TIE_LO) $(DPL_MAX_DISPLACEMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_dp.tcl $(SCRIPTS)/mirror.tcl)
 $(FLOW_BUILD)/3_place_dp.odb: $(STAMPS)/3_place_dp
-	IN_ODB=$(FLOW_BUILD)/3_place_scan.odb OUT_ODB=$@ $(call run,3_5_place_dp) $(OPENROAD) $(SCRIPTS)/place_dp.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_scan.odb OUT_ODB=$@ $(call run,3_5_place_dp) $(OPENROAD) $(SCRIPTS)/place_dp.tcl
 
 $(STAMPS)/timing_ss_func: $(FLOW_BUILD)/3_place_dp.odb FORCE
 	$(call stamp,$(LIB_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/timing.tcl)
@@ -139,9 +139,9 @@ $(REPORTS)/timing_ss_func.txt: $(STAMPS)/timing_ss_func
 # CI: through global placement and a legal placement of it, then the constraint, supply and
 # floorplan checks
 $(STAMPS)/3_place_legal: $(FLOW_BUILD)/3_place_gp.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(DONT_USE) $(DPL_MAX_DISPLACEMENT),$< $(COMMON_TCL) $(SCRIPTS)/place_legal.tcl)
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DONT_USE) $(DPL_MAX_DISPLACEMENT),$< $(COMMON_TCL) $(SCRIPTS)/place_legal.tcl)
 $(FLOW_BUILD)/3_place_legal.odb: $(STAMPS)/3_place_legal
-	IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ $(call run,3_place_legal) $(OPENROAD) $(SCRIPTS)/place_legal.tcl
+	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_gp.odb OUT_ODB=$@ $(call run,3_place_legal) $(OPENROAD) $(SCRIPTS)/place_legal.tcl
 
 flow-ci: $(FLOW_BUILD)/3_place_gp.odb $(FLOW_BUILD)/3_place_legal.odb
 	IN_ODB=$< CHECK_SDC=$(SDC_FUNC) $(call run,check_sdc_func) $(OPENROAD) $(SCRIPTS)/check_sdc.tcl

@@ -40,7 +40,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDC) $(CORNERS_TCL) 
 
 # Constraints by mode, read without the sign-off command's helper. The port budgets count from
 # the reference registers that the helper picks on the final layout with SS and FF loaded.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN)_ss.spef $(CORNERS_TCL) $(SCRIPTS)/resolve_sdc.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(SDC_DIR)/%.sdc $(VIEWS)/$(DESIGN)_ss.spef $(CORNERS_TCL) $(SCRIPTS)/resolve_sdc.tcl
 	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$(VIEWS)/$(DESIGN)_ss.spef MODE_SDC=$< OUT_SDC=$@ \
 	  $(call run,6_sdc_$*) $(OPENROAD) $(SCRIPTS)/resolve_sdc.tcl
 
@@ -53,8 +53,8 @@ $(VIEWS)/$(DESIGN).gds: $(FLOW_BUILD)/6_final.gds
 	cp $< $@
 
 # routed timing by mode at SS and FF, and the clock at each corner
-$(REPORTS)/timing_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef constraints/%.sdc $(SCRIPTS)/timing_routed.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=$* MODE_SDC=constraints/$*.sdc OUT_REPORT=$@ \
+$(REPORTS)/timing_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef $(SDC_DIR)/%.sdc $(SCRIPTS)/timing_routed.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE=$* MODE_SDC=$(SDC_DIR)/$*.sdc OUT_REPORT=$@ \
 	  $(call run,timing_6_$*) $(OPENROAD) $(SCRIPTS)/timing_routed.tcl
 $(REPORTS)/clock_6_%.txt: $(VIEWS)/$(DESIGN)_ss.spef $(SCRIPTS)/clock_report.tcl
 	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< OUT_REPORT=$@ CORNERS=$* \
@@ -81,7 +81,7 @@ views-check: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(MODEL_SDC) $(SDC_FUNC
 	rm -f $(VIEW_SDC); \
 	for mode in $(VIEW_MODES); do \
 	  for from in constraints views; do \
-	    sdc=constraints/$$mode.sdc; test $$from = views && sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
+	    sdc=$(SDC_DIR)/$$mode.sdc; test $$from = views && sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
 	    CORNERS="$(VIEW_CORNERS)" MODE=$$mode SDC_FROM=$$from MODE_SDC=$$sdc VIEWS_DIR=$(VIEWS) OUT_REPORT=$(VIEW_SDC) \
 	      $(call run,views_sdc_$${mode}_$${from}) $(OPENROAD) $(SCRIPTS)/views_sdc.tcl || status=1; \
 	  done; \
@@ -113,12 +113,13 @@ selftest-views_sdc:
 # Copies of the abstract and the timing models for the repository, from the layout that
 # FLOW_BUILD holds. views/README.rst names that layout.
 views-commit: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
-	cp $^ views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $^ $(VIEWS_COMMITTED)/
 
 # worst paths across clock gates and at the SRAMs, at SS (setup) and FF (hold)
 PATH_LIMIT ?= 20
-$(REPORTS)/gate_paths.txt: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef constraints/func.sdc tools/gate_paths.tcl $(SCRIPTS)/balance_gates.tcl
-	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE_SDC=constraints/func.sdc OUT_REPORT=$@ PATH_LIMIT=$(PATH_LIMIT) \
+$(REPORTS)/gate_paths.txt: $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef $(SDC_FUNC) tools/gate_paths.tcl $(SCRIPTS)/balance_gates.tcl
+	IN_ODB=$(FLOW_BUILD)/6_final.odb IN_SPEF=$< MODE_SDC=$(SDC_FUNC) OUT_REPORT=$@ PATH_LIMIT=$(PATH_LIMIT) \
 	  $(call run,gate_paths) $(OPENROAD) tools/gate_paths.tcl
 .PHONY: gate-paths
 gate-paths: $(REPORTS)/gate_paths.txt

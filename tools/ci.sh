@@ -42,6 +42,14 @@ step signoff_function signoff run signoff/qrx_dsp.toml --only lock,design,bench,
 # early sign-off of the global placement
 step signoff_early signoff run signoff/qrx_dsp.toml --early build/flow/3_place_gp.odb --out "$OUT/signoff_early"
 
+# the 1.1 GHz grade: its lock, design and bench checks on the RTL at 11:1, its flow through global
+# placement with the constraint and supply checks, the outline, and early sign-off of that placement
+step flow_global_place_1100mhz make GRADE=1100mhz flow-ci
+step signoff_1100mhz_function signoff run signoff/qrx_dsp_1100mhz.toml --only lock,design,bench,placement,goals \
+  -D odb=build/flow_1100mhz/3_place_legal.odb -D goals=placed --out "$OUT/signoff_1100mhz_function"
+step signoff_1100mhz_early signoff run signoff/qrx_dsp_1100mhz.toml --early build/flow_1100mhz/3_place_gp.odb \
+  --out "$OUT/signoff_1100mhz_early"
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -192,3 +192,24 @@ print("| Unit | " + " | ".join(columns) + " | Total |")
 print("|---|" + "---|" * (len(columns) + 1))
 for name, counts in sorted(by_unit.items(), key=lambda item: -sum(item[1].values())):
     print(f"| {name} | " + " | ".join(f"{counts[c]:.3f}" for c in columns) + f" | {sum(counts.values()):.3f} |")
+
+# leakage and cell count by threshold flavour, the SRAM models apart and fill left out
+flavour_cells = collections.Counter()
+flavour_leakage = collections.Counter()
+for name, cell in cells.items():
+    if cell.startswith("FILLER"):
+        continue
+    if kind[name] == "SRAM macros":
+        flavour = "SRAM models"
+    else:
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        if not match:
+            fail(f"{name} ({cell}) has no threshold flavour")
+        flavour = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[match.group(1)]
+    flavour_cells[flavour] += 1
+    flavour_leakage[flavour] += leakage[name]
+print()
+print("| Flavour | Cells | Leakage mW |")
+print("|---|---|---|")
+for flavour in ["RVT", "LVT", "SLVT", "SRAM models"]:
+    print(f"| {flavour} | {flavour_cells[flavour]} | {flavour_leakage[flavour]:.3f} |")
