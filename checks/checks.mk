@@ -4,6 +4,10 @@ CHECKS_BUILD   := build/checks$(GRADE_SUFFIX)
 CHECKS_THREADS := 4
 CHECK_NAMES    := scan_shift reset_x reset_x_netlist slices vt_share floorplan_figures port_clock \
                   lockstep lockstep_reference
+# The grade's pins must be release 2.0's, so that it drops into the same place on the chip.
+ifeq ($(GRADE),1100mhz)
+CHECK_NAMES    += lef_pins
+endif
 
 # The newest database of the flow, the routed one once it exists. CHECKS_ODB on the command
 # line picks another.
@@ -118,6 +122,9 @@ check-port_clock:
 	IN_ODB=$(CHECKS_ODB) IN_SPEF=$(CHECKS_SPEF) OUT_REPORT=$(CHECKS_BUILD)/port_clock.txt $(CLK_MEAN_ENV) \
 	  $(STA_CHECK) checks/port_clock.tcl
 
+check-lef_pins:
+	python3 tools/lef_pins.py views/$(DESIGN).lef $(FLOW_BUILD)/views/$(DESIGN).lef
+
 # Each check must fail on its bad input, for the reason that the input was made for.
 expect_failure = if { $(1); } > $(2) 2>&1; then echo "the check passed on its bad input"; exit 1; fi; \
 	grep -q -e $(3) $(2) || { echo "the check failed for another reason"; tail -n 5 $(2); exit 1; }
@@ -186,6 +193,13 @@ selftest-slices_short:
 	@$(call expect_failure,$(ODB_CHECK) checks/slices.py $(CHECK_CASES)/slices_short.def $(CHECK_CASES)/slices_short.tsv \
 	  $(CHECK_CASES)/slices_short_rtl.txt $(CHECK_CASES)/slices_rules.tsv,$(CHECKS_BUILD)/selftest/slices_short.out,\
 	  '^FAIL  u_datapath.u_phase_derotator.index_x: 2 bits without a slot')
+
+# One pin of release 2.0's abstract moved by a track.
+selftest-lef_pins:
+	mkdir -p $(CHECKS_BUILD)/selftest
+	sed -f $(CHECK_CASES)/lef_pin_moved.sed views/$(DESIGN).lef > $(CHECKS_BUILD)/selftest/moved.lef
+	@$(call expect_failure,python3 tools/lef_pins.py views/$(DESIGN).lef $(CHECKS_BUILD)/selftest/moved.lef,\
+	  $(CHECKS_BUILD)/selftest/lef_pins.out,'^236 and 236 pins. 1 differ$$')
 
 selftest-vt_share:
 	@$(call expect_failure,$(ODB_CHECK) checks/vt_share.py $(CHECK_CASES)/vt_share_slvt.def,\

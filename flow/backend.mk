@@ -26,7 +26,10 @@ GRT_ADJUSTMENTS  := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 # detailed route and repair on extracted parasitics
 DRT_THREADS      := 8
-ROUTED_HOLD_MARGIN_PS := 5
+# The 1.1 GHz grade's first ECO timed its worst FF hold endpoint, a gated SRAM's write data pin,
+# 10 ps better than the final extraction did (runs/r15_grade_first.rst), so the grade repairs to
+# 15 ps.
+ROUTED_HOLD_MARGIN_PS := $(if $(filter 1100mhz,$(GRADE)),15,5)
 
 # fill and stream
 FILL_CELLS       := $(foreach t,$(VT_TAGS),FILLER_ASAP7_75t_$(t) FILLERxp5_ASAP7_75t_$(t))
