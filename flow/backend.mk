@@ -23,13 +23,15 @@ CLOCK_SLEW_LIMIT_PS := 60
 # global route
 # Layer adjustments in pairs of layer and share of tracks held back
 GRT_ADJUSTMENTS  := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# In the 1.1 GHz grade's first layout, detailed routing took 20 ps of FF hold from the pilot
+# history SRAMs' write data pins against the global route's estimate, and the ECO's hold buffers
+# there could not be routed clean (runs/r15_grade_first.rst). The grade pads the SRAMs' input
+# pins to 30 ps before detailed routing instead. 0 pads none.
+SRAM_HOLD_MARGIN_PS := $(if $(filter 1100mhz,$(GRADE)),30,0)
 
 # detailed route and repair on extracted parasitics
 DRT_THREADS      := 8
-# The 1.1 GHz grade's first ECO timed its worst FF hold endpoint, a gated SRAM's write data pin,
-# 10 ps better than the final extraction did (runs/r15_grade_first.rst), so the grade repairs to
-# 15 ps.
-ROUTED_HOLD_MARGIN_PS := $(if $(filter 1100mhz,$(GRADE)),15,5)
+ROUTED_HOLD_MARGIN_PS := 5
 
 # fill and stream
 FILL_CELLS       := $(foreach t,$(VT_TAGS),FILLER_ASAP7_75t_$(t) FILLERxp5_ASAP7_75t_$(t))
@@ -40,7 +42,7 @@ GDS_ALLOW_EMPTY  := fakeram.*
 RCX_RULES        := $(PLATFORM_DIR)/rcx_patterns.rules
 
 export MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTED_HOLD_MARGIN_PS HOLD_PAD_BUFFER
-export HOLD_PAD_SETUP_FLOOR_PS GATE_DELAY_STEP_PS GATE_SKEW_TOLERANCE_PS
+export HOLD_PAD_SETUP_FLOOR_PS SRAM_HOLD_MARGIN_PS GATE_DELAY_STEP_PS GATE_SKEW_TOLERANCE_PS
 export TT_LIBS CLOCK_SLEW_LIMIT_PS GRT_ADJUSTMENTS FILL_CELLS GDS_FILES GDS_ALLOW_EMPTY RCX_RULES
 
 BACKEND_SETTINGS := $(LIB_SETTINGS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -71,7 +73,7 @@ $(REPORTS)/clock_cts.txt: $(STAMPS)/clock_cts
 
 # global route and repair
 $(STAMPS)/5_1_grt: $(FLOW_BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BACKEND_SETTINGS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS),\
+	$(call stamp,$(BACKEND_SETTINGS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SRAM_HOLD_MARGIN_PS),\
 	  $< $(SDC_FUNC) $(CORNERS_TCL) $(SCRIPTS)/route_global.tcl)
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	IN_ODB=$(FLOW_BUILD)/4_cts.odb OUT_ODB=$@ $(call run,5_1_grt) $(OPENROAD) $(SCRIPTS)/route_global.tcl
