@@ -19,7 +19,8 @@ findings of a review of the power plan (specification, Power) before its RTL cha
 worked the plan through a trial clock tree on release 1.2's placement and through the lock-step
 comparison. The plan of the 1.1 GHz speed grade (specification, Speed grades) was read the same
 way before its flow changes, from the requirements, the specification and the timing record of
-release 2.0's layout at 0.909 ns. Its findings are rows H1 to H5.
+release 2.0's layout at 0.909 ns. Its findings are rows H1 to H5, and row H6 is a fault that the
+grade's first layout showed.
 
 Runs named in the last column are testbench runs (``+test=NAME``) unless the column says otherwise.
 
@@ -687,10 +688,10 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        stays +2.6 ps either way. Mapping at 560 ps alone gives 9,632 LVT cells of 57,379 against
        5,448 at 650 ps, with the same cell count.
      - minor
-     - open
+     - fixed
      - The grade has a Vt list of its own (flow settings), and the specification records the flop
-       decision. It should also state the lever as sized here: LVT closes the layout on its own,
-       so SLVT is a reserve for what routing adds, not the main means.
+       decision. Run 22 bore the sizing out: the grade's first layout met setup at SS with 13.8%
+       LVT and 0.4% SLVT after the tree, so SLVT stayed a reserve.
      - the grade's timing record before and after repair, and its Vt counts; the 1.0 GHz stage
        hashes equal to release 2.0's
    * - H5
@@ -698,8 +699,20 @@ Runs named in the last column are testbench runs (``+test=NAME``) unless the col
        has 14,118 LVT fillers beside 217,877 RVT ones, and the grade's list adds the SLVT
        fillers.
      - minor
-     - open
-     - Either the grade fills with the RVT fillers only, or the specification says that fill
-       takes any flavour in the list. Fillers have no function, so the SLVT count leaves them
-       out either way.
+     - fixed
+     - The specification (Speed grades) says that fill comes in every flavour of the grade's list,
+       as in the 1.0 GHz part. Fillers have no function, so the SLVT count leaves them out.
      - the grade's DRC and its Vt counts
+   * - H6
+     - Found by the grade's first layout (run 22): detailed routing took about 20 ps of FF hold
+       from the gated pilot history SRAMs' write data pins against the global route's estimate
+       (+15.0 ps repaired at global route, -4.8 ps routed), and the routed ECO's own session saw
+       the worst pin 10 ps better than the final extraction, so it left -4.9 ps at
+       ``wd_in[23]``. An ECO margin of 15 ps needed 107 hold buffers beside the SRAMs' pin edge,
+       which the ECO router could not route clean in three rounds.
+     - minor
+     - fixed
+     - The grade pads every SRAM input pin to 30 ps of FF hold at global route, inside the global
+       router's incremental mode, so the full detailed router routes the buffers
+       (flow/scripts/route_global.tcl, SRAM_HOLD_MARGIN_PS). The 1.0 GHz part pads none.
+     - the grade's sign-off hold at FF (run 24 onwards); runs/r15_grade_first.rst

@@ -1105,7 +1105,10 @@ own flavour list and mapping target, so the 1.0 GHz build is unchanged:
   the grade's list, as it does in the 1.0 GHz part's.
 
 Faster cells shorten short paths too. Hold at FF is +2.6 ps at the gated pilot history SRAMs'
-address pins in release 2.0, and the same hold repair must keep it met.
+address pins in release 2.0, and the same hold repair must keep it met. In the grade's first
+layout (run 22), detailed routing took about 20 ps of FF hold from those SRAMs' write data pins
+against the global route's estimate, so the grade pads every SRAM input pin to 30 ps of FF hold
+before detailed routing, where the 1.0 GHz part relies on the 15 ps of its general hold repair.
 
 Clock and port registers
 ------------------------

@@ -1,8 +1,8 @@
 Implementation runs
 ===================
 
-Every run is ASAP7 at 1.0 GHz with the SS libraries (0.63 V, 100 C), the func SDC and eight
-threads. Setup and hold are in ps at SS func. Placement figures use placement parasitics and
+Every run is ASAP7 with the SS libraries (0.63 V, 100 C), the func SDC and eight threads, at
+1.0 GHz up to run 21 and at the 1.1 GHz grade's 0.909 ns from run 22. Setup and hold are in ps at SS func. Placement figures use placement parasitics and
 ideal clocks, and no timing repair runs before the clock tree. A dash means the run did not
 reach that stage. Each run that decided something has a record beside this table.
 
@@ -262,6 +262,28 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r13_power.rst
+   * - 22
+     - 1.1 GHz grade, flow of 24d31ca
+     - routed, GDS (hold ECO at 5 ps)
+     - 57,379
+     - \-
+     - +7.0
+     - 0
+     - -4.9
+     - 0
+     - 0
+     - r15_grade_first.rst
+   * - 23
+     - 1.1 GHz grade, run 22 from the ECO
+     - routed ECO at 15 ps, stopped after three rounds
+     - 57,379
+     - \-
+     - +7.0
+     - 0
+     - \-
+     - 0
+     - 196
+     - r15_grade_first.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
@@ -271,4 +293,7 @@ sign-off: their slack and hold are the flow's (SS setup, FF hold), at global rou
 on the routed layout for run 12, and their cell area is the synthesized one. Run 8's DRC column gives the
 sign-off routing check's violations and the DRC deck's. Run 18's cells are those synthesized
 from the patched RTL, for equivalence; its layout keeps run 15's cells. The rows of runs 17 and 19
-give the release's figures, and their ECO's figures equal run 18's.
+give the release's figures, and their ECO's figures equal run 18's. Runs 22 and 23 did not reach
+sign-off: their slack and hold are the flow's (SS setup, FF hold) on the final layout of run 22,
+run 23's DRC column counts the ECO router's last check, and their cell count is the synthesized
+one.

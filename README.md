@@ -15,7 +15,9 @@ The 1.0 GHz part is signed off as release 2.0, commit 4fafd6e. Run 21, one `make
 NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of 4fafd6e with build/ empty, gave
 `SIGNOFF PASS qrx_dsp: 29 passed`, every project check passed, and `signoff run --release` on the
 same build passed with 30 checks (runs/r13_power.rst). `signoff/pending` is empty. The 1.1 GHz
-grade is in work and is not signed off. It has no routed layout and no sign-off figures yet. The
+grade is in work and is not signed off. Its first layout (run 22) meets setup at 0.909 ns with
++7.0 ps at SS but missed hold at FF by 4.9 ps, by the flow's own timing, and no sign-off run of
+the grade has completed yet (runs/r15_grade_first.rst). The
 release history, with each release's notes and figures, is in doc/releases.rst.
 
 ## Targets and results
@@ -24,22 +26,23 @@ The 1.0 GHz part's figures come from run 21 (runs/runs.rst, runs/r13_power.rst),
 of commit 4fafd6e, built and judged by `make signoff`, which also wrote runs/signoff.csv. Bench
 figures come from the same run's bench on the RTL. Run 21 predates the 1.1 GHz grade, so its
 `make signoff` built the 1.0 GHz part alone, and no whole sign-off has run since. In the 1.1 GHz
-column, "not yet built" marks a figure of the routed layout, which the grade does not have yet,
-and "in work" a figure of the RTL or the placement that no recorded run of the grade has given.
+column, "not yet built" marks a figure of a routed layout that has passed the grade's sign-off,
+which the grade does not have yet, and "in work" a figure of the RTL or the placement that no
+recorded run of the grade has given. Figures of run 22 are the flow's own, on its final layout.
 
 | Target | Limit, 1.0 GHz | Release 2.0 (run 21) | Limit, 1.1 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +8.1 ps (SS func), +483.3 ps (SS shift) | 0.909 ns, the same corner and OCV | not yet built | sign-off |
-| Hold | met at every corner | +25.9 ps SS, +17.8 ps TT, +2.6 ps FF | the same | not yet built | sign-off |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +8.1 ps (SS func), +483.3 ps (SS shift) | 0.909 ns, the same corner and OCV | run 22: +7.0 ps (SS func), +385.9 ps (SS shift), flow's timing | sign-off |
+| Hold | met at every corner | +25.9 ps SS, +17.8 ps TT, +2.6 ps FF | the same | run 22: -4.9 ps FF func, flow's timing; fixed in the flow since, not yet rebuilt | sign-off |
 | Power | at most 35.6 mW (10% below release 1.2), typical corner, workload run, 3 mW per SRAM | 34.56 mW | at most 40.0 mW, 3.3 mW per SRAM | not yet built | sign-off power and goals |
 | Clock-pin slew | 60 ps at TT | 42.6 ps | the same | not yet built | sign-off |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 27.4 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | not yet built | sign-off, make checks |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 27.4 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | run 22: 22.0 ps, mean +3.7 ps SS and +3.9 ps FF from run 21's | sign-off, make checks |
 | Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | in work | bench workload |
 | West-to-east latency | constant, at most 504 cycles | 502 in every run | the same | in work | bench |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | the same | in work | bench workload, model unit test |
 | Cells | about 50,000 (synthesis ceiling 100,000) | 57,379 synthesized, EQ_TAPS = 1, and 544 spare cells | the same | in work | sign-off size |
 | Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.61% at the start, 61.0% routed | the 1.0 GHz outline | in work | sign-off placement and goals, make checks |
-| SLVT share | at most 25% of cells | 0% (RVT 92.4%, LVT 7.6% of 62,540 cells) | at most 25%, placed by setup repair after the clock tree only | not yet built | make checks |
+| SLVT share | at most 25% of cells | 0% (RVT 92.4%, LVT 7.6% of 62,540 cells) | at most 25%, placed by setup repair after the clock tree only | run 22: 0.9% (RVT 85.4%, LVT 13.8% of 63,040 cells, taps and fill left out) | make checks |
 | Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0 | the same | not yet built | make checks |
 | Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 4 x 1020, 3 x 1021 and 536 flops, every chain shifts clean | the same | not yet built | make checks |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 2.08% (14.5 mV) at 34.6 mW | 3% per rail, 3.3 mW per SRAM | not yet built | sign-off |
@@ -72,8 +75,10 @@ the gated SRAM pins buffered and balanced in the tree stage, a register left on 
 moved to a leaf, the lock-step comparison with release 1.2's RTL in CI and `make checks`, and the
 power goal (34.56 mW against 35.6 mW); and a clean `make signoff` of every release (runs 10, 14,
 16, 19 and 21, doc/releases.rst). For the 1.1 GHz grade, its
-specification, locked limits, constraints and design file, and the model, vectors and testbench at
-11:1 are in place.
+specification and review (rows H1 to H6), locked limits, constraints, design file and sign-off
+configuration, the model, vectors and testbench at 11:1, its own build folder, Vt list and
+mapping target, the port clock check against run 21's mean arrival, the pin check against release
+2.0's abstract, and CI's checks of the grade are in place.
 
 The RTL was frozen at commit d813568, and the outline with it. Since then an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. Open items stand in
@@ -81,10 +86,21 @@ reason from a report, a review or a failing test, named in its commit. Open item
 
 Open:
 
-* The 1.1 GHz grade is in work and not signed off. It has no routed layout, no sign-off figures
-  and no views in views/1100mhz/ yet. Timed at 0.909 ns, release 2.0's routed layout fails 831
-  endpoints by up to 82.9 ps, all of them logic between registers or into a clock gate's enable
-  (runs/r14_grade_measure.rst), so the grade maps for 560 ps and adds SLVT for setup repair.
+* The 1.1 GHz grade is in work and not signed off. Timed at 0.909 ns, release 2.0's routed
+  layout fails 831 endpoints by up to 82.9 ps, all of them logic between registers or into a
+  clock gate's enable (runs/r14_grade_measure.rst), so the grade maps for 560 ps and adds SLVT for
+  setup repair. Its first layout (run 22) meets setup but left -4.9 ps of FF hold at a pilot
+  history SRAM's write data pin, and an ECO at a 15 ps margin (run 23) could not route its 107
+  hold buffers clean (runs/r15_grade_first.rst). The flow now pads the SRAM input pins to 30 ps
+  before detailed routing (review row H6). That layout, the grade's sign-off run, its views in
+  views/1100mhz/, its power figure and release 2.1 are still to come, and so is the 1.0 GHz
+  part's rebuild from global route with the changed script, which must give release 2.0's hashes
+  (the stages up to the clock tree already do).
+* The routed ECO's own session timed a gated SRAM's write data pin 10 ps better than the final
+  extraction did (run 22), and release 2.0's ECO showed the same drift, smaller. The cause in the
+  resizer was not found.
+* The ECO router's round check runs the DRC check net by net, which took 38 minutes for the 898
+  nets of run 23's first round.
 * The flow's own shift-mode timing report sees no path into a scan input, because the kit's scan
   flop makes its scan-input checks conditional on the scan enable. Sign-off times shift mode
   itself (hold +10.0 ps at FF in run 14), so the flow's report is only advisory there.
