@@ -578,3 +578,32 @@ hand-off SDC's by up to 1.1 ps.
 The abstract and both models are also kept in views/, and every whole sign-off run compares them
 with the ones just built. The slice placement script is flow/scripts/slices.py with its table
 flow/slices.tsv, and the reference model is model/.
+
+
+The 1.1 GHz grade
+=================
+
+The 1.1 GHz grade drops into the same place as the 1.0 GHz part. Its outline, pins, supply pins
+and keep-outs are the same, and its abstract gives each of the 236 pins exactly as release 2.0's
+does (tools/lef_pins.py). Its views are in views/1100mhz/. What the chip sees differently:
+
+* clk runs at 1.1 GHz (0.909 ns) with the 1.1 GS/s ADC, and pclk stays at 100 MHz, so pclk is
+  eleven clk periods. Every crossing figure that counts clk edges changes with it, and the
+  specification gives them at 11:1 (Resets). For example, a settings write reaches the clk
+  side 14 to 36 clk edges after the pclk edge that completes it, and after rst_n the settings
+  are reloaded between the 28th and the 38th clk edge. rst_n keeps its 40 clk cycles of minimum
+  length, and presetn its 4 pclk cycles (44 clk cycles).
+* The port budgets outside the block are the same in ns (400 ps at the ADC inputs, 450 ps at
+  ``pi_code``, 550 ps at the symbol port), so the block keeps 91 ps less of each period inside.
+  The grade meets them in its sign-off (run 24).
+* The mean clk arrival at the registers is 3.4 ps (SS) and 3.6 ps (FF) later than release 2.0's
+  in run 24, so the chip's balance point is practically unchanged, and the port registers stay
+  within 22 ps of that mean in the project's port clock check.
+* The block draws 38.07 mW on the 11:1 workload (run 24, each SRAM counted at 3.3 mW), and its
+  static drop is 2.28% with every M9 strap fed.
+* The grade has 13.7% LVT and 0.9% SLVT cells, against 7.6% LVT in the 1.0 GHz part, so it leaks
+  more at a fast, hot corner, though still little beside the SRAMs at the typical corner.
+
+These figures come from run 24, a build of the grade that passed every sign-off check but the
+record; no release of the grade exists yet, and ``make views-check`` of the grade is given in the
+run record only once it has run.

@@ -1,5 +1,5 @@
-Run 22: the 1.1 GHz grade's first layout
-========================================
+Runs 22 to 24: the 1.1 GHz grade's first layouts
+================================================
 
 Run 22 is the grade's first build, ``make GRADE=1100mhz final views`` on 8 threads in
 build/flow_1100mhz, from the flow of commit 24d31ca. It meets setup at 0.909 ns with the
@@ -86,3 +86,60 @@ every stage that it reached before it was stopped to free the cores for the grad
     4_cts        1894296ea1f5
 
 Global route and the stages after it were not rebuilt for the 1.0 GHz part in this run.
+
+Run 24: SRAM pins padded at global route
+----------------------------------------
+
+Run 24 rebuilt the grade from global route with the flow of commit 6b2e4ba. The padding put 301
+buffers on SRAM input pins in up to six rounds. Detailed routing ended clean after 56 minutes
+(slower than run 22's 34 because other builds shared the cores for part of it).
+
+============================ ====================== ======================
+Stage (SS setup, FF hold)    Run 22                 Run 24
+============================ ====================== ======================
+global route repaired        -1.0 ps, +11.0 ps      -1.0 ps, +11.0 ps
+routed                       +7.0 ps, -4.8 ps       +2.0 ps, +3.0 ps
+routed ECO (own session)     +7.0 ps, +5.2 ps       +2.0 ps, +5.4 ps
+final, flow's timing         +7.0 ps, -4.9 ps       +2.0 ps, +5.4 ps
+============================ ====================== ======================
+
+The ECO found three endpoints below 5 ps and routed its three buffers in one round. The final
+layout has 63,339 cells besides taps and fill, 85.4% RVT, 13.7% LVT and 0.9% SLVT, 61%
+utilization, a worst clock-pin slew of 49.0 ps at TT, and an abstract whose 236 pins equal
+release 2.0's. The padding cost 5 ps of setup at SS, which still passes.
+
+Sign-off of run 24
+------------------
+
+``signoff run signoff/qrx_dsp_1100mhz.toml -j 8`` on run 24's layout, with views/1100mhz/ copied
+from it, passed every check but ``record``, which needs a first run with ``--record``::
+
+    SIGNOFF FAIL qrx_dsp_1100mhz (not signed off): 29 passed; failed: record; not applicable:
+    frozen, antenna, levels, faults
+
+Setup is +2.0 ps at SS (+386.1 ps in shift mode), hold +25.0 ps at SS, +18.7 ps at TT and +5.4 ps
+at FF, the worst clock-pin slew 49.0 ps, the port registers within 33.6 ps of the mean, the
+static drop 2.28% (15.9 mV), and DRC and LVS are clean. Every project check passed on the same
+layout, the grade's pin check among them. The mean clk arrival is 3.4 ps (SS) and 3.6 ps (FF)
+later than release 2.0's.
+
+Power is 38.07 mW against the 40.0 mW goal, inside the plan's estimate of 38 to 39 mW. By kind
+(``make GRADE=1100mhz power-breakdown``), against release 2.0 (run 21):
+
+=========================== ============ ============
+Kind                        Run 21 (mW)  Run 24 (mW)
+=========================== ============ ============
+SRAMs, the figure added     12.00        13.20
+SRAM models, pins           5.60         6.16
+SRAM models, leakage        0.52         0.52
+logic                       8.22         9.33
+clock tree                  3.98         4.23
+register clock pins         2.55         2.80
+registers                   1.64         1.78
+clock gates                 0.05         0.06
+=========================== ============ ============
+
+Everything that switches at clk grew by about the 10% of the clock, and logic by 13.5%, since
+the grade's cells are faster and larger. Leakage stays small at the typical corner: the cells
+leak 27 uW in all (7 uW in 56,453 RVT cells, 13 uW in 8,680 LVT and 7 uW in 558 SLVT), beside the
+SRAM models' 0.52 mW.

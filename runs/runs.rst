@@ -284,6 +284,17 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 196
      - r15_grade_first.rst
+   * - 24
+     - 1.1 GHz grade, flow of 6b2e4ba
+     - routed, GDS, sign-off
+     - 57,379
+     - \-
+     - +2.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - r15_grade_first.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or

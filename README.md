@@ -15,9 +15,10 @@ The 1.0 GHz part is signed off as release 2.0, commit 4fafd6e. Run 21, one `make
 NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of 4fafd6e with build/ empty, gave
 `SIGNOFF PASS qrx_dsp: 29 passed`, every project check passed, and `signoff run --release` on the
 same build passed with 30 checks (runs/r13_power.rst). `signoff/pending` is empty. The 1.1 GHz
-grade is in work and is not signed off. Its first layout (run 22) meets setup at 0.909 ns with
-+7.0 ps at SS but missed hold at FF by 4.9 ps, by the flow's own timing, and no sign-off run of
-the grade has completed yet (runs/r15_grade_first.rst). The
+grade is in work and is not released. Its layout of run 24, built in the working build folder
+from the flow of commit 6b2e4ba, passed every check of `signoff run signoff/qrx_dsp_1100mhz.toml`
+but the record, which needs a run with `--record` (runs/r15_grade_first.rst). Release 2.1 needs
+one clean `make signoff` of both grades and `--release` on both, which has not run. The
 release history, with each release's notes and figures, is in doc/releases.rst.
 
 ## Targets and results
@@ -25,31 +26,30 @@ release history, with each release's notes and figures, is in doc/releases.rst.
 The 1.0 GHz part's figures come from run 21 (runs/runs.rst, runs/r13_power.rst), a clean checkout
 of commit 4fafd6e, built and judged by `make signoff`, which also wrote runs/signoff.csv. Bench
 figures come from the same run's bench on the RTL. Run 21 predates the 1.1 GHz grade, so its
-`make signoff` built the 1.0 GHz part alone, and no whole sign-off has run since. In the 1.1 GHz
-column, "not yet built" marks a figure of a routed layout that has passed the grade's sign-off,
-which the grade does not have yet, and "in work" a figure of the RTL or the placement that no
-recorded run of the grade has given. Figures of run 22 are the flow's own, on its final layout.
+`make signoff` built the 1.0 GHz part alone, and no whole sign-off has run since. The 1.1 GHz
+column gives the sign-off figures of run 24 (build/signoff/qrx_dsp_1100mhz, not a clean build and
+not a release) and the project's checks on the same layout.
 
 | Target | Limit, 1.0 GHz | Release 2.0 (run 21) | Limit, 1.1 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +8.1 ps (SS func), +483.3 ps (SS shift) | 0.909 ns, the same corner and OCV | run 22: +7.0 ps (SS func), +385.9 ps (SS shift), flow's timing | sign-off |
-| Hold | met at every corner | +25.9 ps SS, +17.8 ps TT, +2.6 ps FF | the same | run 22: -4.9 ps FF func, flow's timing; fixed in the flow since, not yet rebuilt | sign-off |
-| Power | at most 35.6 mW (10% below release 1.2), typical corner, workload run, 3 mW per SRAM | 34.56 mW | at most 40.0 mW, 3.3 mW per SRAM | not yet built | sign-off power and goals |
-| Clock-pin slew | 60 ps at TT | 42.6 ps | the same | not yet built | sign-off |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 27.4 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | run 22: 22.0 ps, mean +3.7 ps SS and +3.9 ps FF from run 21's | sign-off, make checks |
-| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | in work | bench workload |
-| West-to-east latency | constant, at most 504 cycles | 502 in every run | the same | in work | bench |
-| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | the same | in work | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,379 synthesized, EQ_TAPS = 1, and 544 spare cells | the same | in work | sign-off size |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.61% at the start, 61.0% routed | the 1.0 GHz outline | in work | sign-off placement and goals, make checks |
-| SLVT share | at most 25% of cells | 0% (RVT 92.4%, LVT 7.6% of 62,540 cells) | at most 25%, placed by setup repair after the clock tree only | run 22: 0.9% (RVT 85.4%, LVT 13.8% of 63,040 cells, taps and fill left out) | make checks |
-| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0 | the same | not yet built | make checks |
-| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 4 x 1020, 3 x 1021 and 536 flops, every chain shifts clean | the same | not yet built | make checks |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.08% (14.5 mV) at 34.6 mW | 3% per rail, 3.3 mW per SRAM | not yet built | sign-off |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | the same | not yet built | sign-off |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.8%, 93.3% and 80% | the same | in work | sign-off |
-| Pins | names, layers and positions of release 1.2 | the abstract is release 1.2's byte for byte, 236 pins equal (tools/lef_pins.py) | those of the 1.0 GHz part | not yet built | views/README.rst |
-| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance, hand-off SDC at equal slack to the constraints | the same | not yet built | sign-off rebuilt, make views-check |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +8.1 ps (SS func), +483.3 ps (SS shift) | 0.909 ns, the same corner and OCV | +2.0 ps (SS func), +386.1 ps (SS shift) | sign-off |
+| Hold | met at every corner | +25.9 ps SS, +17.8 ps TT, +2.6 ps FF | the same | +25.0 ps SS, +18.7 ps TT, +5.4 ps FF | sign-off |
+| Power | at most 35.6 mW (10% below release 1.2), typical corner, workload run, 3 mW per SRAM | 34.56 mW | at most 40.0 mW, 3.3 mW per SRAM | 38.07 mW on the 11:1 workload | sign-off power and goals |
+| Clock-pin slew | 60 ps at TT | 42.6 ps | the same | 49.0 ps | sign-off |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 27.4 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | 33.6 ps (sign-off); mean +3.4 ps SS and +3.6 ps FF from run 21's (make checks) | sign-off, make checks |
+| Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | 5,835 symbols in 11,670 cycles (0.5) at 11:1 | bench workload |
+| West-to-east latency | constant, at most 504 cycles | 502 in every run | the same | 502 in every run | bench |
+| Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | the same | 8 (bench) | bench workload, model unit test |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,379 synthesized, EQ_TAPS = 1, and 544 spare cells | the same | 57,379 synthesized, 63,339 placed besides taps and fill | sign-off size |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.61% at the start, 61.0% routed | the 1.0 GHz outline | the same die, 54.69% at the start, 61.4% routed | sign-off placement and goals, make checks |
+| SLVT share | at most 25% of cells | 0% (RVT 92.4%, LVT 7.6% of 62,540 cells) | at most 25%, placed by setup repair after the clock tree only | 0.9% (RVT 85.4%, LVT 13.7% of 63,339 cells) | make checks |
+| Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0 | the same | 2,198 on their slots, largest offset 0 | make checks |
+| Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 4 x 1020, 3 x 1021 and 536 flops, every chain shifts clean | the same | the same chains, every one shifts clean | make checks |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.08% (14.5 mV) at 34.6 mW | 3% per rail, 3.3 mW per SRAM | 2.28% (15.9 mV) at 38.1 mW | sign-off |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | the same | 0 DRC, LVS clean, 0 router violations | sign-off |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.8%, 93.3% and 80% | the same | 100% and 99.8%, 93.3% and 80% on the 11:1 runs | sign-off |
+| Pins | names, layers and positions of release 1.2 | the abstract is release 1.2's byte for byte, 236 pins equal (tools/lef_pins.py) | those of the 1.0 GHz part | 236 pins equal to release 2.0's (tools/lef_pins.py, make checks) | views/README.rst |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance, hand-off SDC at equal slack to the constraints | the same | views/1100mhz equal to the built ones (sign-off rebuilt); make views-check not run | sign-off rebuilt, make views-check |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
@@ -86,16 +86,13 @@ reason from a report, a review or a failing test, named in its commit. Open item
 
 Open:
 
-* The 1.1 GHz grade is in work and not signed off. Timed at 0.909 ns, release 2.0's routed
-  layout fails 831 endpoints by up to 82.9 ps, all of them logic between registers or into a
-  clock gate's enable (runs/r14_grade_measure.rst), so the grade maps for 560 ps and adds SLVT for
-  setup repair. Its first layout (run 22) meets setup but left -4.9 ps of FF hold at a pilot
-  history SRAM's write data pin, and an ECO at a 15 ps margin (run 23) could not route its 107
-  hold buffers clean (runs/r15_grade_first.rst). The flow now pads the SRAM input pins to 30 ps
-  before detailed routing (review row H6). That layout, the grade's sign-off run, its views in
-  views/1100mhz/, its power figure and release 2.1 are still to come, and so is the 1.0 GHz
-  part's rebuild from global route with the changed script, which must give release 2.0's hashes
-  (the stages up to the clock tree already do).
+* The 1.1 GHz grade is in work and not released. Its layout of run 24 passed every sign-off check
+  of the grade's configuration but the record, and every project check
+  (runs/r15_grade_first.rst). It was built incrementally in the working build folder, not from a
+  clean checkout, so release 2.1 still needs one clean `make signoff` of both grades and
+  `signoff run --release` on both. The 1.0 GHz part has not been rebuilt from global route with
+  the changed global-route script; the stages up to the clock tree give release 2.0's hashes.
+  Setup in the grade has +2.0 ps at SS, and hold +5.4 ps at FF.
 * The routed ECO's own session timed a gated SRAM's write data pin 10 ps better than the final
   extraction did (run 22), and release 2.0's ECO showed the same drift, smaller. The cause in the
   resizer was not found.
