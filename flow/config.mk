@@ -6,6 +6,7 @@
 # flavours but withheld until the clock tree is built, so that only setup repair places it.
 GRADE         ?= 1000mhz
 ifeq ($(GRADE),1000mhz)
+CLK_PERIOD_PS := 1000
 SDC_DIR       := constraints
 GRADE_SUFFIX  :=
 VT_LIST       := RVT LVT
@@ -14,6 +15,7 @@ ABC_DELAY_PS  := 650
 SIGNOFF_NAME  := qrx_dsp
 VIEWS_COMMITTED := views
 else ifeq ($(GRADE),1100mhz)
+CLK_PERIOD_PS := 909
 SDC_DIR       := constraints/1100mhz
 GRADE_SUFFIX  := _1100mhz
 VT_LIST       := RVT LVT SLVT

@@ -143,3 +143,10 @@ Everything that switches at clk grew by about the 10% of the clock, and logic by
 the grade's cells are faster and larger. Leakage stays small at the typical corner: the cells
 leak 27 uW in all (7 uW in 56,453 RVT cells, 13 uW in 8,680 LVT and 7 uW in 558 SLVT), beside the
 SRAM models' 0.52 mW.
+
+``make GRADE=1100mhz views-check`` first failed on the FF model view with every clk port 91 ps off
+the netlist, because its script gave the bare netlist a 1,000 ps clk. The period now comes from
+the grade (CLK_PERIOD_PS), and the check passes. The gate path report (``make GRADE=1100mhz
+gate-paths``) gives the worst setup path across gates as +2.0 ps, from the LMS reference's index
+register under its index gate into its cosine table register under the table gate, followed by
+the frequency derotator's Booth registers on the tree into the equalizer's multipliers.

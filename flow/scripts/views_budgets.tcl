@@ -21,7 +21,7 @@ set groups {
   scan_in_pclk  {scan_in[7]}                                          pclk in  5000
   scan_out_pclk {scan_out[7]}                                         pclk out 5000
 }
-set periods {clk 1000 pclk 10000}
+set periods [list clk $::env(CLK_PERIOD_PS) pclk 10000]
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]

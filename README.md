@@ -49,7 +49,7 @@ not a release) and the project's checks on the same layout.
 | DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | the same | 0 DRC, LVS clean, 0 router violations | sign-off |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.8%, 93.3% and 80% | the same | 100% and 99.8%, 93.3% and 80% on the 11:1 runs | sign-off |
 | Pins | names, layers and positions of release 1.2 | the abstract is release 1.2's byte for byte, 236 pins equal (tools/lef_pins.py) | those of the 1.0 GHz part | 236 pins equal to release 2.0's (tools/lef_pins.py, make checks) | views/README.rst |
-| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance, hand-off SDC at equal slack to the constraints | the same | views/1100mhz equal to the built ones (sign-off rebuilt); make views-check not run | sign-off rebuilt, make views-check |
+| Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance, hand-off SDC at equal slack to the constraints | the same | views/1100mhz equal to the built ones (sign-off rebuilt), make views-check passes | sign-off rebuilt, make views-check |
 
 Figures that involve the SRAMs rest on their abstract, typical-only models and are estimates.
 The design is flat, so the flat-timing script of a hierarchy does not apply.
