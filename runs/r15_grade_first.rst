@@ -112,10 +112,15 @@ Sign-off of run 24
 ------------------
 
 ``signoff run signoff/qrx_dsp_1100mhz.toml -j 8`` on run 24's layout, with views/1100mhz/ copied
-from it, passed every check but ``record``, which needs a first run with ``--record``::
+from it, passed every check but ``record``, which needs a first run with ``--record``. A second
+run with ``--record`` wrote the grade's rows of runs/signoff.csv::
 
     SIGNOFF FAIL qrx_dsp_1100mhz (not signed off): 29 passed; failed: record; not applicable:
     frozen, antenna, levels, faults
+    SIGNOFF PASS qrx_dsp_1100mhz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Run 24 is not a release: it was built in the working build folder from global route on, after
+runs 22 and 23, and not from a clean checkout.
 
 Setup is +2.0 ps at SS (+386.1 ps in shift mode), hold +25.0 ps at SS, +18.7 ps at TT and +5.4 ps
 at FF, the worst clock-pin slew 49.0 ps, the port registers within 33.6 ps of the mean, the

@@ -286,7 +286,7 @@ reach that stage. Each run that decided something has a record beside this table
      - r15_grade_first.rst
    * - 24
      - 1.1 GHz grade, flow of 6b2e4ba
-     - routed, GDS, sign-off
+     - routed, GDS, sign-off PASS (with ``--record``)
      - 57,379
      - \-
      - +2.0

@@ -37,3 +37,22 @@ qrx_dsp-lms_hold,symbols_per_cycle,0.5
 qrx_dsp-lms_hold,synth_cells,57375
 qrx_dsp-lms_hold,timed_endpoints,31578
 qrx_dsp-lms_hold,wire_length_um,267481
+qrx_dsp_1100mhz,bench_latency_cycles,502
+qrx_dsp_1100mhz,bench_timing_loop_cycles,8
+qrx_dsp_1100mhz,bench_window_cycles,11670
+qrx_dsp_1100mhz,bench_window_symbols,5835
+qrx_dsp_1100mhz,cell_area_um2,9161.4
+qrx_dsp_1100mhz,core_area_um2,18475.8
+qrx_dsp_1100mhz,die_area_um2,19744.8
+qrx_dsp_1100mhz,excepted_endpoints,1264
+qrx_dsp_1100mhz,exceptions,14
+qrx_dsp_1100mhz,hold_slack_ns,0.00536
+qrx_dsp_1100mhz,latency_spread_cycles,0
+qrx_dsp_1100mhz,max_delays_ns,0.909
+qrx_dsp_1100mhz,period_ns,0.909
+qrx_dsp_1100mhz,power_mw,38.0683
+qrx_dsp_1100mhz,setup_slack_ns,0.002004
+qrx_dsp_1100mhz,symbols_per_cycle,0.5
+qrx_dsp_1100mhz,synth_cells,57379
+qrx_dsp_1100mhz,timed_endpoints,31588
+qrx_dsp_1100mhz,wire_length_um,267600

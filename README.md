@@ -16,8 +16,9 @@ NUM_CORES=8 SIGNOFF_FLAGS=--record` from a clean checkout of 4fafd6e with build/
 `SIGNOFF PASS qrx_dsp: 29 passed`, every project check passed, and `signoff run --release` on the
 same build passed with 30 checks (runs/r13_power.rst). `signoff/pending` is empty. The 1.1 GHz
 grade is in work and is not released. Its layout of run 24, built in the working build folder
-from the flow of commit 6b2e4ba, passed every check of `signoff run signoff/qrx_dsp_1100mhz.toml`
-but the record, which needs a run with `--record` (runs/r15_grade_first.rst). Release 2.1 needs
+from the flow of commit 6b2e4ba, gave `SIGNOFF PASS qrx_dsp_1100mhz: 29 passed` in a second run
+of `signoff run signoff/qrx_dsp_1100mhz.toml --record`, which wrote the grade's rows of
+runs/signoff.csv (runs/r15_grade_first.rst). Release 2.1 needs
 one clean `make signoff` of both grades and `--release` on both, which has not run. The
 release history, with each release's notes and figures, is in doc/releases.rst.
 
@@ -27,7 +28,7 @@ The 1.0 GHz part's figures come from run 21 (runs/runs.rst, runs/r13_power.rst),
 of commit 4fafd6e, built and judged by `make signoff`, which also wrote runs/signoff.csv. Bench
 figures come from the same run's bench on the RTL. Run 21 predates the 1.1 GHz grade, so its
 `make signoff` built the 1.0 GHz part alone, and no whole sign-off has run since. The 1.1 GHz
-column gives the sign-off figures of run 24 (build/signoff/qrx_dsp_1100mhz, not a clean build and
+column gives the sign-off figures of run 24 (`SIGNOFF PASS qrx_dsp_1100mhz`, not a clean build and
 not a release) and the project's checks on the same layout.
 
 | Target | Limit, 1.0 GHz | Release 2.0 (run 21) | Limit, 1.1 GHz | 1.1 GHz grade | Source |
@@ -86,9 +87,8 @@ reason from a report, a review or a failing test, named in its commit. Open item
 
 Open:
 
-* The 1.1 GHz grade is in work and not released. Its layout of run 24 passed every sign-off check
-  of the grade's configuration but the record, and every project check
-  (runs/r15_grade_first.rst). It was built incrementally in the working build folder, not from a
+* The 1.1 GHz grade is in work and not released. Its layout of run 24 gave SIGNOFF PASS for the
+  grade's configuration, and every project check passed (runs/r15_grade_first.rst). It was built incrementally in the working build folder, not from a
   clean checkout, so release 2.1 still needs one clean `make signoff` of both grades and
   `signoff run --release` on both. The 1.0 GHz part has not been rebuilt from global route with
   the changed global-route script; the stages up to the clock tree give release 2.0's hashes.
