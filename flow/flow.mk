@@ -127,7 +127,7 @@ $(FLOW_BUILD)/3_place_scan.odb: $(STAMPS)/3_place_scan
 
 # detailed placement and timing at SS
 $(STAMPS)/3_place_dp: $(FLOW_BUILD)/3_place_scan.odb FORCE
-	$(call stamp,$(LIB_SETTINGS) $(PLACE_DONT_USE) $(TIE_HI) $(TIE_LO) $(DPL_MAX_DISPLACEMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_dp.tcl $(SCRIPTS)/mirror.tcl)
+	$(call stamp,$(LIB_SETTINGS) $(PLACE_DONT_USE) $(TIE_HI) $(TIE_LO) $(DPL_MAX_DISPLACEMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER),$< $(SDC_FUNC) $(COMMON_TCL) $(SCRIPTS)/place_dp.tcl $(SCRIPTS)/clear_obstructions.tcl $(SCRIPTS)/mirror.tcl)
 $(FLOW_BUILD)/3_place_dp.odb: $(STAMPS)/3_place_dp
 	DONT_USE='$(PLACE_DONT_USE)' IN_ODB=$(FLOW_BUILD)/3_place_scan.odb OUT_ODB=$@ $(call run,3_5_place_dp) $(OPENROAD) $(SCRIPTS)/place_dp.tcl
 

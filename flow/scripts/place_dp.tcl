@@ -27,7 +27,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     $blockage setSoft
   }
 }
-detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+# The legalizer seats each cell on the nearest free site within its window. Where a cell lies
+# so deep inside a macro's blockage that the window holds no free site, it fails; the cells
+# inside macros and hard blockages are then moved across the obstruction's nearest edge, and the
+# legalization runs again within the same window. A second failure stops the stage.
+source $::env(FLOW_SCRIPTS)/clear_obstructions.tcl
+if {[catch {detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "legalization failed ($message): cells inside obstructions moved out: [clear_obstructions [ord::get_db_block]]"
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+}
 source $::env(FLOW_SCRIPTS)/mirror.tcl
 mirror_cells [ord::get_db_block]
 check_placement -verbose
