@@ -94,14 +94,26 @@ def serpentine(inst):
 
 
 def first_stage(inst):
-    """A synchronizer's first stage: its D comes straight from a flop of the other clock."""
-    net = inst.findITerm("D").getNet()
+    """A synchronizer's first stage: its D comes from a flop of the other clock, straight or
+    through buffers and inverters (the kit's flops have only QN, so a Q takes an inverter)."""
     own = clock_source(inst.findITerm("CLK").getNet())
-    for iterm in net.getITerms() if net else []:
-        driver = iterm.getInst()
-        if iterm.isOutputSignal() and driver.getMaster().isSequential():
+    net = inst.findITerm("D").getNet()
+    for _ in range(8):
+        if net is None:
+            return False
+        driver = next((iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return False
+        master = driver.getMaster()
+        if master.isSequential():
             other = clock_source(driver.findITerm("CLK").getNet()) if driver.findITerm("CLK") else None
             return other is not None and other != own
+        inputs = [iterm for iterm in driver.getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None
+                  and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+        if len(inputs) != 1 or not master.getName().startswith(("BUF", "INV", "HB")):
+            return False
+        net = inputs[0].getNet()
     return False
 
 

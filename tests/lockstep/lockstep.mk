@@ -1,6 +1,7 @@
 # Lock-step comparison of the RTL with release 1.2's
 
-LOCKSTEP_BUILD := build/lockstep
+# one folder a grade, since make signoff runs both grades' checks side by side
+LOCKSTEP_BUILD := build/lockstep$(GRADE_SUFFIX)
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6
 LOCKSTEP_EPISODES ?= 64
 
