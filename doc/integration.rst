@@ -599,15 +599,15 @@ does (tools/lef_pins.py). Its views are in views/1100mhz/. What the chip sees di
   length, and presetn its 4 pclk cycles (44 clk cycles).
 * The port budgets outside the block are the same in ns (400 ps at the ADC inputs, 450 ps at
   ``pi_code``, 550 ps at the symbol port), so the block keeps 91 ps less of each period inside.
-  The grade meets them in its sign-off (run 24).
-* The mean clk arrival at the registers is 3.4 ps (SS) and 3.6 ps (FF) later than release 2.0's
-  in run 24, so the chip's balance point is practically unchanged, and the port registers stay
-  within 22 ps of that mean in the project's port clock check.
-* The block draws 38.07 mW on the 11:1 workload (run 24, each SRAM counted at 3.3 mW), and its
+  The grade meets them in its sign-off (run 29).
+* The mean clk arrival at the registers is 2.0 ps (SS) and 1.7 ps (FF) later than release 2.0's
+  in run 29, so the chip's balance point is practically unchanged, and the port registers lie up
+  to 25.4 ps (SS) and 31.5 ps (FF) from that mean in the project's port clock check.
+* The block draws 38.10 mW on the 11:1 workload (run 29, each SRAM counted at 3.3 mW), and its
   static drop is 2.28% with every M9 strap fed.
-* The grade has 13.7% LVT and 0.9% SLVT cells, against 7.6% LVT in the 1.0 GHz part, so it leaks
+* The grade has 13.8% LVT and 0.6% SLVT cells, against 7.7% LVT in the 1.0 GHz part, so it leaks
   more at a fast, hot corner, though still little beside the SRAMs at the typical corner.
 
-These figures come from run 24, a build of the grade that passed every sign-off check but the
-record; no release of the grade exists yet, and ``make views-check`` of the grade is given in the
-run record only once it has run.
+These figures come from run 29, the grade's build on the RTL of release 2.0.1 from a clean clone,
+whose views are those in views/1100mhz/ (runs/r17_clean_checkout.rst); no release of the grade
+exists yet.

@@ -317,6 +317,50 @@ reach that stage. Each run that decided something has a record beside this table
      - 0
      - 0
      - r16_mends.rst
+   * - 27
+     - clean clone of b41cfc1, both grades
+     - 1.1 GHz grade: stopped in detailed placement (DPL-0036); 1.0 GHz stopped during detailed routing
+     - 57,362
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r17_clean_checkout.rst
+   * - 28
+     - clean clone of 922cf3f, both grades
+     - routed, GDS; 1.0 GHz sign-off PASS, lock-step check failed; 1.1 GHz sign-off FAIL (crossings, rebuilt)
+     - 57,362
+     - \-
+     - +5.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - r17_clean_checkout.rst
+   * - 29
+     - clean clone of d3f4983, both grades
+     - routed, GDS; 1.0 GHz sign-off PASS as run 26; 1.1 GHz sign-off FAIL (rebuilt only)
+     - 57,362
+     - 9,145
+     - +8.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - r17_clean_checkout.rst
+   * - 30
+     - faa2683 in run 29's build, both grades
+     - no stage rebuilt; 1.0 GHz and 1.1 GHz sign-off PASS, every project check passed
+     - 57,362
+     - 9,145
+     - +8.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - r17_clean_checkout.rst
 
 Cells are synthesized standard cells. The cell area of a placed run is the synthesized area, and
 of a routed run the placed cell area that the sign-off command reports (no fill, decap or
@@ -331,4 +375,7 @@ sign-off: their slack and hold are the flow's (SS setup, FF hold) on the final l
 run 23's DRC column counts the ECO router's last check, and their cell count is the synthesized
 one. Run 25's slack is the flow's on its final layout of 6c6c3a6, and its hold is sign-off's on
 the same layout (the first sign-off of run 26), which the flow's own report, with ``scan_en`` at
-0, does not time. Its cell count is the synthesized one.
+0, does not time. Its cell count is the synthesized one. Runs 28 to 30 give the 1.1 GHz grade's figures in their
+columns; the 1.0 GHz part's in runs 28 to 30 equal run 26's, since every stage hash did. Run 28's
+cell area is not given, and its slack and hold are sign-off's on a layout that later commits
+replaced (scan chain 7 reordered).

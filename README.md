@@ -20,38 +20,42 @@ PASS qrx_dsp: 30 passed` (runs/r16_mends.rst). Its build began empty in a clean
 clone of 24b7adb, and the checkout moved forward while it ran through commits that change only
 the routed ECO's scripts and the views, so it is a whole build from committed files but not one
 commit's run from start to end, as release 2.0's run 21 was. Its stage hashes equal those of run
-25, built in another folder. `signoff/pending` is empty. The 1.1 GHz grade is in work and is not
-released: its layout of run 24 (`SIGNOFF PASS qrx_dsp_1100mhz`, runs/r15_grade_first.rst) was built
-from the RTL before the two mends and with the routed ECO of that time, and its own rebuild is
-deferred. Release 2.1 needs one clean `make signoff` of both grades and `--release` on both. The
+25, built in another folder, and those of runs 28 and 29, `make signoff` of both grades in clean
+clones of 922cf3f and d3f4983 (runs/r17_clean_checkout.rst). `signoff/pending` is empty. The 1.1
+GHz grade is in work and is not released: run 29 rebuilt it on the mended RTL in a clean clone of
+d3f4983, and run 30, `make signoff` at faa2683 in run 29's build folder, gave `SIGNOFF PASS
+qrx_dsp: 30 passed` and `SIGNOFF PASS qrx_dsp_1100mhz: 30 passed`, with every project check of
+both grades passing. Release 2.1 still needs `signoff run --release` on both grades and the
+grade's rows of runs/signoff.csv renewed with `--record`; they hold run 24's figures. The
 release history, with each release's notes and figures, is in doc/releases.rst.
 
 ## Targets and results
 
 The 1.0 GHz part's figures come from run 26 (runs/runs.rst, runs/r16_mends.rst), built and
-judged by `make signoff`, which also wrote runs/signoff.csv. Bench figures come from the same
-run's bench on the RTL. The 1.1 GHz column gives the sign-off figures of run 24 (`SIGNOFF PASS
-qrx_dsp_1100mhz`, not a clean build and not a release) and the project's checks on the same
-layout, whose RTL predates the two mends.
+judged by `make signoff`, which also wrote runs/signoff.csv; runs 29 and 30 repeated every one of
+them. Bench figures come from the same run's bench on the RTL. The 1.1 GHz column gives the
+sign-off figures of run 29 (layout of d3f4983 from a clean clone, RTL of release 2.0.1) and the
+project's checks on the same layout (runs/r17_clean_checkout.rst); run 30 judged the same build at
+faa2683.
 
 | Target | Limit, 1.0 GHz | Release 2.0.1 (run 26) | Limit, 1.1 GHz | 1.1 GHz grade | Source |
 |---|---|---|---|---|---|
-| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +1.0 ps (SS func), +524.0 ps (SS shift) | 0.909 ns, the same corner and OCV | +2.0 ps (SS func), +386.1 ps (SS shift) | sign-off |
-| Hold | met at every corner | +14.4 ps SS, +11.3 ps TT, +5.6 ps FF | the same | +25.0 ps SS, +18.7 ps TT, +5.4 ps FF | sign-off |
-| Power | at most 35.6 mW (10% below release 1.2), typical corner, workload run, 3 mW per SRAM | 34.53 mW | at most 40.0 mW, 3.3 mW per SRAM | 38.07 mW on the 11:1 workload | sign-off power and goals |
-| Clock-pin slew | 60 ps at TT | 40.1 ps | the same | 49.0 ps | sign-off |
-| Port registers | within 5% of the period (50 ps) of the mean arrival | 26.9 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | 33.6 ps (sign-off); mean +3.4 ps SS and +3.6 ps FF from run 21's (make checks) | sign-off, make checks |
+| Clock | 1.0 GHz, SS 0.63 V 100 C, 5% OCV | setup slack +1.0 ps (SS func), +524.0 ps (SS shift) | 0.909 ns, the same corner and OCV | +8.7 ps (SS func), +488.2 ps (SS shift) | sign-off |
+| Hold | met at every corner | +14.4 ps SS, +11.3 ps TT, +5.6 ps FF | the same | +30.2 ps SS, +16.9 ps TT, +5.1 ps FF | sign-off |
+| Power | at most 35.6 mW (10% below release 1.2), typical corner, workload run, 3 mW per SRAM | 34.53 mW | at most 40.0 mW, 3.3 mW per SRAM | 38.10 mW on the 11:1 workload | sign-off power and goals |
+| Clock-pin slew | 60 ps at TT | 40.1 ps | the same | 43.5 ps | sign-off |
+| Port registers | within 5% of the period (50 ps) of the mean arrival | 26.9 ps | within 45 ps, mean within 10 ps of run 21's (355.7 ps SS, 202.2 ps FF) | 31.5 ps (sign-off); mean +2.0 ps SS and +1.7 ps FF from run 21's (make checks) | sign-off, make checks |
 | Throughput | 0.5 symbols a cycle | 5,837 symbols in 11,674 cycles (0.5) | the same | 5,835 symbols in 11,670 cycles (0.5) at 11:1 | bench workload |
 | West-to-east latency | constant, at most 504 cycles | 502 in every run | the same | 502 in every run | bench |
 | Sample port to pi_code | at most 12 cycles | 8 from a strobe sample, 9 from a midpoint sample | the same | 8 (bench) | bench workload, model unit test |
-| Cells | about 50,000 (synthesis ceiling 100,000) | 57,362 synthesized, EQ_TAPS = 1, and 544 spare cells | the same | 57,379 synthesized, 63,339 placed besides taps and fill | sign-off size |
-| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.61% at the start, 61.0% routed | the 1.0 GHz outline | the same die, 54.69% at the start, 61.4% routed | sign-off placement and goals, make checks |
-| SLVT share | at most 25% of cells | 0% (RVT 92.3%, LVT 7.7% of 62,680 cells) | at most 25%, placed by setup repair after the clock tree only | 0.9% (RVT 85.4%, LVT 13.7% of 63,339 cells) | make checks |
+| Cells | about 50,000 (synthesis ceiling 100,000) | 57,362 synthesized, EQ_TAPS = 1, and 544 spare cells | the same | 57,362 synthesized, 63,032 placed besides taps and fill | sign-off size |
+| Outline | 2:1, 54% starting utilization, fixed at RTL freeze | 198.72 x 99.36 um die (19,745 um2), 54.61% at the start, 61.0% routed | the 1.0 GHz outline | the same die, 54.69% at the start, 61.3% routed | sign-off placement and goals, make checks |
+| SLVT share | at most 25% of cells | 0% (RVT 92.3%, LVT 7.7% of 62,680 cells) | at most 25%, placed by setup repair after the clock tree only | 0.6% (RVT 85.6%, LVT 13.8% of 63,032 cells) | make checks |
 | Slices | every sliced register within 2 rows and 2 um | 2,198 registers on their slots, largest offset 0 | the same | 2,198 on their slots, largest offset 0 | make checks |
 | Scan | 8 chains, 0 to 6 on clk, 7 on pclk | 1020, 6 x 1021 and 536 flops, every chain shifts clean | the same | the same chains, every one shifts clean | make checks |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.08% (14.5 mV) at 34.5 mW | 3% per rail, 3.3 mW per SRAM | 2.28% (15.9 mV) at 38.1 mW | sign-off |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.08% (14.5 mV) at 34.5 mW | 3% per rail, 3.3 mW per SRAM | 2.28% (16.0 mV) at 38.1 mW | sign-off |
 | DRC, LVS, routing | no error beyond a stock block's | 0 DRC, LVS clean, 0 router violations | the same | 0 DRC, LVS clean, 0 router violations | sign-off |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.84%, 93.3% and 80% | the same | 100% and 99.8%, 93.3% and 80% on the 11:1 runs | sign-off |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100% and 99.84%, 93.3% and 80% | the same | 100% and 99.84%, 93.3% and 80% on the 11:1 runs | sign-off |
 | Pins | names, layers and positions of release 1.2 | the abstract is release 1.2's byte for byte, 236 pins equal (tools/lef_pins.py) | those of the 1.0 GHz part | 236 pins equal to release 2.0's (tools/lef_pins.py, make checks) | views/README.rst |
 | Hand-off views | equal to the ones the layout gives | LEF equal, Liberty within tolerance, hand-off SDC at equal slack to the constraints | the same | views/1100mhz equal to the built ones (sign-off rebuilt), make views-check passes | sign-off rebuilt, make views-check |
 
@@ -81,7 +85,10 @@ power goal (34.56 mW against 35.6 mW); release 2.0.1 with the two RTL mends (a h
 at presetn, a stale smoother ring entry after two lowering alignments), their vector sets
 reset_pclk_fetch and align_chain, the routed ECO's threshold-voltage swaps first, its move of a
 clock leaf buffer far from its registers and its second pass; and a `make signoff` of every
-release (runs 10, 14, 16, 19, 21 and 26, doc/releases.rst). For the 1.1 GHz grade, its
+release (runs 10, 14, 16, 19, 21 and 26, doc/releases.rst); `make signoff` of both grades side by
+side from a clean clone, which runs through detailed placement where a repair buffer lies deep in
+a macro's blockage, keeps synchronizer first stages behind an inverter off a chain's end, and
+gives each grade its own lock-step folder (runs 28 to 30, runs/r17_clean_checkout.rst). For the 1.1 GHz grade, its
 specification and review (rows H1 to H6), locked limits, constraints, design file and sign-off
 configuration, the model, vectors and testbench at 11:1, its own build folder, Vt list and
 mapping target, the port clock check against run 21's mean arrival, the pin check against release
@@ -93,18 +100,30 @@ reason from a report, a review or a failing test, named in its commit. Open item
 
 Open:
 
-* The 1.1 GHz grade is in work and not released. Its layout of run 24 gave SIGNOFF PASS for the
-  grade's configuration, and every project check passed (runs/r15_grade_first.rst), but it was
-  built from the RTL before the two mends of release 2.0.1 and with the routed ECO of that time,
-  and incrementally in the working build folder. Its rebuild on the mended RTL is deferred, and
-  release 2.1 still needs one clean `make signoff` of both grades and `signoff run --release` on
-  both. Setup in run 24 has +2.0 ps at SS, and hold +5.4 ps at FF.
+* The 1.1 GHz grade is in work and not released. Run 29 rebuilt it on the mended RTL from a clean
+  clone of d3f4983, and every project check passed; its sign-off failed only `rebuilt`, since
+  views/1100mhz then held run 24's models. Run 30 judged the same build at faa2683, which holds
+  run 29's models (`SIGNOFF PASS qrx_dsp_1100mhz: 30 passed`). No clean clone of faa2683 itself has run. Release 2.1 still
+  needs `signoff run --release` on both grades and the grade's rows of runs/signoff.csv, which
+  hold run 24's figures, renewed with `--record`. Setup in run 29 has +8.7 ps at SS, and hold
+  +5.1 ps at FF.
+* Detailed placement retries where the legalizer's window holds no free site for a cell inside a
+  macro's blockage (DPL-0036): the cells still inside macros and hard blockages are moved across
+  the nearest edge and legalized again. Only the grade takes the retry, on one cell
+  (runs/r17_clean_checkout.rst). It keeps the first legalization's positions of every other
+  cell, which holds because this version of the legalizer writes the cells that it seated before
+  it reports the failure.
+* The scan stitcher keeps a synchronizer's first stage off a chain's end only where the stage's
+  D comes from a flop of the other clock straight or through buffers and inverters. A first stage
+  behind other logic would end up at a chain's end unseen, and sign-off's crossings check would
+  fail, as it did in run 28.
 * The integration notes' table of clock insertion at the port registers comes from run 14's
   layout and was not measured again on later ones. The hand-off timing models carry release
   2.0.1's own insertion.
 * Run 26 is not one commit's run from start to end: its checkout moved forward through commits
   that change only the routed ECO's scripts and the views while it ran (runs/r16_mends.rst). Its
-  stage hashes equal run 25's, built in another folder.
+  stage hashes equal run 25's, built in another folder, and those of runs 28 and 29, each one
+  commit's run from an empty folder.
 * Setup in release 2.0.1 has +1.0 ps at SS (8.1 ps in release 2.0), since global route repair
   ended 8 ps further from zero on the mended netlist and the routed ECO stops at a margin of 0.
 * The tree stage can place a clock leaf buffer far from its registers (61.8 um in run 25). Only the
